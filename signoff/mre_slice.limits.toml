@@ -1,0 +1,27 @@
+# Kasungu-MRE port slice partition, as the specification sets it
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeregfile_64x64 = 0.4
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
