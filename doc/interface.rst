@@ -339,8 +339,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its pin, and its clock must run while
-it is asserted. Inside, each reset passes a two-stage synchronizer, on both
-edges, so the engine takes it about two cycles after the pin changes.
+it is asserted. Hold it for at least four cycles of its own clock. Inside,
+each reset passes a two-stage synchronizer, on both edges, so the engine takes
+it two or three cycles after the pin changes.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -390,7 +391,8 @@ any access during a core reset                two-cycle ERROR
 ============================================  ====================================================
 
 Back-to-back transfers are supported. Write data is taken in the data phase as
-usual.
+usual. A register access takes at most 20 ``clk_fabric`` cycles of wait
+states, and a table access at most 40.
 
 Scan
 ----

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The architecture was reviewed before any design work started. Concrete cases
+were worked through it step by step: areas and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Only faults that could be shown with a failing case
+were kept, and the architecture was fixed for each of them without easing any
+requirement. A second reading of the fixed architecture found R10 to R13.
+Later work that changes the architecture is reviewed in the same way.
+
+A finding is high when it loses, repeats or corrupts a transfer or a table in
+normal use. It is medium when it needs a long stall or a software or table
+error to show, or when it misses a layout target. All tests in the table below are planned,
+because the testbenches and scripts do not exist yet. The runs are those of the
+top testbench unless the walker's testbench is named, and its runs are still
+to be named. The outcomes that the tests check are given in
+`Interface <interface.rst>`__, and the design in
+`Kasungu-MRE specification <specification.rst>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Groups 0 and 1 share row 0 of head bank 0. Writing group 1 writes all
+       128 bits, since the macro has no write mask, so group 0 reads back
+       invalid and its packets get no copies. Interface rows fail in the same
+       way.
+     - high
+     - A write to one entry of a group head or interface row is a
+       read-modify-write of the whole row, in two bank cycles.
+     - ``+test=tables`` (planned)
+   * - R2
+     - With plain registers on both sides of a pin, ``rel_ready`` low for one
+       cycle during releases A to D reaches the walker a cycle late, so B is
+       lost and D is sent twice. On the descriptor side, two descriptors that
+       arrive after the intake is full are lost.
+     - high
+     - Every boundary registered in both directions, the ``desc_`` and
+       ``rel_`` pin stages included, is a two-entry register slice.
+     - ``+test=flow``, walker testbench (planned)
+   * - R3
+     - Eight interfaces, each on ports 16s to 16s+3 of each slice. With each
+       lane serving a fixed half of the ports, all copies fall on one lane,
+       and 128 copies take 32 cycles (24 with a three-and-one split).
+     - high
+     - Copy k of a slice's stream goes to lane queue k mod 2, the expander
+       carries on into the next node in the same cycle, and the heads leave
+       in stream order with at most one copy for a port in a cycle.
+     - ``+test=workload``, 8,000 copies per 1,000 cycles for each split, and
+       the one-copy-a-port assertion (planned)
+   * - R4
+     - A relinking mistake makes the list A, X, B, X. The walk stops at 2,048
+       nodes without a last node, no slice returns a count, the release unit
+       waits for ever and the engine stops.
+     - medium
+     - A walk that ends on the node limit or on a node parity error sends one
+       more node with drop and last set.
+     - ``+test=errors``, walker testbench (planned)
+   * - R5
+     - A table write waits for its core-side slot, a two-cycle fabric reset
+       returns the slave to idle, and a read in the first cycle after the
+       reset changes the held address and raises a request. The old
+       acknowledge ends the read with the write's data, and the read is not
+       performed.
+     - high
+     - The core side copies address and data when it takes a request. A busy
+       flag is synchronized to ``clk_fabric``, and after a fabric reset a new
+       access waits until the core side shows neither busy nor acknowledge.
+     - ``+test=fabric_reset`` (planned)
+   * - R6
+     - Group G is node 100 then node 101. The walker has issued node 100 and
+       holds node 101 while credits stay at zero for 500 cycles. Software
+       reuses node 101 for group H, and G's packet is replicated down H's
+       list with no error.
+     - medium
+     - A ``FENCE`` register and ``STATUS.fence_pending``, with the software
+       sequence unlink, fence, poll, reuse.
+     - ``+test=fence`` (planned)
+   * - R7
+     - The link of port 3 fails and the queue manager holds
+       ``port_ready[3]`` low. The copy at its lane head waits, the slice's
+       queues fill, the node credits run out and the walk stops, so no port
+       gets a copy while the ready stays low.
+     - medium
+     - None in hardware, because copies leave in order and the release has
+       already counted the waiting copy. The queue manager must keep the
+       ready of a port that is down high and discard its copies, as the
+       interface and the integration notes state.
+     - ``+test=stall``, one ready low for 10,000 cycles (planned)
+   * - R8
+     - Pin registers capture a NONSEQ read at the end of its address phase,
+       so HREADYOUT can change only a cycle later. The first data-phase cycle
+       shows the idle HREADYOUT, and the master takes stale HRDATA.
+     - high
+     - The AHB-Lite inputs go straight to the slave's address-phase
+       registers within the 50% budget, and the slave's HREADYOUT, HRESP and
+       HRDATA flip-flops drive the pins.
+     - ``+test=ahb`` (planned)
+   * - R9
+     - Every pin of ``fakeram_256x64`` is on one 42 um edge, on M4. In two rows
+       of four, no pin edge can face a channel running east to west, and the
+       farthest next-pointer pin is about 72 um from the loop logic.
+     - medium
+     - In each row, pairs are mirrored about two vertical channels, and the
+       north row is mirrored so that the address ends meet at a central gap.
+       The next pointer and last flag use read-data bits 63 to 52, nearest the
+       address pins. The farthest loop pin is then about 58 um away.
+     - ``scripts/check_floorplan.tcl`` and ``scripts/loop_slack.tcl``
+       (planned)
+   * - Not taken
+     - The 65% output budget on the copy lanes was held to be out of reach
+       once the top's lane registers are balanced to the partitions' clock
+       insertion delay.
+     - none
+     - Port budgets count from the mean clock arrival at the port registers,
+       so insertion delay is not part of the 65%. What must hold is that the
+       port registers lie within 30 ps of their mean arrival.
+     - clock and constraint checks of the ``mre_top`` sign-off
+   * - R10
+     - ``rst_core_n`` falls just before a ``clk_core`` edge. With an
+       asynchronous clear on the synchronizer, the reset reaches
+       synchronous-reset flip-flops with no setup or hold. A half-cleared
+       release word can be accepted, the partition reset register can go
+       metastable and fan out everywhere, and a table write can see its
+       address reset before its enable.
+     - high
+     - Each reset passes a two-stage synchronizer with no asynchronous clear,
+       so both edges are synchronized. The clock must run during reset.
+     - the sign-off crossings check of each reset (the raw reset reaches only
+       its synchronizer), and ``+test=core_reset`` (planned)
+   * - R11
+     - The fence clears when the marked packets' walks end, while a slice
+       still holds one of their nodes behind a port that is not ready.
+       Software gives an interface entry named only by the unlinked nodes to
+       another customer, and the stalled node looks it up and sends copies to
+       that customer's ports.
+     - medium
+     - ``fence_pending`` clears only when all four slices have returned the
+       copy counts of all marked packets, and interface entries come under
+       the reuse rule.
+     - ``+test=fence`` (planned)
+   * - R12
+     - A master issues a NONSEQ write in the first cycle after
+       ``rst_fabric_n`` rises, while the slave is still in its internal reset
+       and HREADY is high. The slave ignores the address phase and then shows
+       HREADYOUT high with OKAY, so the write is acknowledged and lost.
+     - high
+     - The slave resets HREADYOUT to 0 and raises it only after its internal
+       reset has ended, and the system keeps ``ahb_hready`` low until then.
+     - ``+test=fabric_reset`` (planned)
+   * - R13
+     - Copies 0 and 1 of slice s head lane queues 0 and 1. The port of copy 1
+       is not ready, so copy 0 leaves alone. Copy 2 then heads queue 0 beside
+       copy 1, and with each queue fixed to its lane, the younger copy 2 goes
+       out on lane 2s (or copy 1 alone on lane 2s+1).
+     - high
+     - A swap multiplexer ahead of the lane output registers puts the older
+       of two departing copies on lane 2s, and a lone copy on lane 2s as well.
+     - ``+test=order``, ``+test=stall`` (planned)
