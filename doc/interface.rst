@@ -343,6 +343,9 @@ it is asserted. Hold it for at least four cycles of its own clock. Inside,
 each reset passes a two-stage synchronizer, on both edges, so the engine takes
 it two or three cycles after the pin changes.
 
+At power-up, assert both resets together. A core reset also returns the
+fabric half of the register bridge to idle.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 

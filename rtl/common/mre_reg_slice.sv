@@ -42,7 +42,9 @@ module mre_reg_slice #(
     if (main_free) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (!main_free && take_input) begin
+    // Load the skid whenever it is empty. Its contents count only once
+    // skid_valid is set, and out_ready then stays off these enables.
+    if (in_ready) begin
       skid_data <= in_data;
     end
   end
