@@ -7,14 +7,14 @@ module mre_clock_gate (
   output logic gated_clk
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!clk) begin
-      enable_latched = enable | scan_en;
-    end
-  end
-
-  assign gated_clk = clk & enable_latched;
+  // Instantiate the kit's integrated clock gate, because synthesis maps no
+  // latch and keeps an instantiated gate. A simulator needs a model of the
+  // cell, which the sign-off bench builds from the kit's Liberty view.
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
 
 endmodule

@@ -1,0 +1,152 @@
+# Kasungu-MRE implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BUILD := build
+LEVELS := mre_walker mre_slice mre_top
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+-include mk/*.mk
+
+# Sources of each level
+RTL_DIR_mre_walker := rtl/walker
+RTL_DIR_mre_slice := rtl/slice
+RTL_DIR_mre_top := rtl/top
+packages_first = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+rtl_files = $(call packages_first,$(sort $(wildcard rtl/common/*.sv))) \
+            $(call packages_first,$(sort $(wildcard $(RTL_DIR_$(1))/*.sv)))
+
+# Macros and hardened blocks
+MACROS_mre_walker := fakeram_256x128 fakeram_256x64
+MACROS_mre_slice := fakeram_256x128 fakeregfile_64x64
+MACROS_mre_top :=
+BLOCKS_mre_top := mre_walker mre_slice
+block_lefs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef)
+block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_slow.lib)
+
+# Slow-corner libraries
+# LVT comes first and gives the flip-flops and clock gates. SLVT joins it
+# for logic only.
+LVT_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+synth_libs = $(LVT_LIBS) $(SLVT_LIBS) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib) $(call block_libs,$(1))
+
+# Cells kept out of synthesis
+# DFFHQx4 has no scan twin, scan flops are swapped in after the floorplan,
+# and the design uses no negative-edge, asynchronous or latch cells.
+DONT_USE := DFFHQx4_* DFFLQ* DFFASR* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+# Constraints
+# The port budgets use the sign-off tool's helper, which the constraints source
+# from its install folder.
+SDC_DIR := /opt/signoff
+sdc_func = constraints/$(1)_func.sdc
+SDC_mre_walker ?= $(call sdc_func,mre_walker)
+SDC_mre_slice ?= $(call sdc_func,mre_slice)
+SDC_mre_top ?= $(call sdc_func,mre_top)
+PARAMETERS_mre_slice ?= LANE_DEPTH=16
+RESETS_mre_walker := rst_n
+RESETS_mre_slice := rst_n
+RESETS_mre_top := rst_core_n rst_fabric_n
+
+# Flow scripts read by every layout stage
+FLOW_LIB := flow/lib/procs.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/pdn.tcl
+level_scripts = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl rtl/common/mre_pkg.sv
+
+# Content stamp
+# The stamp is rewritten only when the digest of its inputs changes, so a
+# stage reruns on a changed input and not on a touched one.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) \
+           FLOW_SDC="$(SDC_$(1))" FLOW_BLOCKS="$(foreach block,$(BLOCKS_$(1)),$(block) $(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)"
+
+.PHONY: FORCE help synth-all ci-flow
+.SECONDARY:
+FORCE:
+
+# Synthesis
+$(BUILD)/%/synth.stamp: FORCE
+	$(call content_stamp,$(call rtl_files,$*) $(SDC_$*) tools/synth.tcl $(call block_libs,$*),$(PARAMETERS_$*) $(DONT_USE) $(call synth_libs,$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
+	@echo "synth: $* from $(words $(call rtl_files,$*)) files"
+	@SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$* SYNTH_LIBS="$(call synth_libs,$*)" SYNTH_DONT_USE="$(DONT_USE)" \
+	 SYNTH_FILES="$(call rtl_files,$*)" SYNTH_SDC="$(SDC_$*)" SYNTH_SDC_DIR=$(SDC_DIR) SYNTH_RESETS="$(RESETS_$*)" SYNTH_PARAMETERS="$(PARAMETERS_$*)" \
+	 SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" FLOW_THREADS=$(FLOW_THREADS) \
+	 $(SYNTH_RUN) > $(BUILD)/$*/1_synth.log 2>&1 || { tail -30 $(BUILD)/$*/1_synth.log; exit 1; }
+	@grep -h "^cells\|^area\|worst slack" $(BUILD)/$*/1_synth.log
+
+# Floorplan, scan swap and grid
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
+	$(call content_stamp,$(BUILD)/$*/1_synth.v $(SDC_$*) $(FLOW_LIB) flow/lib/2_floorplan.tcl $(call level_scripts,$*) $(call block_lefs,$*),)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
+	@echo "floorplan: $*"
+	@$(call flow_env,$*) $(PNR_RUN) -log $(BUILD)/$*/2_floorplan.log flow/lib/2_floorplan.tcl > /dev/null 2>&1 || \
+	 { grep -h "check: FAIL\|ERROR\|Error" $(BUILD)/$*/2_floorplan.log | head -20; exit 1; }
+	@grep -h "^floorplan:\|^scan:\|^flow:" $(BUILD)/$*/2_floorplan.log
+
+# Global placement, scan stitching, repair and detailed placement
+$(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call content_stamp,$(BUILD)/$*/2_floorplan.def $(SDC_$*) $(FLOW_LIB) flow/lib/3_place.tcl $(call level_scripts,$*),)
+
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.v: $(BUILD)/%/place.stamp
+	@echo "place: $*"
+	@$(call flow_env,$*) $(PNR_RUN) -log $(BUILD)/$*/3_place.log flow/lib/3_place.tcl > /dev/null 2>&1 || \
+	 { grep -h "check: FAIL\|ERROR\|Error" $(BUILD)/$*/3_place.log | head -20; exit 1; }
+	@grep -h "^place:\|^scan:\|^flow:" $(BUILD)/$*/3_place.log
+
+# Abstract and timing views of a placed partition
+$(BUILD)/%/views.stamp: $(BUILD)/%/3_place.odb FORCE
+	$(call content_stamp,$(BUILD)/$*/3_place.def $(SDC_$*) flow/lib/views.tcl,)
+
+$(BUILD)/%/views.done: $(BUILD)/%/views.stamp
+	@echo "views: $*"
+	@$(call flow_env,$*) $(PNR_RUN) -log $(BUILD)/$*/views.log flow/lib/views.tcl > /dev/null 2>&1 || \
+	 { grep -h "ERROR\|Error" $(BUILD)/$*/views.log | head -20; exit 1; }
+	@touch $@
+
+# Layout picture
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb
+	@echo "picture: $@"
+	@$(call flow_env,$*) PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen \
+	 openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || \
+	 { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+# Stage targets
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb $(BUILD)/$(level)/3_place.png))
+$(foreach level,mre_walker mre_slice,$(eval views-$(level): $(BUILD)/$(level)/views.done))
+.PHONY: $(foreach stage,synth floorplan place,$(addprefix $(stage)-,$(LEVELS))) views-mre_walker views-mre_slice
+
+# The top reads the partitions' placed views
+$(BUILD)/mre_top/synth.stamp $(BUILD)/mre_top/floorplan.stamp: $(BUILD)/mre_walker/views.done $(BUILD)/mre_slice/views.done
+
+synth-all: synth-mre_walker synth-mre_slice synth-mre_top
+
+ci-flow: place-mre_walker
+
+help:
+	@echo "Stage targets, for LEVEL in $(LEVELS):"
+	@echo "  synth-LEVEL      synthesis to $(BUILD)/LEVEL/1_synth.v"
+	@echo "  floorplan-LEVEL  outline, macros, pins, taps, scan flops and grid"
+	@echo "  place-LEVEL      placement with scan chains, and a picture"
+	@echo "  views-LEVEL      abstract and timing views of a placed partition"
+	@echo "  equiv-LEVEL      placed netlist against the RTL"
+	@echo "  synth-all, ci-flow"

@@ -1,0 +1,200 @@
+Floorplan
+=========
+
+The engine is laid out in three levels. The walker and the slice are
+hardened partitions with their own outline, grid and scan chains, and the top
+places one walker and four copies of the slice, adds its own logic around
+them, and covers the die with its grid on M8 and M9. Each outline is derived
+from the level's synthesized area and the starting utilization of the
+specification, so it follows the RTL when you synthesize again.
+
+Utilization is counted as the area of cells and macros over the core, with
+the cell sizes of the LEF views. The figures below are from the first
+synthesis of the full RTL at the slow corner, with ``LANE_DEPTH`` at 16.
+
+===========  ======  =========  =========  =======  ======================  ============
+Level        Cells   Registers  Area um2   Start    Core um                 Macros
+===========  ======  =========  =========  =======  ======================  ============
+mre_walker   9,757   2,521      12,449     50%      249.91 x 101.52         4 x 256x128,
+                                                                            8 x 256x64
+mre_slice    10,964  5,100      7,895      54%      128.30 x 115.83         4 x 256x128,
+                                                                            1 x 64x64
+mre_top      4,722   2,091      781 own    (none)   575.86 x 254.07 (die)   5 partitions
+===========  ======  =========  =========  =======  ======================  ============
+
+The areas include the macros, which take 11,236 um2 in the walker and
+5,852 um2 in each slice. Scan flops replace the plain flops after the
+floorplan and add about 25% to each flop, so the placed utilization is a few
+points above the start.
+
+Walker
+------
+
+The walker is as low as its two rows of node banks allow, and its width
+follows from the utilization. The core height is two bank heights (42 um),
+a central gap of 12.96 um and an edge of 2.16 um at the top and bottom,
+rounded up to whole rows (101.52 um). The width is the core area at 50%
+utilization over that height, but never less than the row of banks needs
+(243.9 um).
+
+The eight node banks stand at the east end in two rows of four. In each row
+the banks form two pairs, and the west bank of each pair is mirrored (MY), so
+that both pin edges of the pair face one 16.2 um channel. The north row is
+also mirrored in y, so its banks stand as R180 and MX, and the address ends
+of both rows meet at the central gap. The node loop logic sits in the two
+channels and the gap, and its slack is reported on its own after placement.
+Node banks 0 to 3 form the south row and 4 to 7 the north row.
+
+The four head banks (84 um high) stand at the west end, centred in height,
+as two pairs that face their own channels in the same way. A 10.8 um strip
+west of them holds the descriptor intake. The space between the head banks
+and the node banks holds the release unit, the credits and the registers.
+
+===============================  ===========
+Walker pins                      Edge
+===============================  ===========
+``desc_*``                       north, west half
+``rel_*``                        north, east half
+``bcast_*``, ``credit_*``,       south
+``count_*``
+``cfg_*``, ``clk_core``,         west
+``rst_n``, ``scan_*``
+===============================  ===========
+
+Slice
+-----
+
+The slice is as wide as its row of interface banks, and its height follows
+from the utilization. The row holds two pairs of banks (2 x 16.72 um and a
+16.2 um pin channel each), a 24.56 um zone between the pairs for the node
+queue, and an edge of 2.16 um at each side, which gives 128.30 um. The core
+area at 54% utilization over that width gives the height (115.83 um). The
+banks stand 2.16 um below the north edge, with the west bank of each pair
+mirrored (MY) so that their pins face the shared channel. The node queue
+stands at the north edge between the pairs, under the broadcast pins. The
+south third of the core, below the banks, holds the two lane queues and the
+departure logic above the lane and ready pins.
+
+=====================================  ===========================
+Slice pins                             Edge
+=====================================  ===========================
+``bcast_*``, ``credit_*``, ``count_*``,  north
+``cfg_*``, ``clk_core``, ``rst_n``,
+``slice_id``, ``scan_*``
+``lane_valid[0]``, ``lane_data[95:0]``   south, west 43%
+``rdy_port[15:0]``                       south, middle 13%
+``lane_valid[1]``, ``lane_data[191:96]`` south, east 43%
+=====================================  ===========================
+
+Top
+---
+
+The four slices stand in a row along the south edge, slice 0 to the west,
+and the walker stands above them at the east end. Every channel between
+partitions and from a partition to the die edge is 10.8 um, within the 12 um
+of the specification. The die width is four slices, three channels and two
+edges (575.86 um), and the height is a slice, a channel, the walker and two
+edges (254.07 um), which is 2.27 to one. The top's own region is the part of
+the north row west of the walker (about 291 x 104 um), and it holds the
+AHB-Lite slave, the bridge and the reset synchronizers. The broadcast and
+return pipelines settle in the channel between the walker and the slices,
+and the lane registers in the channel along the south edge. All partitions
+keep R0.
+
+==================================  ==========================================
+Top pins                            Edge
+==================================  ==========================================
+``desc_*``                          north, above the walker's west half
+``rel_*``                           north, above the walker's east half
+``lane_valid[2s]``, lane 2s data    south, under the west 43% of slice s
+``port_ready[16s+15:16s]``          south, under the middle of slice s
+``lane_valid[2s+1]``, lane 2s+1     south, under the east 43% of slice s
+``ahb_*``, ``clk_*``, ``rst_*``,    west
+``scan_*``
+==================================  ==========================================
+
+Macros, halos and taps
+----------------------
+
+Macros keep R0 or a mirror (MX, MY, or both as R180) and are never rotated,
+because all fakeram pins lie on the west edge in M4. Each macro is snapped to
+the site grid in x. In y it is moved so that its first signal pin lies on an
+M4 track in the chosen orientation, because a mirror in y moves the pins by
+half a track. Rows are cut 2 um around every macro in the partitions and
+1.08 um around every partition in the top. Taps stand every 25 um in a
+checkerboard, and a row segment that the tap inserter skipped beside a macro
+gets a tap at its west end, so that every cell lies well within 30 um of a
+tap along its wells.
+
+Power grid
+----------
+
+==========  ==================================================  ===============
+Level       Straps                                              Supply pins
+==========  ==================================================  ===============
+mre_slice   M1 and M2 rails, M5 0.12 um at 5.4 um pitch          M5
+mre_walker  M1 and M2 rails, M5 0.12 um and M6 0.288 um, both    M6
+            at 5.4 um pitch
+mre_top     M1 and M2 rails and M5 straps in its own region,     (bumps on M9)
+            M8 and M9 1.6 um at 21.6 um pitch over the die
+==========  ==================================================  ===============
+
+The SRAM supply pins run across each macro on M4 and take vias from the M5
+straps above them. In the top, each slice's M5 supply pins take via stacks
+from the crossing M8 straps, and the walker's M6 supply pins from the
+crossing M9 straps. The M5 to M8 stacks use a cut pitch of 0.078 um and the
+M8 to M9 vias 0.114 um.
+
+Scan
+----
+
+Every flip-flop is swapped for the scan flop of the same drive
+(``DFFHQNx1`` to ``SDFHx1``) after the floorplan. The scan flops have QN
+only, like the plain ones, so the data path keeps its polarity and every
+chain inverts at each stage. After global placement the flops of each clock
+domain are split into vertical strips with equal counts, one strip a chain,
+and each strip is ordered as a serpentine of 10 um bands. A chain starts at
+the end nearer its ``scan_in`` pin and never ends on the first stage of a
+synchronizer. The scan enable gets a buffer tree in the repair after
+placement.
+
+==========  ======  ================================  ================
+Level       Chains  Clock                             Scan pins
+==========  ======  ================================  ================
+mre_walker  0-3     ``clk_core``                      ``scan_in[3:0]``
+mre_slice   0-3     ``clk_core``                      ``scan_in[3:0]``
+mre_top     20-21   ``clk_core``                      ``scan_in[21:20]``
+mre_top     22      ``clk_fabric``                    ``scan_in[22]``
+==========  ======  ================================  ================
+
+The top passes chains 0 to 3 to the walker and chains 4s+4 to 4s+7 to slice
+s, as its RTL connects them.
+
+Running the flow
+----------------
+
+You run each stage of a level with make, and each stage saves its database
+and a DEF in ``build/LEVEL``. A stage runs again when the content of one of
+its inputs changes, not when a file is only touched.
+
+========================  ===================================================
+Target                    Result in ``build/LEVEL``
+========================  ===================================================
+``synth-LEVEL``           ``1_synth.v``
+``floorplan-LEVEL``       ``2_floorplan.odb`` and ``.def``: outline, macros,
+                          pins, taps, scan flops and grid
+``place-LEVEL``           ``3_place.odb``, ``.def``, ``.v`` and ``.png``:
+                          global placement, scan chains, repair and
+                          detailed placement
+``views-LEVEL``           ``LEVEL.lef`` and ``LEVEL_slow.lib`` of a placed
+                          partition, which the top reads
+``equiv-LEVEL``           proof of the placed netlist against the RTL
+``ci-flow``               the walker through placement
+========================  ===================================================
+
+The floorplan and placement stages stop with an error when a constraint
+matches nothing, an endpoint is unconstrained, a macro is outside the core,
+rotated, off the site grid or overlapping another, or a supply pin is
+unconnected. The top needs the views of both partitions, so ``synth-mre_top``
+places them first. The team's tools behind these targets are listed in
+``tools/README.rst``.

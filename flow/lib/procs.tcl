@@ -1,0 +1,311 @@
+# Shared flow procedures
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+set platform_dir $::env(FLOW_PLATFORM)
+set level $::env(FLOW_LEVEL)
+set build_dir $::env(FLOW_BUILD)
+
+# Kit views at the slow corner
+# Sequential cells come in LVT alone, so repairs never move a flip-flop or a
+# clock gate to SLVT.
+set vt_tags {L SL}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set liberty_dir $platform_dir/lib/NLDM
+
+proc cell_lefs {} {
+  global platform_dir vt_tags
+  set lefs {}
+  foreach tag $vt_tags {
+    lappend lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  return $lefs
+}
+
+proc slow_libs {} {
+  global liberty_dir vt_tags
+  set libs {}
+  foreach tag $vt_tags {
+    set vt [expr {$tag eq "L" ? "LVT" : $tag eq "SL" ? "SLVT" : "RVT"}]
+    if {$tag eq "L"} {
+      lappend libs $liberty_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    }
+    lappend libs $liberty_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend libs $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend libs $liberty_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend libs $liberty_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  }
+  return $libs
+}
+
+# Read technology, cells, macros and hardened blocks
+proc read_views {} {
+  global tech_lef platform_dir liberty_dir macro_masters block_views
+  read_lef $tech_lef
+  foreach lef [cell_lefs] {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  foreach {lef lib} $block_views {
+    read_lef $lef
+  }
+  foreach lib [slow_libs] {
+    read_liberty $lib
+  }
+  foreach master $macro_masters {
+    read_liberty $liberty_dir/$master.lib
+  }
+  foreach {lef lib} $block_views {
+    read_liberty $lib
+  }
+  set_dont_use {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL*}
+}
+
+# Read the constraints and record every query that matches nothing
+set unmatched_queries {}
+
+proc read_constraints {sdc_files} {
+  global unmatched_queries
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query flow_original_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set result [flow_original_QUERY {*}$args]
+      if {[llength $result] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::unmatched_queries "QUERY $args"
+      }
+      return $result
+    }]
+  }
+  foreach sdc $sdc_files {
+    puts "flow: reading constraints $sdc"
+    read_sdc $sdc
+  }
+  foreach query $queries {
+    rename $query {}
+    rename flow_original_$query $query
+  }
+}
+
+proc set_wire_values {} {
+  global platform_dir signal_layers clock_layers
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Stage databases
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  puts "flow: saved $build_dir/$name.odb and .def"
+}
+
+proc load_stage {name} {
+  global build_dir sdc_files
+  read_views
+  read_db $build_dir/$name.odb
+  read_constraints $sdc_files
+  set_wire_values
+}
+
+# Snap a length down to a grid
+proc snap {value pitch {offset 0}} {
+  return [expr {floor(($value - $offset) / $pitch + 1e-6) * $pitch + $offset}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Find instances by master name and path pattern, in index order
+proc find_macros {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set ordered {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend ordered [dict get $found $name]
+  }
+  return $ordered
+}
+
+# Place a macro with its lower-left corner at x y
+# The y is moved so that the first signal pin sits on an M4 track in the
+# chosen orientation, because mirroring in y moves pins off the track grid.
+proc place_bank {inst x y orientation} {
+  set master [$inst getMaster]
+  set height [microns [$master getHeight]]
+  set pin_y ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set pin_y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+        break
+      }
+      break
+    }
+    break
+  }
+  if {$orientation in {MX R180}} {
+    set pin_y [expr {$height - $pin_y}]
+  }
+  set pitch 0.048
+  set track_offset 0.012
+  set y [expr {[snap [expr {$y + $pin_y}] $pitch $track_offset] - $pin_y}]
+  set x [snap $x 0.054]
+  $inst setOrient $orientation
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  return [list $x $y]
+}
+
+# Instances whose master is a block
+proc all_macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Read a localparam of the shared package
+proc package_value {name} {
+  global flow_root
+  set file [open $flow_root/rtl/common/mre_pkg.sv]
+  set text [read $file]
+  close $file
+  if {![regexp "localparam\\s+int\\s+$name\\s*=\\s*(\\d+)\\s*;" $text -> value]} {
+    error "flow: mre_pkg has no $name"
+  }
+  return $value
+}
+
+# Size the core from the synthesized area and a starting utilization
+proc core_area_for {utilization} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return [expr {$area / $utilization}]
+}
+
+# Give a tap to every row segment that has none
+# The tap inserter skips short segments beside macros, and a cell placed
+# there would lie too far from any tap. A segment too short for a tap is
+# removed.
+proc cover_untapped_rows {} {
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+  set taps_by_row {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+      dict lappend taps_by_row [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+    }
+  }
+  set added 0
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set covered 0
+    if {[dict exists $taps_by_row [$box yMin]]} {
+      foreach x [dict get $taps_by_row [$box yMin]] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+          set covered 1
+          break
+        }
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    if {[$box xMax] - [$box xMin] < [$tap_master getWidth]} {
+      odb::dbRow_destroy $row
+      incr removed
+      continue
+    }
+    set tap [odb::dbInst_create $block $tap_master "TAP_ROW_[incr added]"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus LOCKED
+  }
+  puts "flow: $added taps added to untapped rows, $removed rows removed"
+}
+
+# Share of cells by threshold voltage
+proc report_vt_share {} {
+  set counts {L 0 SL 0 R 0}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> tag]} {
+      dict incr counts $tag
+      incr total
+    }
+  }
+  dict for {tag count} $counts {
+    puts [format "flow: %-3s %6d cells, %.1f%%" $tag $count [expr {$total ? 100.0 * $count / $total : 0}]]
+  }
+  return [expr {$total ? double([dict get $counts SL]) / $total : 0}]
+}
+
+# Size of the scan_en tree
+proc report_scan_enable_tree {} {
+  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set buffers 0
+  set sinks 0
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+  }
+  puts "flow: scan_en reaches $sinks pins through $buffers buffers and inverters"
+}
+
+# Worst and total negative setup slack in ps
+proc setup_slack {} {
+  set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  return [list $worst $total]
+}
+
+# Turn pin patterns behind -from, -through and -to into pins
+proc expand_pin_arguments {arguments} {
+  set expanded {}
+  foreach {option patterns} $arguments {
+    lappend expanded $option [get_pins $patterns]
+  }
+  return $expanded
+}

@@ -1,0 +1,277 @@
+# Scan insertion by database edits
+
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Swap every plain flip-flop for its scan twin
+# The kit's scan flops have QN only, like the plain ones, so the data path
+# keeps its polarity and every chain inverts. The instance is made anew under
+# the same name because the two masters differ in pins.
+proc swap_scan_flops {} {
+  global scan_flop_map
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [port_net scan_en]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_flop_map $master_name]} {
+      if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master_name] && ![string match SDF* $master_name]} {
+        lappend kept "[$inst getName] ($master_name)"
+      }
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set scan_master [$db findMaster [dict get $scan_flop_map $master_name]]
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    $scan_inst setLocation {*}$location
+    if {$status ne "NONE"} {
+      $scan_inst setPlacementStatus $status
+    }
+    incr swapped
+  }
+  puts "scan: swapped $swapped flip-flops"
+  if {[llength $kept] > 0} {
+    error "scan: [llength $kept] flip-flops have no scan twin, such as [lindex $kept 0]"
+  }
+  return $swapped
+}
+
+# Trace a clock pin back to the port that drives it
+# Buffers, inverters and clock gates are passed through.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach input {CLK A} {
+      set term [$inst findITerm $input]
+      if {$term ne "NULL"} {
+        set next $term
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc scan_flops_by_clock {} {
+  set domains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    dict lappend domains $root $inst
+  }
+  return $domains
+}
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops along a serpentine within one strip
+# Rows of the serpentine are about 10 um high.
+proc serpentine {flops} {
+  set band [dbu 10.0]
+  set keyed {}
+  foreach inst $flops {
+    lassign [instance_center $inst] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Split one domain into chains of vertical strips with equal counts
+proc split_by_location {flops chain_count} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [instance_center $inst] 0] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set total [llength $sorted]
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    lappend chains [serpentine [lrange $sorted $first $last]]
+  }
+  return $chains
+}
+
+# Start each chain at the end nearer its scan input pin
+proc start_near_port {chain port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    return $chain
+  }
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [instance_center [lindex $chain 0]] first_x first_y
+  lassign [instance_center [lindex $chain end]] last_x last_y
+  if {abs($last_x - $pin_x) + abs($last_y - $pin_y) < abs($first_x - $pin_x) + abs($first_y - $pin_y)} {
+    return [lreverse $chain]
+  }
+  return $chain
+}
+
+# A chain must not end on the first stage of a synchronizer
+proc fix_chain_end {chain} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match *first_stage* [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: a chain holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set item [lindex $chain $index]
+    set chain [lreplace $chain $index $index]
+    lappend chain $item
+  }
+  return $chain
+}
+
+# Connect one chain from scan_in[index] to scan_out[index]
+# The RTL ties scan_out low, so the port leaves its tie net, and a tie cell
+# left without loads is removed.
+proc connect_chain {chain index} {
+  set block [ord::get_db_block]
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set out [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$out getNet]
+  if {$tie_net ne "NULL"} {
+    $out disconnect
+    remove_dead_ties $tie_net
+  }
+  $out connect $previous
+}
+
+proc remove_dead_ties {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    return
+  }
+  foreach inst $drivers {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Stitch every domain by location
+# chain_plan is a list of clock port and chain indices.
+proc stitch_scan_chains {chain_plan} {
+  set domains [scan_flops_by_clock]
+  dict for {root flops} $domains {
+    if {![dict exists $chain_plan $root]} {
+      error "scan: [llength $flops] scan flops on clock '$root', which has no chains"
+    }
+  }
+  set report {}
+  dict for {root indices} $chain_plan {
+    if {![dict exists $domains $root]} {
+      error "scan: no scan flops on $root"
+    }
+    set chains [split_by_location [dict get $domains $root] [llength $indices]]
+    foreach chain $chains index $indices {
+      set chain [fix_chain_end [start_near_port $chain "scan_in\[$index\]"]]
+      connect_chain $chain $index
+      puts "scan: chain $index on $root has [llength $chain] flops"
+      lappend report $index $root [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]
+    }
+  }
+  return $report
+}

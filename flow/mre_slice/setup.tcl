@@ -1,0 +1,26 @@
+# Slice settings
+
+set top mre_slice
+set macro_masters {fakeram_256x128 fakeregfile_64x64}
+set block_views {}
+set sdc_files $::env(FLOW_SDC)
+
+# Floorplan
+set utilization 0.54
+set macro_halo 2.0
+set pin_layers {M4 M5}
+
+# Layers and grid
+set signal_layers M2-M5
+set clock_layers M4-M5
+set power_grid [list partition_grid M5 $macro_masters]
+
+# Scan chains on clk_core
+set scan_plan [list clk_core {}]
+for {set chain 0} {$chain < [package_value SLICE_CHAINS]} {incr chain} {
+  dict lappend scan_plan clk_core $chain
+}
+
+# Placement
+set place_density 0.66
+set key_paths {}

@@ -1,0 +1,33 @@
+# Top settings
+
+set top mre_top
+set macro_masters {}
+set block_views {}
+foreach {block lef lib} $::env(FLOW_BLOCKS) {
+  lappend block_views $lef $lib
+}
+set sdc_files $::env(FLOW_SDC)
+
+# Floorplan
+set macro_halo 1.08
+set pin_layers {M4 M5}
+
+# Layers and grid
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_grid [list top_grid {mre_slice M5 mre_walker M6}]
+
+# Scan chains of the top's own flops
+# Chains below these belong to the partitions and are stitched inside them.
+set first_chain [expr {[package_value WALKER_CHAINS] + 4 * [package_value SLICE_CHAINS]}]
+set scan_plan [list clk_core {} clk_fabric {}]
+for {set chain 0} {$chain < [package_value TOP_CORE_CHAINS]} {incr chain} {
+  dict lappend scan_plan clk_core [expr {$first_chain + $chain}]
+}
+for {set chain 0} {$chain < [package_value TOP_FABRIC_CHAINS]} {incr chain} {
+  dict lappend scan_plan clk_fabric [expr {$first_chain + [package_value TOP_CORE_CHAINS] + $chain}]
+}
+
+# Placement
+set place_density 0.55
+set key_paths {}

@@ -1,0 +1,30 @@
+# Walker settings
+
+set top mre_walker
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set block_views {}
+set sdc_files $::env(FLOW_SDC)
+
+# Floorplan
+set utilization 0.50
+set macro_halo 2.0
+set pin_layers {M4 M5}
+
+# Layers and grid
+set signal_layers M2-M6
+set clock_layers M4-M6
+set power_grid [list partition_grid M6 $macro_masters]
+
+# Scan chains on clk_core
+set scan_plan [list clk_core {}]
+for {set chain 0} {$chain < [package_value WALKER_CHAINS]} {incr chain} {
+  dict lappend scan_plan clk_core $chain
+}
+
+# Placement
+set place_density 0.62
+
+# Paths reported on their own
+# The node loop runs from a node bank's read data to the next bank's address
+# and enable in one cycle.
+set key_paths [list node_loop [list -to [list u_loop.g_bank*/addr_in* u_loop.g_bank*/ce_in]]]
