@@ -1,0 +1,77 @@
+# Port slice partition, functional mode
+
+# Define the core clock
+set period 1176
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the memories
+# Their Liberty views are typical only, so delays and checks get 10% each way.
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
+}
+
+# Select functional mode
+# Hold scan_en low so that the scan muxes pass functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load the ports
+# Leave the drivers out where the top's timing views are written, because the
+# model would count the driving cell into every arc.
+if {![info exists ::partition_views] || !$::partition_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Budget the ports
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set outside [expr {0.75 * $period}]
+set reset_outside [expr {0.50 * $period}]
+
+# Time the broadcast and the returns
+set_input_delay {*}$core -max $outside [get_ports {bcast_valid bcast_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {bcast_valid bcast_data[*]}]
+set_output_delay {*}$core -max $outside [get_ports {credit_node credit_packet count_valid count_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {credit_node credit_packet count_valid count_data[*]}]
+
+# Time the port ready and the copy lanes
+set_input_delay {*}$core -max $outside [get_ports {rdy_port[*]}]
+set_input_delay {*}$core -min 0 [get_ports {rdy_port[*]}]
+set_output_delay {*}$core -max $outside [get_ports {lane_valid[*] lane_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {lane_valid[*] lane_data[*]}]
+
+# Time the register bus
+set_input_delay {*}$core -max $outside [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$core -max $outside [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$core -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# Time the scan ports
+set_input_delay {*}$core -max $outside [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max $outside [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Time the slice number
+# The top ties slice_id to a different constant for each copy of the slice,
+# so the partition times it as an ordinary input.
+set_input_delay {*}$core -max $outside [get_ports {slice_id[*]}]
+set_input_delay {*}$core -min 0 [get_ports {slice_id[*]}]
+
+# Time the partition reset
+set_input_delay {*}$core -max $reset_outside [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]

@@ -1,0 +1,62 @@
+# Kasungu-MRE walker partition
+include = "signoff/mre_walker.limits.toml"
+design = "designs/mre_walker.json"
+
+[files]
+synth = "build/mre_walker/1_synth.v"
+def = "build/mre_walker/6_final.def"
+gds = "build/mre_walker/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_walker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_walker_shift.sdc"]
+
+# The kit's models of the memories are replaced by the project's own.
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Port budgets, as derived in Timing constraints, Partition ports. The top
+# registers every partition port, so the partition keeps a quarter of the
+# period and the top's wire and register the rest. The reset fans out to
+# every register of the partition and keeps half.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# The walker's own bench has no workload run; its sustained walk gives the
+# activity.
+[power]
+workload = "test=sustain"
