@@ -43,10 +43,12 @@
       "+test=back_to_back",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=head_rows",
       "+test=errors",
       "+test=fence",
-      "+test=reset",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
       "+test=tables"
     ]
   },

@@ -46,8 +46,10 @@ a+5    the first node is in the node register, and parity is known
 a+6    ``bcast_valid`` is high with the first node
 =====  ==================================================================
 
-Node k of the list (k = 1 for the first) leaves in cycle a+5+k. The first
-node of the next list leaves in the cycle after the last node of this one.
+Node k of the list (k = 1 for the first) leaves in cycle a+5+k. When the
+next packet's head is already in the head queue and the credits allow it, its
+first node leaves in the cycle after the last node of this one, so lists
+follow each other without a gap.
 
 Intake
 ------
@@ -99,7 +101,8 @@ register at the end of c+2.
 Credits and slots
 ~~~~~~~~~~~~~~~~~
 
-The loop keeps these counters, all cleared or set by reset.
+The loop keeps these counters. Reset sets the credit and slot counters, and
+the walk count needs no reset value because every list start sets it.
 
 ====================  =====  ======================================================
 Counter               Reset  Changes at the end of a cycle
@@ -108,8 +111,8 @@ node credit, slice s  64     +1 for ``credit_node[s]``, -1 for each node slot
                              issued, +1 for a slot dropped by an abort
 packet credit, s      16     +1 for ``credit_packet[s]``, -1 for each list start
 release slots used    0      +1 for each list start, -1 for each release pop
-walk count            0      1 at a list start with a node read, +1 for each
-                             further node read of the walk
+walk count            -      1 at a list start, +1 for each further node read
+                             of the walk
 ====================  =====  ======================================================
 
 A credit returned in cycle c can be used from cycle c+1 on. In cycle c,
@@ -204,7 +207,8 @@ Release
 -------
 
 ``count_valid[s]`` pushes ``count_data`` bits 17s+16 to 17s into slice s's
-count FIFO at the end of the cycle. In cycle c the release pops when every
+count FIFO at the end of the cycle, so the release can pop in the cycle after
+the last of a packet's four counts arrives. In cycle c the release pops when every
 count FIFO and the handle FIFO hold an entry, the release slice held at most
 one word at the start of c, and ``rst_n`` is high. The pop pushes the word
 {handle, sum} into the release slice, where sum is the four counts added in
@@ -319,3 +323,41 @@ The later hairpin rule needs three things beside this path, and the RTL keeps
 them there. The packet context of the node in the node register holds the
 ingress interface. The drop bit of the broadcast register has one input term,
 to which the rule's term is ORed. ERROR bit 3 is unused.
+
+Testbench
+---------
+
+The walker testbench (``tb/walker/mre_walker_tb.sv``, top ``mre_walker_tb``)
+drives the RTL and the reference model (``model/walker/mre_walker_model.sv``)
+with the same inputs and compares every output in every cycle from the end
+of the first reset on. It also stands in for the four slices and checks the
+walker on its own terms: each packet's nodes against its list in a copy of
+the tables, each release against the counts it returned, the node and packet
+credits it holds, the fence against the counts still out, and the answer time
+of every register access. Select a run with ``+test=NAME`` and, for the
+random runs, ``+seed=N``.
+
+============  ==============================================================
+Run           What it covers
+============  ==============================================================
+sustain       eight lists of 200 nodes with credits returned within three
+              cycles, and ``FIGURE walk_nodes_per_1000_cycles`` over 5,000
+              cycles
+back_to_back  one-node groups at one descriptor a cycle, then random
+              ``desc_valid`` and ``rel_ready`` patterns with every descriptor
+              and release counted once
+random        mixed groups, rates and credit delays, with register and table
+              accesses, fences and status polls during traffic
+head_rows     the four entries of one head row written one by one during
+              traffic, each write followed by a read-back of all four
+errors        a list with a cycle, node parity errors in the first, a middle
+              and the last node, invalid heads and head parity errors, with
+              the sticky bits and their clearing
+fence         a walk stalled on node credits, unlink, fence and polling, the
+              bit held while the slices keep their counts, then reuse
+reset         core resets in mid-traffic, during a stall, during a waiting
+              table access and in the cycle of an answer, and an access in
+              the first cycle after a reset
+tables        the register map, table accesses forced during long walks and
+              ``CONTROL.enable`` cleared during traffic
+============  ==============================================================
