@@ -3,7 +3,7 @@
 module mre_slice
   import mre_pkg::*;
 #(
-  parameter int LANE_DEPTH = 16
+  parameter int LANE_DEPTH = 20
 ) (
   input  logic                      clk_core,
   input  logic                      rst_n,
