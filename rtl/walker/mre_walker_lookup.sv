@@ -73,10 +73,15 @@ module mre_walker_lookup
     end
   end
 
-  // merge the write entry into the row just read
+  // merge the write entry into the row just read, with constant selects
   always_comb begin
-    bank_write_data = read_row;
-    bank_write_data[32 * head_index[1:0] +: 32] = head_write_data;
+    for (int e = 0; e < 4; e++) begin
+      if (head_index[1:0] == e[1:0]) begin
+        bank_write_data[32 * e +: 32] = head_write_data;
+      end else begin
+        bank_write_data[32 * e +: 32] = read_row[32 * e +: 32];
+      end
+    end
   end
 
   genvar bank_index;

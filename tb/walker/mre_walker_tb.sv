@@ -115,6 +115,7 @@ module mre_walker_tb;
   bit    compare_on = 1'b0;
   int    reset_cycles = 0;
   bit    reset_on_ack = 1'b0;
+  bit    reset_on_request = 1'b0;
   bit    in_reset = 1'b1;
 
   // traffic settings
@@ -537,6 +538,11 @@ module mre_walker_tb;
         cfg_write = cfg_post_write;
         cfg_addr = cfg_post_address;
         cfg_wdata = cfg_post_data;
+        // reset from the cycle after the request, the grant cycle when idle
+        if (reset_on_request) begin
+          reset_on_request = 1'b0;
+          reset_cycles = 3;
+        end
       end else begin
         cfg_write = 1'($urandom);
         cfg_addr = 12'($urandom);
@@ -1065,6 +1071,9 @@ module mre_walker_tb;
   endtask
 
   task automatic run_reset();
+    int          row_group;
+    int          target;
+    logic [31:0] ignored;
     $display("reset: core resets in mid-traffic");
     build_random_groups(32);
     enable_walker();
@@ -1124,12 +1133,35 @@ module mre_walker_tb;
       end
       wait_idle();
     end
+
+    // a reset drops a head write granted in its first cycle: its row, and
+    // row 0 that the cleared HEAD_INDEX points to, keep all four entries
+    $display("reset: in the grant cycle of a head write");
+    row_group = 4 * int'($urandom_range(1023, 64));
+    for (int k = 0; k < 4; k++) begin
+      write_head(row_group + k, $urandom);
+    end
+    target = int'($urandom_range(3, 0));
+    cfg_write_register(HEAD_INDEX, 32'(row_group + target));
+    reset_on_request = 1'b1;
+    cfg_access(1'b1, HEAD_DATA, ~head_image[row_group + target], ignored);
+    if (!cfg_dropped) begin
+      fail("head write not dropped by the reset");
+    end
+    while (reset_cycles > 0) begin
+      @(negedge clk_core);
+    end
+    for (int k = 0; k < 4; k++) begin
+      check_head(row_group + k);
+      check_head(k);
+    end
   endtask
 
   task automatic run_tables();
     logic [31:0] value;
     logic [63:0] node;
     bit pending;
+    logic [11:0] registers [9] = '{CONTROL, STATUS, FENCE, ERROR, HEAD_INDEX, HEAD_DATA, NODE_INDEX, NODE_DATA_LO, NODE_DATA_HI};
     $display("tables: register map");
     cfg_check(CONTROL, 32'd0, "CONTROL");
     cfg_write_register(CONTROL, 32'hFFFF_FFFE);
@@ -1154,6 +1186,44 @@ module mre_walker_tb;
     cfg_write_register(12'h80C, 32'hFFFF_FFFF);
     cfg_check(12'h80C, 32'd0, "offset 80C");
     cfg_check(CONTROL, 32'd0, "CONTROL after writes elsewhere");
+
+    // every aligned offset one address bit away from a register
+    cfg_write_register(HEAD_INDEX, 32'd0);
+    cfg_write_register(NODE_INDEX, 32'd0);
+    foreach (registers[r]) begin
+      for (int b = 2; b < 12; b++) begin
+        logic [11:0] alias_address;
+        alias_address = registers[r] ^ 12'(1 << b);
+        if (!(alias_address inside {registers})) begin
+          cfg_write_register(alias_address, 32'hFFFF_FFFF);
+          cfg_check(alias_address, 32'd0, $sformatf("offset %h", alias_address));
+        end
+      end
+    end
+    cfg_check(CONTROL, 32'd0, "CONTROL after writes to near offsets");
+    cfg_check(STATUS, 32'd0, "STATUS after writes to near offsets");
+    cfg_check(HEAD_INDEX, 32'd0, "HEAD_INDEX after writes to near offsets");
+    cfg_check(NODE_INDEX, 32'd0, "NODE_INDEX after writes to near offsets");
+
+    $display("tables: every head bank and node bank, each bit at 0 and 1");
+    for (int b = 0; b < 4; b++) begin
+      int group;
+      group = 1024 * b + int'($urandom_range(1023, 0));
+      value = $urandom;
+      write_head(group, value);
+      check_head(group);
+      write_head(group, ~value);
+      check_head(group);
+    end
+    for (int b = 0; b < 8; b++) begin
+      int index;
+      index = 256 * b + int'($urandom_range(255, 0));
+      node = {$urandom, $urandom};
+      write_node(index, node);
+      check_node(index);
+      write_node(index, ~node);
+      check_node(index);
+    end
 
     $display("tables: long walks with forced table slots");
     for (int g = 0; g < 6; g++) begin
