@@ -10,7 +10,10 @@ EQCHECK := eqcheck
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # Layout stages run a flow script with the FLOW_* variables in its environment
-PNR_RUN = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+# The hooks add options that only this router takes.
+FLOW_HOOKS := tools/hooks
+HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
+PNR_RUN = FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Equivalence of the placed netlist and the RTL
 # The checker refuses links in its paths and inputs in its own folder, so it
