@@ -54,13 +54,13 @@ sdc_func = constraints/$(1)_func.sdc
 SDC_mre_walker ?= $(call sdc_func,mre_walker)
 SDC_mre_slice ?= $(call sdc_func,mre_slice)
 SDC_mre_top ?= $(call sdc_func,mre_top)
-PARAMETERS_mre_slice ?= LANE_DEPTH=16
+PARAMETERS_mre_slice ?= LANE_DEPTH=20
 RESETS_mre_walker := rst_n
 RESETS_mre_slice := rst_n
 RESETS_mre_top := rst_core_n rst_fabric_n
 
 # Flow scripts read by every layout stage
-FLOW_LIB := flow/lib/procs.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/pdn.tcl
+FLOW_LIB := flow/lib/procs.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/pdn.tcl flow/lib/tree.tcl $(HOOK_FILES)
 level_scripts = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl rtl/common/mre_pkg.sv
 
 # Content stamp
@@ -111,32 +111,126 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.v: $(BUILD)/%/place.stamp
 	 { grep -h "check: FAIL\|ERROR\|Error" $(BUILD)/$*/3_place.log | head -20; exit 1; }
 	@grep -h "^place:\|^scan:\|^flow:" $(BUILD)/$*/3_place.log
 
-# Abstract and timing views of a placed partition
-$(BUILD)/%/views.stamp: $(BUILD)/%/3_place.odb FORCE
-	$(call content_stamp,$(BUILD)/$*/3_place.def $(SDC_$*) flow/lib/views.tcl,)
+# Clock trees, repair and detailed placement
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
+	$(call content_stamp,$(BUILD)/$*/3_place.def $(SDC_$*) $(FLOW_LIB) flow/lib/4_cts.tcl flow/$*/clock.tcl $(call level_scripts,$*) $(call block_views,$*),)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
+	@echo "cts: $*"
+	$(call layout_stage,$*,4_cts,cts clock)
+
+# Global route, repair, antennas and detailed route
+$(BUILD)/%/route.stamp: $(BUILD)/%/4_cts.odb FORCE
+	$(call content_stamp,$(BUILD)/$*/4_cts.def $(SDC_$*) $(FLOW_LIB) flow/lib/5_route.tcl $(call level_scripts,$*),)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
+	@echo "route: $*"
+	$(call layout_stage,$*,5_route,route global_route)
+
+# Fill, final netlist, parasitics and reports
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_route.odb FORCE
+	$(call content_stamp,$(BUILD)/$*/5_route.def $(SDC_$*) $(FLOW_LIB) flow/lib/6_final.tcl $(call level_scripts,$*),)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/final.stamp
+	@echo "final: $*"
+	$(call layout_stage,$*,6_final,final clock)
+
+# The stage writes these after the database
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.sdc: $(BUILD)/%/6_final.odb ;
+
+# Merged layout
+# A partition's pin shapes are copied to the drawing layers, so that the
+# top's wires meet metal where they end on them. The fakerams have no
+# layout and stay empty.
+GDS_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_EMPTY := fake.*
+cell_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds_lefs = $(LEF_FILES) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(call block_lefs,$(1))
+block_gds = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/6_final.gds)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+$(BUILD)/%/gds.stamp: $(BUILD)/%/6_final.def FORCE
+	$(call content_stamp,$(BUILD)/$*/6_final.def flow/lib/gds.py $(call block_gds,$*),$(if $(BLOCKS_$*),0,1))
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/gds.stamp
+	@echo "gds: $*"
+	@klayout -zz -r flow/lib/gds.py -rd def=$(BUILD)/$*/6_final.def -rd out=$@ -rd lyt=$(GDS_LYT) \
+	 -rd lefs="$(call gds_lefs,$*)" -rd gds="$(call block_gds,$*) $(cell_gds)" -rd empty='$(GDS_EMPTY)' \
+	 -rd pins_to_drawing=$(if $(BLOCKS_$*),0,1) > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds:" $(BUILD)/$*/gds.log
+
+# Abstract and timing views of a routed level
+# Each corner is written in a session of its own.
+VIEW_CORNERS := slow typical fast
+$(BUILD)/%/views.stamp: $(BUILD)/%/6_final.spef FORCE
+	$(call content_stamp,$(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.spef $(SDC_$*) $(FLOW_LIB) flow/lib/views.tcl $(call level_scripts,$*),)
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.stamp
-	@echo "views: $*"
-	@$(call flow_env,$*) $(PNR_RUN) -log $(BUILD)/$*/views.log flow/lib/views.tcl > /dev/null 2>&1 || \
-	 { grep -h "ERROR\|Error" $(BUILD)/$*/views.log | head -20; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $* at $$corner"; \
+	  $(call flow_env,$*) FLOW_CORNER=$$corner $(PNR_RUN) -log $(BUILD)/$*/views_$$corner.log flow/lib/views.tcl > /dev/null 2>&1 || \
+	   { grep -h "ERROR\|Error" $(BUILD)/$*/views_$$corner.log | head -20; exit 1; }; \
+	done
 	@touch $@
 
-# Layout picture
+# Layout pictures
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb
-	@echo "picture: $@"
-	@$(call flow_env,$*) PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen \
-	 openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || \
-	 { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	$(call picture,$*,3_place)
+
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.odb
+	$(call picture,$*,6_final)
+
+define picture
+	@echo "picture: $(BUILD)/$(1)/$(2).png"
+	@$(call flow_env,$(1)) PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+	 openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \
+	 { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
+
+# Run one layout stage
+# A stage that fails its checks keeps its database under another name, so
+# that make runs it again and the failure can still be looked at.
+define layout_stage
+	@start=$$(date +%s); \
+	 $(call flow_env,$(1)) $(PNR_RUN) -log $(BUILD)/$(1)/$(2).log flow/lib/$(2).tcl > /dev/null 2>&1 || \
+	 { grep -h "check: FAIL\|ERROR\|Error" $(BUILD)/$(1)/$(2).log | head -20; \
+	   mv -f $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2)_failed.odb 2>/dev/null; exit 1; }; \
+	 echo "$(2): $(1) took $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2).time
+	@grep -h "$(subst $(space),\|,$(patsubst %,^%:,$(3) flow))" $(BUILD)/$(1)/$(2).log
+	@cat $(BUILD)/$(1)/$(2).time
+endef
+
+# Hand-off views of every level
+HANDOFF := $(BUILD)/handoff
+
+handoff-%: $(BUILD)/%/6_final.gds $(BUILD)/%/views.done
+	@mkdir -p $(HANDOFF)/$*
+	@cp $(BUILD)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	@cp $(BUILD)/$*/6_final.v $(HANDOFF)/$*/$*.v
+	@cp $(BUILD)/$*/6_final.spef $(HANDOFF)/$*/$*.spef
+	@cp $(BUILD)/$*/6_final.sdc $(HANDOFF)/$*/$*.sdc
+	@cp $(BUILD)/$*/$*.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$*/$*_$(corner).lib) $(HANDOFF)/$*/
+	@echo "handoff: $* in $(HANDOFF)/$*"
 
 # Stage targets
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/1_synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb $(BUILD)/$(level)/3_place.png))
-$(foreach level,mre_walker mre_slice,$(eval views-$(level): $(BUILD)/$(level)/views.done))
-.PHONY: $(foreach stage,synth floorplan place,$(addprefix $(stage)-,$(LEVELS))) views-mre_walker views-mre_slice
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.png))
+$(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.done))
+.PHONY: $(foreach stage,synth floorplan place cts route final views,$(addprefix $(stage)-,$(LEVELS))) gds handoff
 
-# The top reads the partitions' placed views
+# The top reads the partitions' routed views and layouts
+block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 $(BUILD)/mre_top/synth.stamp $(BUILD)/mre_top/floorplan.stamp: $(BUILD)/mre_walker/views.done $(BUILD)/mre_slice/views.done
+$(BUILD)/mre_top/gds.stamp: $(call block_gds,mre_top)
+
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.png)
+
+handoff: $(addprefix handoff-,$(LEVELS))
 
 synth-all: synth-mre_walker synth-mre_slice synth-mre_top
 
@@ -147,6 +241,11 @@ help:
 	@echo "  synth-LEVEL      synthesis to $(BUILD)/LEVEL/1_synth.v"
 	@echo "  floorplan-LEVEL  outline, macros, pins, taps, scan flops and grid"
 	@echo "  place-LEVEL      placement with scan chains, and a picture"
-	@echo "  views-LEVEL      abstract and timing views of a placed partition"
+	@echo "  cts-LEVEL        clock trees, repair at both corners"
+	@echo "  route-LEVEL      global and detailed route"
+	@echo "  final-LEVEL      fill, parasitics, reports, GDS and a picture"
+	@echo "  views-LEVEL      abstract and timing views of a routed level"
+	@echo "  handoff-LEVEL    GDS, LEF, Liberty, netlist, SPEF and SDC in $(HANDOFF)/LEVEL"
 	@echo "  equiv-LEVEL      placed netlist against the RTL"
+	@echo "  gds, handoff     all three levels, partitions first"
 	@echo "  synth-all, ci-flow"

@@ -101,6 +101,19 @@ return pipelines settle in the channel between the walker and the slices,
 and the lane registers in the channel along the south edge. All partitions
 keep R0.
 
+A partition's pins lie on the M4 and M5 tracks of its own die, so each
+partition is placed with its origin on a multiple of both the 0.048 um track
+pitch and the site and row grid. That is 0.432 um in x, rounded down, and
+2.16 um in y, rounded up. The channels therefore differ from 10.8 um by up to
+0.6 um, and the walker stands 11.34 um above the slices and 10.26 um below
+the north edge. With the walker placed on the row grid alone, the router
+found no access to any of its 358 pins.
+
+The top's core reaches the die edge, so its M5 straps run over the north and
+south edges, where the pins are on M5. Pins are placed before the grid, so
+the pin placer leaves out 0.1 um around each VDD and VSS pair of M5 straps on
+those edges.
+
 ==================================  ==========================================
 Top pins                            Edge
 ==================================  ==========================================
@@ -143,7 +156,9 @@ The SRAM supply pins run across each macro on M4 and take vias from the M5
 straps above them. In the top, each slice's M5 supply pins take via stacks
 from the crossing M8 straps, and the walker's M6 supply pins from the
 crossing M9 straps. The M5 to M8 stacks use a cut pitch of 0.078 um and the
-M8 to M9 vias 0.114 um.
+M8 to M9 vias 0.114 um. The VDD and VSS straps on M8 and M9 stand 1.0 um
+apart, because the spacing rule of those layers asks 1.0 um between wires
+wider than 1 um that run side by side for 1.8 um or more.
 
 Scan
 ----
@@ -170,6 +185,40 @@ mre_top     22      ``clk_fabric``                    ``scan_in[22]``
 The top passes chains 0 to 3 to the walker and chains 4s+4 to 4s+7 to slice
 s, as its RTL connects them.
 
+Routing
+-------
+
+=========== ==============  ===================  ====================
+Level       Signal layers   Clock layers         Supply pins
+=========== ==============  ===================  ====================
+mre_slice   M2 to M5        M4 and M5            M5
+mre_walker  M2 to M6        M4 to M6             M6
+mre_top     M2 to M7        M4 to M7             (grid on M8 and M9)
+=========== ==============  ===================  ====================
+
+The global router takes a quarter of every routing layer's tracks off its
+capacity, which leaves the detailed router room for pin access on the
+crowded M2 and M3 of ASAP7. A global route that still overflows stops the
+routing stage, and its congestion report is in
+``build/LEVEL/5_route_congestion.rpt``. Setup is repaired on the global
+routes at both corners, and hold too in the partitions. After detailed
+routing the stage extracts the wires and repairs again where slack is short,
+and the top repairs its hold only there, as the clocking document explains.
+The stage fails if the router leaves a violation.
+
+The final stage fills every gap in the rows, with decap cells first and
+fillers in what is left, because one ``DECAPx10`` covers the row of eleven
+fillers and keeps the layout files small. The router then checks the filled
+layout again, and the stage fails on any violation. The database and the DEF
+are written before the extraction, which drops the router's patches.
+
+The GDS of each level is merged by KLayout from the final DEF, the platform's
+layer map and the cells' own layouts, and the top takes each partition's GDS
+as the layout of its cell. The fakerams have no layout and stay empty cells.
+In a partition's GDS the pin shapes are also drawn on the metal layers
+themselves (datatype 0), because the top's wires end on a pin and the
+partition's own wire may cover only part of it.
+
 Running the flow
 ----------------
 
@@ -184,17 +233,30 @@ Target                    Result in ``build/LEVEL``
 ``floorplan-LEVEL``       ``2_floorplan.odb`` and ``.def``: outline, macros,
                           pins, taps, scan flops and grid
 ``place-LEVEL``           ``3_place.odb``, ``.def``, ``.v`` and ``.png``:
-                          global placement, scan chains, repair and
-                          detailed placement
-``views-LEVEL``           ``LEVEL.lef`` and ``LEVEL_slow.lib`` of a placed
-                          partition, which the top reads
+                          global placement, scan chains, a buffer on every
+                          port, repair and detailed placement
+``cts-LEVEL``             ``4_cts.odb`` and ``.def``: clock trees and repair
+                          at both corners (see the clocking document)
+``route-LEVEL``           ``5_route.odb`` and ``.def``: global route, repair,
+                          detailed route and repair on extracted wires
+``final-LEVEL``           ``6_final.odb``, ``.def``, ``.v``, ``.spef``,
+                          ``.sdc``, ``.gds`` and ``.png``: fill, parasitics,
+                          reports at both corners and the merged layout
+``views-LEVEL``           ``LEVEL.lef`` and ``LEVEL_slow.lib``,
+                          ``_typical.lib`` and ``_fast.lib`` of a routed
+                          level, which the top reads
+``handoff-LEVEL``         GDS, LEF, Liberty, netlist, SPEF and SDC of a level
+                          in ``build/handoff/LEVEL``
 ``equiv-LEVEL``           proof of the placed netlist against the RTL
+``gds``, ``handoff``      all three levels, the partitions first
 ``ci-flow``               the walker through placement
 ========================  ===================================================
 
-The floorplan and placement stages stop with an error when a constraint
-matches nothing, an endpoint is unconstrained, a macro is outside the core,
-rotated, off the site grid or overlapping another, or a supply pin is
-unconnected. The top needs the views of both partitions, so ``synth-mre_top``
-places them first. The team's tools behind these targets are listed in
+Every layout stage stops with an error when a constraint matches nothing, an
+endpoint is unconstrained, a macro is outside the core, rotated, off the site
+grid or overlapping another, or a supply pin is unconnected. A stage that
+fails keeps its database as ``STAGE_failed.odb``, so that make runs it again.
+The top needs the routed views of both partitions, so ``synth-mre_top`` takes
+them through the final stage first. Each stage runs with four threads, and
+``make -j2`` runs the walker and the slice side by side. The team's tools behind these targets are listed in
 ``tools/README.rst``.

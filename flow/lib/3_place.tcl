@@ -20,6 +20,11 @@ foreach {index root count first last} $chains {
 }
 close $file
 
+# Buffer the ports
+# Every port that switches must meet a buffer, not logic. Ports under case
+# analysis are left out, so scan_en gets its buffer from the tree below.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # Repair and legalize
 # repair_design also gives scan_en its buffer tree.
 estimate_parasitics -placement

@@ -35,6 +35,10 @@ proc check_constraints {} {
     set pins [get_pins -quiet $name]
     if {[llength $pins] == 0} {
       set pins [get_ports -quiet $name]
+      if {[llength $pins] > 0 && [unloaded_input $name]} {
+        puts "check: input $name drives nothing"
+        continue
+      }
     }
     if {[llength $pins] == 0 || [llength [find_timing_paths -path_delay max -to $pins]] == 0} {
       lappend open_ends $name
@@ -45,6 +49,18 @@ proc check_constraints {} {
   } else {
     puts "check: every endpoint is constrained"
   }
+}
+
+# Whether an input port drives no pin
+# The timer lists such a port as an unconstrained endpoint once clocks are
+# propagated, although no path can start there.
+proc unloaded_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 # Macros placed, unrotated, inside the core and apart

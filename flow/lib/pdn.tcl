@@ -1,5 +1,14 @@
 # Power grids
 
+# M5 straps of every grid, a VDD and VSS pair at each pitch
+set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
+proc add_m5_straps {} {
+  global m5_straps
+  add_pdn_stripe -grid core -layer M5 -width [dict get $m5_straps width] -spacing [dict get $m5_straps spacing] \
+    -pitch [dict get $m5_straps pitch] -offset [dict get $m5_straps offset]
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -16,7 +25,7 @@ proc partition_grid {top_layer macro_masters} {
   define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_m5_straps
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   if {$top_layer eq "M6"} {
@@ -32,6 +41,8 @@ proc partition_grid {top_layer macro_masters} {
 
 # Top grid
 # Rails and M5 straps feed the top's own cells, and M8 and M9 cover the die.
+# Straps of 1.6 um on M8 and M9 need 1.0 um between them, because the
+# spacing rule grows with width and parallel length.
 # Each partition's supply pins take via stacks from the crossing top strap:
 # the slices' M5 pins from M8, the walker's M6 pins from M9.
 proc top_grid {partition_layers} {
@@ -39,9 +50,9 @@ proc top_grid {partition_layers} {
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0
+  add_m5_straps
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}

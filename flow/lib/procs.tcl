@@ -5,12 +5,14 @@ set platform_dir $::env(FLOW_PLATFORM)
 set level $::env(FLOW_LEVEL)
 set build_dir $::env(FLOW_BUILD)
 
-# Kit views at the slow corner
+# Kit views
 # Sequential cells come in LVT alone, so repairs never move a flip-flop or a
-# clock gate to SLVT.
+# clock gate to SLVT. The memories have a typical view only, which serves
+# every corner under the constraints' derates.
 set vt_tags {L SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set liberty_dir $platform_dir/lib/NLDM
+set corner_process {slow SS typical TT fast FF}
 
 proc cell_lefs {} {
   global platform_dir vt_tags
@@ -21,25 +23,35 @@ proc cell_lefs {} {
   return $lefs
 }
 
-proc slow_libs {} {
-  global liberty_dir vt_tags
+proc cell_libs {corner} {
+  global liberty_dir vt_tags corner_process
+  set process [dict get $corner_process $corner]
   set libs {}
   foreach tag $vt_tags {
     set vt [expr {$tag eq "L" ? "LVT" : $tag eq "SL" ? "SLVT" : "RVT"}]
     if {$tag eq "L"} {
-      lappend libs $liberty_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+      lappend libs $liberty_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     }
-    lappend libs $liberty_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend libs $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend libs $liberty_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend libs $liberty_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend libs $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    lappend libs $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    lappend libs $liberty_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    lappend libs $liberty_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
   }
   return $libs
 }
 
+# Timing view of a hardened block at one corner
+# The setup gives the slow view, and the others lie beside it.
+proc block_lib {lib corner} {
+  return [string map [list _slow.lib _$corner.lib] $lib]
+}
+
 # Read technology, cells, macros and hardened blocks
-proc read_views {} {
+# Each corner gets its own libraries, and the first corner is the slow one
+# that the placement stages time.
+proc read_views {{corners slow}} {
   global tech_lef platform_dir liberty_dir macro_masters block_views
+  define_corners {*}$corners
   read_lef $tech_lef
   foreach lef [cell_lefs] {
     read_lef $lef
@@ -50,14 +62,16 @@ proc read_views {} {
   foreach {lef lib} $block_views {
     read_lef $lef
   }
-  foreach lib [slow_libs] {
-    read_liberty $lib
-  }
-  foreach master $macro_masters {
-    read_liberty $liberty_dir/$master.lib
-  }
-  foreach {lef lib} $block_views {
-    read_liberty $lib
+  foreach corner $corners {
+    foreach lib [cell_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $liberty_dir/$master.lib
+    }
+    foreach {lef lib} $block_views {
+      read_liberty -corner $corner [block_lib $lib $corner]
+    }
   }
   set_dont_use {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL*}
 }
@@ -102,9 +116,9 @@ proc save_stage {name} {
   puts "flow: saved $build_dir/$name.odb and .def"
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
   global build_dir sdc_files
-  read_views
+  read_views $corners
   read_db $build_dir/$name.odb
   read_constraints $sdc_files
   set_wire_values
@@ -252,7 +266,7 @@ proc report_vt_share {} {
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     }
     if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> tag]} {
@@ -308,4 +322,81 @@ proc expand_pin_arguments {arguments} {
     lappend expanded $option [get_pins $patterns]
   }
   return $expanded
+}
+
+# Setup and hold slack at each corner, in ps
+proc report_corner_slack {stage} {
+  global repair_corners
+  foreach corner $repair_corners {
+    puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# Count the markers of a router violation report
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Cells by kind, without fillers and taps
+proc report_cell_count {} {
+  set counts {logic 0 sequential 0 buffer 0 fill 0 macro 0}
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr counts macro
+      continue
+    }
+    if {[string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} {
+      dict incr counts fill
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isSequential]} {
+      dict incr counts sequential
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
+      dict incr counts buffer
+    } else {
+      dict incr counts logic
+    }
+  }
+  set cells [expr {[dict get $counts logic] + [dict get $counts sequential] + [dict get $counts buffer]}]
+  puts [format "flow: %d cells (%d sequential, %d buffers and inverters), %.1f um2, %d macros, %d fill and taps" \
+    $cells [dict get $counts sequential] [dict get $counts buffer] $area [dict get $counts macro] [dict get $counts fill]]
+}
+
+# Extract the routed wires and time every corner with them
+# The kit has one set of extraction rules, which every corner reads.
+proc extract_corners {spef} {
+  global platform_dir repair_corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $repair_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Source the router's own hook for a step, where the make include names one
+# A hook adds options that only the router in use takes, so the stage
+# scripts keep to commands that any router of this kind reads.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+    return 0
+  }
+  set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {![file exists $hook]} {
+    return 0
+  }
+  puts "flow: hook $hook"
+  uplevel #0 [list source $hook]
+  return 1
 }

@@ -24,3 +24,13 @@ for {set chain 0} {$chain < [package_value SLICE_CHAINS]} {incr chain} {
 # Placement
 set place_density 0.66
 set key_paths {}
+
+# Clock tree and repair
+set repair_corners {slow fast}
+set tree_clocks {clk_core}
+set setup_margin 20
+set hold_margin 8
+set hold_on_estimates 1
+
+# Routing
+set layer_adjustment 0.25

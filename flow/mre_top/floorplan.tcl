@@ -23,9 +23,12 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Slices along the south edge, slice 0 to the west
+# A partition's pins lie on the M4 and M5 tracks of its own die, so its
+# origin goes on a multiple of both the track pitch and the site and row
+# grid: 0.432 um in x, and 2.16 um in y, rounded up.
 proc place_block {inst x y} {
   $inst setOrient R0
-  $inst setLocation [dbu [snap $x 0.216]] [dbu [snap $y 0.27]]
+  $inst setLocation [dbu [snap $x 0.432]] [dbu [expr {ceil($y / 2.16 - 1e-6) * 2.16}]]
   $inst setPlacementStatus FIRM
 }
 
@@ -78,4 +81,14 @@ for {set slice 0} {$slice < 4} {incr slice} {
     -pin_names [bus_bits port_ready [expr {16 * $slice}] [expr {16 * $slice + 15}]]
 }
 set_io_pin_constraint -region left:* -pin_names [port_names {ahb_* clk_* rst_* scan_*}]
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2 -min_distance 0.2
+
+# Keep the north and south pins off the M5 straps
+# The core reaches the die edge, so the grid, which is built after the
+# pins, runs each VDD and VSS pair of M5 straps over the pins there.
+set strap_pair [expr {2 * [dict get $m5_straps width] + [dict get $m5_straps spacing]}]
+set exclusions {}
+for {set x [dict get $m5_straps offset]} {$x < $die_width} {set x [expr {$x + [dict get $m5_straps pitch]}]} {
+  set interval [format "%.3f-%.3f" [expr {$x - 0.1}] [expr {$x + $strap_pair + 0.1}]]
+  lappend exclusions -exclude top:$interval -exclude bottom:$interval
+}
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2 -min_distance 0.2 {*}$exclusions

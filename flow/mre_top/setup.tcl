@@ -31,3 +31,16 @@ for {set chain 0} {$chain < [package_value TOP_FABRIC_CHAINS]} {incr chain} {
 # Placement
 set place_density 0.55
 set key_paths {}
+
+# Clock tree and repair
+set repair_corners {slow fast}
+set tree_clocks {clk_core clk_fabric}
+set setup_margin 20
+set hold_margin 5
+# The estimates put the top's registers up to 48 ps after the partitions'
+# flip-flops at the fast corner, against about 25 ps once the trunks are
+# extracted, so hold waits for the extracted wires.
+set hold_on_estimates 0
+
+# Routing
+set layer_adjustment 0.25

@@ -28,3 +28,13 @@ set place_density 0.62
 # The node loop runs from a node bank's read data to the next bank's address
 # and enable in one cycle.
 set key_paths [list node_loop [list -to [list u_loop.g_bank*/addr_in* u_loop.g_bank*/ce_in]]]
+
+# Clock tree and repair
+set repair_corners {slow fast}
+set tree_clocks {clk_core}
+set setup_margin 20
+set hold_margin 8
+set hold_on_estimates 1
+
+# Routing
+set layer_adjustment 0.25

@@ -1,0 +1,75 @@
+# Routing stage
+
+source [file join [file dirname [info script]] procs.tcl]
+source $flow_root/flow/lib/checks.tcl
+source $flow_root/flow/lib/tree.tcl
+source $flow_root/flow/$level/setup.tcl
+
+set ::clock_tree_built 1
+load_stage 4_cts $repair_corners
+
+# Global route
+# The route stops with an error on any overflow, and the congestion report
+# then shows where.
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $build_dir/5_route_congestion.rpt -congestion_iterations 100 -verbose
+puts "route: global route done without overflow"
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_corner_slack global_route
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+if {$hold_on_estimates} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slack global_route
+
+# Antennas
+repair_antennas
+check_antennas
+
+# Detailed route
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -verbose 1
+
+# Repair on extracted wires
+# The global routes foretell hold at the ports to within about 10 ps, so the
+# ends that miss after extraction get one more round and the router mends
+# the touched nets. A level that keeps its hold repair for the extracted
+# wires gets all of it here.
+extract_corners $build_dir/5_route.spef
+report_corner_slack detailed_route
+set routed_hold_margin [expr {$hold_on_estimates ? $hold_margin / 2.0 : $hold_margin}]
+if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $routed_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  extract_corners $build_dir/5_route.spef
+  report_corner_slack repaired_route
+}
+
+set violations [router_violations $build_dir/5_route_drc.rpt]
+puts "route: $violations router violations"
+if {$violations > 0} {
+  check_fail "the router left $violations violations, listed in 5_route_drc.rpt"
+}
+check_antennas
+
+report_design_area
+global_connect
+check_supplies
+save_stage 5_route
+finish_checks route
