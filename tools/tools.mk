@@ -6,6 +6,9 @@ PNR := laypnr
 SIM := poppy
 EQCHECK := eqcheck
 
+# Simulator call on a file list and a top module, four-state
+SIM_BENCH = $(SIM) sim --top $(2) -f $(1)
+
 # Synthesis runs tools/synth.tcl with the SYNTH_* variables in its environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
