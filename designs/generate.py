@@ -27,10 +27,11 @@ TOP_RUNS = [
     "+test=errors",
     "+test=fence",
     "+test=stall",
+    "+test=order",
     "+test=core_reset",
     "+test=fabric_reset",
-    "+test=order",
     "+test=random +seed=1",
+    "+test=random +seed=2",
 ]
 
 
@@ -79,7 +80,7 @@ def main():
     walker_bench = {
         "top": "mre_walker_tb",
         "files": sources("model/walker/*.sv") + sources("tb/walker/*.sv"),
-        "inc": [], "data": [], "seconds": 40, "plusargs": WALKER_RUNS,
+        "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": WALKER_RUNS,
     }
     walker = design("mre_walker", rtl("walker"), [core], partition_reset, walker_bench,
                     "model/walker/mre_walker_model.sv", ["fakeram_256x128", "fakeram_256x64"])
@@ -89,7 +90,7 @@ def main():
     rest = [name for name in rtl("walker", "top") if name not in slice_files]
     slice_bench = {
         "top": "mre_top_tb", "files": rest + top_bench_files, "inc": [], "data": [],
-        "seconds": 40, "plusargs": TOP_RUNS, "instance": "dut.u_slice0",
+        "seconds": 40, "timescale": "1ns/1ps", "plusargs": TOP_RUNS, "instance": "dut.u_slice0",
     }
     slice_design = design("mre_slice", slice_files, [core], partition_reset, slice_bench,
                           top_model, ["fakeram_256x128", "fakeregfile_64x64"])
@@ -97,7 +98,7 @@ def main():
     # top, with the partitions as hardened blocks
     top_bench = {
         "top": "mre_top_tb", "files": top_bench_files, "inc": [], "data": [],
-        "seconds": 40, "plusargs": TOP_RUNS,
+        "seconds": 40, "timescale": "1ns/1ps", "plusargs": TOP_RUNS,
     }
     top = design("mre_top", rtl("walker", "slice", "top"), [core, fabric],
                  {"port": "rst_core_n", "active": "low", "sync": False}, top_bench, top_model,

@@ -56,6 +56,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=ahb",
@@ -64,10 +65,11 @@
       "+test=errors",
       "+test=fence",
       "+test=stall",
+      "+test=order",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=order",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=sustain",
       "+test=back_to_back",
