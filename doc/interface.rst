@@ -339,7 +339,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its pin, and its clock must run while
-it is asserted. Hold it for at least four cycles of its own clock. Inside,
+it is asserted. Hold it for at least 20 ns (eight ``clk_fabric`` cycles), so
+that the fabric half of the register bridge has left any request before the
+core domain leaves reset. Inside,
 each reset passes a two-stage synchronizer, on both edges, so the engine takes
 it two or three cycles after the pin changes.
 

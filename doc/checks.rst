@@ -1,0 +1,236 @@
+Post-layout checks
+==================
+
+Three checks of the routed design complement sign-off. The scan shift
+simulation pushes a pattern through every chain of the final netlists, the
+four-state simulation shows that no control output of the top is unknown once
+a reset has acted, and the flat timing run times the top with the partitions'
+own netlists and parasitics in place of their timing views. Each check reads
+the results of the layout flow in ``build/<level>/`` and writes its own files
+under ``build/post/``. It prints its progress as it runs, and exits non-zero on
+a miss, on a missing input and on a run that ends without a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Inputs
+     - Fails when
+   * - ``make scan-shift``
+     - ``6_final.v`` and ``3_place_scan.rpt`` of every level
+     - a chain differs from its stitching, mixes clocks or shifts wrongly
+   * - ``make four-state``
+     - the RTL and ``tests/cases/reset/mre_reset_tb.sv``
+     - a control output is unknown after a reset
+   * - ``make four-state-netlist``
+     - ``6_final.v`` of every level and the same bench
+     - as above, on the final netlists
+   * - ``make flat-timing``
+     - ``6_final.v`` and ``6_final.spef`` of every level, the SDC files
+     - negative setup or hold slack, or a loaded net without parasitics
+
+``make post-checks`` runs the first, second and fourth. The targets do not
+rebuild the layout, so you run the flow first. The simulator is called through
+``SIM_BENCH`` and the timing engine through ``FLAT_STA``, both set in
+``mk/scripts.mk``, and ``tools/README.rst`` names the tools behind them.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` reads the final netlist of a level, and for the top
+also those of the walker and the slice, and walks each chain back from
+``scan_out[i]``. It passes buffers and inverters, counts every scan flop
+(``SDFH``, whose only output ``QN`` inverts) and follows a chain into a
+partition and out again through its scan pins. Each chain must start at
+``scan_in[i]``, hold exactly the flops, first flop and last flop that the
+stitching step reported in ``3_place_scan.rpt``, and have every flop clocked
+from the clock port that the report names. The clock trace passes buffers,
+inverters and clock gates. At the top, chains 0 to 19 are compared with the
+partitions' reports in the order of the interface's scan table.
+
+The script then writes a bench and a file list. Cell behaviour comes from the
+kit's LVT and SLVT Liberty files through Yosys ``read_liberty``, because the
+kit's Verilog models cover RVT only. Clock gates are wrapped around
+``model/cells/ICGx1_ASAP7_75t_L.sv``, since their Liberty function is a
+state table, and the memories use ``model/macros/``. The bench holds
+``scan_en`` at 1, starts from unknown, and runs each clock at 10 ns. Every
+``scan_in`` receives its own pseudo-random stream, one bit a cycle, for the
+longest chain plus 64 cycles. Each ``scan_out`` must then give back its stream
+exactly a chain length later, inverted when the chain holds an odd number of
+flops and inverters. At the top, two further phases run one clock at a time.
+A chain of the running clock must shift, and a chain of the stopped clock must
+hold its output, so a chain that mixes domains fails in simulation as well as
+in the trace.
+
+You can run one level with ``make scan-shift-mre_slice``. ``SCAN_CUT=N`` ties
+the scan input of the middle flop of chain ``N`` low in a copy of the netlist,
+so you can see the check fail.
+
+Four-state reset
+----------------
+
+The bench ``tests/cases/reset/mre_reset_tb.sv`` runs the top with idle inputs
+(``ahb_hready`` and every ready high, no valid) from an unknown state. It
+asserts both resets from time 0, then the core reset alone, the fabric reset
+alone and both again. Each reset is asserted just after a falling edge of its
+clock and held for 20 ns (17 ``clk_core`` or 8 ``clk_fabric`` cycles), the
+minimum of the interface.
+From the third rising edge after a reset falls, the outputs of its domain are
+sampled at every falling edge to the end of the run, which leaves 500
+``clk_core`` cycles after each reset. ``desc_ready``, ``rel_valid`` and
+``lane_valid`` are sampled on ``clk_core``, ``ahb_hreadyout`` and
+``ahb_hresp`` on ``clk_fabric``. Any unknown bit fails the run, and so does a
+run with fewer samples than planned. The bench's ``CORE_RESET_CYCLES`` and
+``FABRIC_RESET_CYCLES`` set the hold times.
+
+``scripts/four_state.py`` writes the file list. ``make four-state`` runs the
+RTL, and ``make four-state-netlist`` runs the final top netlist with both
+partitions' netlists and the cell models of the scan shift check.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in sta, one session for each mode and
+corner. It reads the corner's LVT and SLVT libraries (SS for ``slow``, FF for
+``fast``) and the memories' typical views, links ``mre_top`` with the
+partitions' final netlists, and reads the top's SPEF and each partition's
+SPEF with ``read_spef -path``. It then reads the top's SDC of the mode with
+the clocks propagated, which sets the 5% derates, and takes the memories'
+10% derates from the partitions' SDC files. The run fails on negative setup
+or hold slack, and on any net with loads that lacks parasitics. Outputs that
+drive no net are counted and pass. For every partition instance it lists the
+worst register-to-register setup and hold paths that cross its pins.
+
+You can run one session with, for example::
+
+    FLAT_MODE=func FLAT_CORNER=slow sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+``FLAT_SDC`` names another constraint file and ``FLAT_PATHS`` the number of
+listed paths. Note that ``at_mean_arrival`` finds the mean clock arrival over every
+register of the flat design, the partitions' included, so the top's port
+budgets can differ by a few ps from the top's own runs.
+
+Latest results
+--------------
+
+The figures below come from the final netlists whose MD5 sums begin with
+``bca5008a`` (walker), ``e5b80a45`` (slice) and ``cc5eeceb`` (top), and for
+flat timing also from the SPEF files ``86fe4c51``, ``dded7ff2`` and
+``3b76f846``.
+
+Scan chains, from ``make scan-shift`` (3 s, 3 s and 12 s for walker, slice
+and top). Every chain passed, at its own level and through the top.
+
+======  ==============  ==========  =====  =========  ==============
+Chains  Registers       Clock       Flops  Inverters  Output
+======  ==============  ==========  =====  =========  ==============
+0       walker          clk_core    631    10         inverted
+1       walker          clk_core    632    12         not inverted
+2       walker          clk_core    631    0          inverted
+3       walker          clk_core    632    2          not inverted
+4-19    slice s, chain  clk_core    1483   4, 2, 2,   inverted
+        0 to 3                             2
+20      top             clk_core    991    0          inverted
+21      top             clk_core    992    0          not inverted
+22      top             clk_fabric  108    0          not inverted
+======  ==============  ==========  =====  =========  ==============
+
+Four-state reset, from ``make four-state`` and ``make four-state-netlist``:
+
+=========  ============  ===============  ==============  ============
+View       Reset hold    clk_core checks  clk_fabric      Unknown
+                                          checks
+=========  ============  ===============  ==============  ============
+RTL        4 cycles      2030             954             none
+netlist    4 cycles      2030             954             499
+netlist    8 cycles      2057             966             none
+netlist    12 cycles     2087             980             none
+netlist    20 ns         2066             971             none
+=========  ============  ===============  ==============  ============
+
+The first runs held each reset for four cycles of its own clock, and the
+netlist run failed. After the power-up reset, ``desc_ready`` was unknown from
+15.3 ns on. The unknown starts in the fabric half of the bridge.
+``bridge_req`` is cleared only by the core reset seen through the fabric
+synchronizer, which takes three ``clk_fabric`` edges. With a core reset of
+four ``clk_core`` cycles (4.7 ns), the core domain left reset while its
+request synchronizer still held the uncleared value, so the register bus
+master took an unknown request and drove ``cfg_req`` unknown for a cycle. In
+silicon that is a register access with an undefined address and data right
+after power-up. The RTL run showed the same unknown ``cfg_req``, but the
+``if`` statements in front of the walker's registers treat it as false. The
+interface now requires each reset to be held for 20 ns, and the bench holds
+it for exactly that, so the run named 20 ns is the check.
+
+Flat timing, from ``make -j4 flat-timing`` (4.5 minutes with the four sessions
+side by side, each 148 s to 273 s):
+
+=====  ======  =========  =======  ========  ========
+Mode   Corner  Setup WNS  Setup    Hold WNS  Hold TNS
+                          TNS
+=====  ======  =========  =======  ========  ========
+func   slow    51.4 ps    0        22.5 ps   0
+func   fast    214.7 ps   0        5.9 ps    0
+shift  slow    925.4 ps   0        28.8 ps   0
+shift  fast    1043.9 ps  0        1.8 ps    0
+=====  ======  =========  =======  ========  ========
+
+The worst setup path at the slow corner lies inside the walker, from
+``u_release.g_count[1].u_count.read_pointer[2]`` to
+``u_release.u_slice.out_data[16]``. The worst hold paths are inside a slice
+lane queue (5.9 ps, func at the fast corner) and from ``desc_data[54]`` to
+the descriptor pin slice (1.8 ps, shift at the fast corner). In the shift mode
+the worst setup path is the fabric-to-core bridge crossing, which keeps its
+functional bound of one ``clk_core`` period.
+
+The worst register paths across each partition boundary in the functional
+mode, with the slack at the slow corner for setup and at the fast corner for
+hold. Names inside a partition are given without its instance name.
+
+==========  =====  ======================================================  ========
+Partition   Check  Path                                                    Slack
+==========  =====  ======================================================  ========
+u_walker    setup  ``u_loop.bcast_data[25]`` to the top's                  234.3 ps
+                   ``bcast_data[25]``
+u_walker    hold   ``u_release.u_slice.out_data[9]`` to                    27.2 ps
+                   ``u_rel_slice.out_data[9]``
+u_slice0    setup  ``u_lookup.count_data[5]`` to ``count_data[5]``         372.4 ps
+u_slice0    hold   ``ready_capture[0]`` to                                 39.3 ps
+                   ``u_departure.ready_register[0]``
+u_slice1    setup  ``u_lookup.count_data[1]`` to ``count_data[18]``        575.0 ps
+u_slice1    hold   ``u_departure.lane_old[94]`` to ``lane_data[286]``      47.0 ps
+u_slice2    setup  ``slice_rst_n[2]`` to                                   630.9 ps
+                   ``g_lane[0].u_queue.count[3]``
+u_slice2    hold   ``u_departure.lane_old[82]`` to ``lane_data[466]``      46.8 ps
+u_slice3    setup  ``u_cfg_master.cfg_wdata[153]`` to                      555.7 ps
+                   ``u_registers.request_wdata[25]``
+u_slice3    hold   ``ready_capture[48]`` to                                33.6 ps
+                   ``u_departure.ready_register[0]``
+==========  =====  ======================================================  ========
+
+Seen to fail
+------------
+
+Each check was run once on a bad input:
+
+* ``make scan-shift-mre_top SCAN_CUT=21`` cut chain 21 at
+  ``bcast_data[287]``. The trace reported the cut and the simulation gave 582
+  mismatches on chain 21, so the target failed. The walker's chain 1, cut the
+  same way, gave 35 mismatches.
+* A copy of the top netlist with ``u_ahb_slave.ahb_hrdata[5]`` clocked from a
+  ``clk_core`` leaf failed both the clock trace of chain 22 and its
+  simulation (34 mismatches).
+* A copy of ``mre_ahb_slave.sv`` without the reset of ``ahb_hresp`` made the
+  RTL reset run report ``ahb_hresp`` unknown and fail.
+* ``FLAT_SDC`` with ``clk_core`` at 1000 ps gave a setup WNS of -124.6 ps and
+  TNS of -1048.2 ps at the slow corner, and the run failed.
+
+Not covered
+-----------
+
+The scan shift check compares chains with the stitching report, not with an
+independent plan of which register belongs to which chain, and it does not
+test capture. The four-state bench drives idle inputs only, so an unknown that
+needs traffic to reach an output is not seen. The flat runs read the
+memories' typical views at both corners, so their paths through the memories
+are estimates, and crosstalk is not analyzed.

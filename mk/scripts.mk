@@ -1,0 +1,71 @@
+# Post-layout checks of the routed levels
+
+POST_DIR := $(BUILD)/post
+SCAN_LEVELS := $(LEVELS)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+# The simulator call on a file list and a top module, SIM_BENCH, comes from
+# tools/tools.mk.
+
+# Timing engine of the flat runs
+FLAT_STA ?= sta -no_init -no_splash -exit
+
+.PHONY: scan-shift four-state four-state-rtl four-state-netlist flat-timing post-checks
+
+post-checks: scan-shift four-state flat-timing
+
+# Scan shift through every chain of each level
+# SCAN_CUT=N cuts one link of chain N in a copy of the netlist, so that you
+# can see the check fail.
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+scan-shift-%:
+	@rm -rf $(POST_DIR)/scan/$*
+	@mkdir -p $(POST_DIR)/scan/$*
+	@echo "scan-shift: $* netlist chains"
+	@start=$$(date +%s); \
+	 python3 scripts/scan_shift.py --level $* --build $(BUILD) --out $(POST_DIR)/scan/$* $(if $(SCAN_CUT),--cut $(SCAN_CUT)); \
+	 traced=$$?; \
+	 test -f $(POST_DIR)/scan/$*/files.f || exit 1; \
+	 echo "scan-shift: $* simulation"; \
+	 $(call SIM_BENCH,$(POST_DIR)/scan/$*/files.f,tb) > $(POST_DIR)/scan/$*/sim.log 2>&1; \
+	 simulated=$$?; \
+	 grep "scan_shift:\|ERROR\|rror:" $(POST_DIR)/scan/$*/sim.log; \
+	 echo "scan-shift: $* took $$(( $$(date +%s) - start )) s"; \
+	 test $$traced -eq 0 -a $$simulated -eq 0 && grep -q "every chain passed" $(POST_DIR)/scan/$*/sim.log || \
+	 { echo "scan-shift: $* FAILED"; exit 1; }
+
+# Four-state reset of the top
+# The RTL run is the check. The netlist run is kept apart, because it reads
+# all three routed netlists.
+four-state: four-state-rtl
+
+four-state-rtl four-state-netlist: four-state-%:
+	@rm -rf $(POST_DIR)/reset/$*
+	@mkdir -p $(POST_DIR)/reset/$*
+	@start=$$(date +%s); \
+	 python3 scripts/four_state.py --view $* --build $(BUILD) --out $(POST_DIR)/reset/$* || exit 1; \
+	 $(call SIM_BENCH,$(POST_DIR)/reset/$*/files.f,mre_reset_tb) > $(POST_DIR)/reset/$*/sim.log 2>&1; \
+	 simulated=$$?; \
+	 grep "four_state:\|ERROR\|rror:" $(POST_DIR)/reset/$*/sim.log; \
+	 echo "four-state: $* took $$(( $$(date +%s) - start )) s"; \
+	 test $$simulated -eq 0 && grep -q "four_state: passed" $(POST_DIR)/reset/$*/sim.log || \
+	 { echo "four-state: $* FAILED"; exit 1; }
+
+# Flat timing of the top with the partitions' netlists, one session a run
+flat_runs := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+
+flat-timing: $(addprefix flat-timing-,$(flat_runs))
+	@grep -h "^flat_timing: \(mode\|setup\|hold\|passed\|FAIL\)" $(foreach run,$(flat_runs),$(POST_DIR)/flat/$(run).log)
+
+flat-timing-%:
+	@mkdir -p $(POST_DIR)/flat
+	@echo "flat-timing: $*"
+	@start=$$(date +%s); \
+	 FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
+	 $(FLAT_STA) scripts/flat_timing.tcl > $(POST_DIR)/flat/$*.log 2>&1; \
+	 status=$$?; \
+	 echo "flat-timing: $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 test $$status -eq 0 && grep -q "^flat_timing: passed" $(POST_DIR)/flat/$*.log || \
+	 { grep "^flat_timing: \(setup\|hold\|FAIL\)" $(POST_DIR)/flat/$*.log; echo "flat-timing: $* FAILED"; exit 1; }
