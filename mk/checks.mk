@@ -37,3 +37,39 @@ function-%:
 	@mkdir -p $(CHECK_DIR)
 	@echo "check: signoff $(FUNCTION_CHECKS) on $*"
 	@$(call record,function-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-$*-function)
+
+# walker through placement, its equivalence and floorplan check, and the
+# synthesis of every level
+flow-checks:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: synthesis of every level"
+	@$(call record,synth-all,$(MAKE) --no-print-directory synth-all)
+	@echo "check: walker through placement"
+	@$(call record,place-walker,$(MAKE) --no-print-directory ci-flow)
+	@echo "check: walker placed netlist against the RTL"
+	@$(call record,equiv-walker,$(MAKE) --no-print-directory equiv-mre_walker)
+	@echo "check: walker floorplan and scan targets"
+	@$(call record,floorplan-walker,CHECK_LEVEL=mre_walker CHECK_LAYOUT=build/mre_walker/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	@echo "check: walker node-loop slack"
+	@$(call record,loop-walker,LOOP_LAYOUT=build/mre_walker/3_place.def openroad -no_init -no_splash -exit scripts/loop_slack.tcl)
+
+# The top has no typical or fast views of its partitions before routing, so
+# its early run reads the slow view at every corner.
+EARLY_mre_walker := build/mre_walker/3_place.def
+EARLY_mre_slice := build/mre_slice/3_place.def
+EARLY_mre_top := build/mre_top/1_synth.v
+EARLY_OPTIONS_mre_top := -D typical_view=slow -D fast_view=slow -D single_view=1
+
+early-checks: $(addprefix early-,$(LEVELS))
+
+early-%:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: early sign-off of $*"
+	@$(call record,early-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(EARLY_OPTIONS_$*) --early $(EARLY_$*) --out build/signoff/ci-$*-early)
+
+# small picture of the top's final layout for the README
+run-picture: $(BUILD)/mre_top/6_final.odb
+	@echo "picture: runs/mre_top_final.png"
+	@$(call flow_env,mre_top) PICTURE_STAGE=6_final PICTURE_PIXELS=640 PICTURE_OUT=runs/mre_top_final.png \
+	 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/mre_top/run_picture.log 2>&1 || \
+	 { tail -5 $(BUILD)/mre_top/run_picture.log; exit 1; }

@@ -17,8 +17,10 @@ foreach {block lef lib} $::env(FLOW_BLOCKS) {
 }
 read_def $build_dir/$stage.def
 
-# Draw about 2,000 pixels across
+# Draw about 2,000 pixels across, or PICTURE_PIXELS
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 2000}]
+set picture [expr {[info exists ::env(PICTURE_OUT)] ? $::env(PICTURE_OUT) : "$build_dir/$stage.png"}]
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 2000.0}] $build_dir/$stage.png
-puts "picture: wrote $build_dir/$stage.png"
+save_image -resolution [expr {$width / double($pixels)}] $picture
+puts "picture: wrote $picture"

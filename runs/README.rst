@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on one level.
+Setup WNS and TNS are at the slow corner (SS, 0.63 V, 100 C, 5% derates and
+10% on the SRAM views), hold at the fast corner, both from the flow's own
+reports unless the row says sign-off. Overflow is global-route overflow in
+edges short of tracks, DRC the router's violation count after routing. Area
+is standard-cell area, with utilization of the core including macros. The
+SRAM views are typical only, so every timing and power figure that rests on
+them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2, util.)
+   * - `trial placement <2026-12-20-trial-placement.rst>`__
+     - 881e971 and the RTL then in review
+     - mre_walker
+     - placement
+     - -19.5 / -19.5
+     - not timed
+     - not routed
+     - not routed
+     - 1,213 of logic, 52%
+   * - trial placement
+     - same
+     - mre_slice
+     - placement
+     - +113.4 / 0
+     - not timed
+     - not routed
+     - not routed
+     - 2,043 of logic, 58%
+   * - trial placement
+     - same
+     - mre_top
+     - placement
+     - +47.4 / 0
+     - not timed
+     - not routed
+     - not routed
+     - 781 of its own
+   * - `first routed pass <2026-12-20-first-routed-pass.rst>`__
+     - c9fa1b7
+     - mre_walker
+     - GDS
+     - +22.1 / 0
+     - +9.1
+     - 0
+     - 0
+     - 1,842, 52%
+   * - first routed pass
+     - c9fa1b7
+     - mre_slice
+     - GDS
+     - +19.4 / 0
+     - +5.8
+     - 0
+     - 0
+     - 3,574, 62%
+   * - first routed pass
+     - c9fa1b7
+     - mre_top
+     - GDS
+     - +79.8 / 0
+     - +9.9
+     - 0
+     - 0
+     - 1,588 of its own, 62%
+   * - `walker sign-off <2026-12-20-walker-signoff.rst>`__
+     - c9fa1b7
+     - mre_walker
+     - whole sign-off
+     - +19.7 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 52.2% (sign-off)
+
+Records
+-------
+
+- `Trial placement <2026-12-20-trial-placement.rst>`__
+- `Walker mutants on the RTL as read for mutation <2026-12-20-walker-mutant-reading.rst>`__
+- `First routed pass <2026-12-20-first-routed-pass.rst>`__
+- `Walker sign-off <2026-12-20-walker-signoff.rst>`__
