@@ -6,15 +6,17 @@ were worked through it step by step: areas and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Only faults that could be shown with a failing case
 were kept, and the architecture was fixed for each of them without easing any
-requirement. A second reading of the fixed architecture found R10 to R13.
+requirement. A second reading of the fixed architecture found R10 to R13, and the
+four-state simulation of the routed design found R14.
 Later work that changes the architecture is reviewed in the same way.
 
 A finding is high when it loses, repeats or corrupts a transfer or a table in
 normal use. It is medium when it needs a long stall or a software or table
-error to show, or when it misses a layout target. All tests in the table below are planned,
-because the testbenches and scripts do not exist yet. The runs are those of the
-top testbench unless the walker's testbench is named, and its runs are still
-to be named. The outcomes that the tests check are given in
+error to show, or when it misses a layout target. The runs are those of the
+top testbench (``tb/top/mre_top_tb.sv``) unless the walker's testbench
+(``tb/walker/mre_walker_tb.sv``) is named. Every run named here passes on the
+RTL at the commit that the README gives. The outcomes that the tests check
+are given in
 `Interface <interface.rst>`__, and the design in
 `Kasungu-MRE specification <specification.rst>`__.
 
@@ -35,7 +37,7 @@ to be named. The outcomes that the tests check are given in
      - high
      - A write to one entry of a group head or interface row is a
        read-modify-write of the whole row, in two bank cycles.
-     - ``+test=tables`` (planned)
+     - ``+test=tables``, walker ``+test=head_rows``
    * - R2
      - With plain registers on both sides of a pin, ``rel_ready`` low for one
        cycle during releases A to D reaches the walker a cycle late, so B is
@@ -44,7 +46,8 @@ to be named. The outcomes that the tests check are given in
      - high
      - Every boundary registered in both directions, the ``desc_`` and
        ``rel_`` pin stages included, is a two-entry register slice.
-     - ``+test=flow``, walker testbench (planned)
+     - ``+test=flow`` (one-node groups at one descriptor a cycle),
+       ``+test=random``, walker ``+test=back_to_back`` and ``+test=random``
    * - R3
      - Eight interfaces, each on ports 16s to 16s+3 of each slice. With each
        lane serving a fixed half of the ports, all copies fall on one lane,
@@ -54,7 +57,7 @@ to be named. The outcomes that the tests check are given in
        carries on into the next node in the same cycle, and the heads leave
        in stream order with at most one copy for a port in a cycle.
      - ``+test=workload``, 8,000 copies per 1,000 cycles for each split, and
-       the one-copy-a-port assertion (planned)
+       the one-copy-a-port assertion of ``tb/top/mre_port_checker.sv``
    * - R4
      - A relinking mistake makes the list A, X, B, X. The walk stops at 2,048
        nodes without a last node, no slice returns a count, the release unit
@@ -62,7 +65,7 @@ to be named. The outcomes that the tests check are given in
      - medium
      - A walk that ends on the node limit or on a node parity error sends one
        more node with drop and last set.
-     - ``+test=errors``, walker testbench (planned)
+     - ``+test=errors``, walker ``+test=errors``
    * - R5
      - A table write waits for its core-side slot, a two-cycle fabric reset
        returns the slave to idle, and a read in the first cycle after the
@@ -73,7 +76,7 @@ to be named. The outcomes that the tests check are given in
      - The core side copies address and data when it takes a request. A busy
        flag is synchronized to ``clk_fabric``, and after a fabric reset a new
        access waits until the core side shows neither busy nor acknowledge.
-     - ``+test=fabric_reset`` (planned)
+     - ``+test=fabric_reset``
    * - R6
      - Group G is node 100 then node 101. The walker has issued node 100 and
        holds node 101 while credits stay at zero for 500 cycles. Software
@@ -82,7 +85,7 @@ to be named. The outcomes that the tests check are given in
      - medium
      - A ``FENCE`` register and ``STATUS.fence_pending``, with the software
        sequence unlink, fence, poll, reuse.
-     - ``+test=fence`` (planned)
+     - ``+test=fence``, walker ``+test=fence``
    * - R7
      - The link of port 3 fails and the queue manager holds
        ``port_ready[3]`` low. The copy at its lane head waits, the slice's
@@ -93,7 +96,7 @@ to be named. The outcomes that the tests check are given in
        already counted the waiting copy. The queue manager must keep the
        ready of a port that is down high and discard its copies, as the
        interface and the integration notes state.
-     - ``+test=stall``, one ready low for 10,000 cycles (planned)
+     - ``+test=stall``, one ready low for 10,000 cycles
    * - R8
      - Pin registers capture a NONSEQ read at the end of its address phase,
        so HREADYOUT can change only a cycle later. The first data-phase cycle
@@ -102,7 +105,7 @@ to be named. The outcomes that the tests check are given in
      - The AHB-Lite inputs go straight to the slave's address-phase
        registers within the 50% budget, and the slave's HREADYOUT, HRESP and
        HRDATA flip-flops drive the pins.
-     - ``+test=ahb`` (planned)
+     - ``+test=ahb``
    * - R9
      - Every pin of ``fakeram_256x64`` is on one 42 um edge, on M4. In two rows
        of four, no pin edge can face a channel running east to west, and the
@@ -112,8 +115,9 @@ to be named. The outcomes that the tests check are given in
        north row is mirrored so that the address ends meet at a central gap.
        The next pointer and last flag use read-data bits 63 to 52, nearest the
        address pins. The farthest loop pin is then about 58 um away.
-     - ``scripts/check_floorplan.tcl`` and ``scripts/loop_slack.tcl``
-       (planned)
+     - ``scripts/check_floorplan.tcl`` (bank orientation and facing) and
+       ``scripts/loop_slack.tcl`` (node-loop slack of the placed and routed
+       walker)
    * - Not taken
      - The 65% output budget on the copy lanes was held to be out of reach
        once the top's lane registers are balanced to the partitions' clock
@@ -134,7 +138,8 @@ to be named. The outcomes that the tests check are given in
      - Each reset passes a two-stage synchronizer with no asynchronous clear,
        so both edges are synchronized. The clock must run during reset.
      - the sign-off crossings check of each reset (the raw reset reaches only
-       its synchronizer), and ``+test=core_reset`` (planned)
+       its synchronizer), ``+test=core_reset`` and the four-state reset run
+       (``make four-state``)
    * - R11
      - The fence clears when the marked packets' walks end, while a slice
        still holds one of their nodes behind a port that is not ready.
@@ -145,7 +150,8 @@ to be named. The outcomes that the tests check are given in
      - ``fence_pending`` clears only when all four slices have returned the
        copy counts of all marked packets, and interface entries come under
        the reuse rule.
-     - ``+test=fence`` (planned)
+     - ``+test=fence``, walker ``+test=fence`` (the fence stays set while the
+       counts of stalled packets are outstanding)
    * - R12
      - A master issues a NONSEQ write in the first cycle after
        ``rst_fabric_n`` rises, while the slave is still in its internal reset
@@ -154,7 +160,7 @@ to be named. The outcomes that the tests check are given in
      - high
      - The slave resets HREADYOUT to 0 and raises it only after its internal
        reset has ended, and the system keeps ``ahb_hready`` low until then.
-     - ``+test=fabric_reset`` (planned)
+     - ``+test=fabric_reset`` (``ahb_hreadyout`` low through the reset)
    * - R13
      - Copies 0 and 1 of slice s head lane queues 0 and 1. The port of copy 1
        is not ready, so copy 0 leaves alone. Copy 2 then heads queue 0 beside
@@ -163,4 +169,16 @@ to be named. The outcomes that the tests check are given in
      - high
      - A swap multiplexer ahead of the lane output registers puts the older
        of two departing copies on lane 2s, and a lone copy on lane 2s as well.
-     - ``+test=order``, ``+test=stall`` (planned)
+     - ``+test=order``, ``+test=stall``, and the lane-order check of the
+       scoreboard
+   * - R14
+     - Found by the four-state run of the routed top. Both resets are held
+       for four cycles of their own clocks at power-up. The fabric half of
+       the register bridge is cleared by the core reset through a three-edge
+       synchronizer, so the core domain leaves reset first and takes an
+       unknown request, which becomes a register access with undefined
+       address and data.
+     - medium
+     - Each reset must be held for at least 20 ns, which the interface now
+       states, so the bridge is idle before the core domain leaves reset.
+     - ``make four-state-netlist`` with 20 ns resets

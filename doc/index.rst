@@ -30,8 +30,12 @@ team that integrates it.
      - the top level
    * - `Floorplan <floorplan.rst>`__
      - outline, partitions, macros, pins and power grid
+   * - `Clocking <clocking.rst>`__
+     - the clock trees of each level and how the top is balanced
    * - `Constraints <constraints.rst>`__
      - clocks, port delays and exceptions, by mode
+   * - `Post-layout checks <checks.rst>`__
+     - scan shift, four-state reset and flat timing, with their results
    * - `Integration notes <integration.rst>`__
      - what the chip must provide around the engine
    * - `Design review <design_review.rst>`__

@@ -55,7 +55,7 @@ partitions, and the slice is placed four times.
      - the five partitions
      - M1 to M7
 
-The engine therefore has about 118,000 placed cells and 32 macros. M8 and M9
+The plan was about 118,000 placed cells and 32 macros. M8 and M9
 carry the top's power grid. The walker is described in `Walker <walker.rst>`__,
 the slice in `Slice <slice.rst>`__ and the top level in `Top <top.rst>`__.
 
@@ -71,7 +71,14 @@ value from 8 to 20 that brings the total of placed cells (the walker, four
 slices and the top's own logic) nearest 118,000. Throughput must hold at any
 depth in that range, so the choice affects size alone.
 
-The chosen value is to be set after the first synthesis.
+The first synthesis at depth 16 gave 9,757 cells for the walker, 10,964 for
+a slice and 4,722 for the top's own logic, about 58,000 in all, half the plan.
+``LANE_DEPTH`` is therefore 20, the largest accepted value. At depth 20 a slice
+synthesizes to 12,022 cells and the engine to about 62,700, and after the
+clock trees, repair and port buffers the placed total is about 107,000
+(walker 12,809, each slice 20,281, top 13,206, in the first routed pass
+recorded in ``runs/``). The planned sizes stand corrected by these figures.
+Nothing is added to reach a size.
 
 Units
 -----
@@ -224,7 +231,18 @@ shift   1            both at 100 MHz (10 ns)          scan shift through 23 chai
 ======  ===========  ===============================  ==============================
 
 A scan chain holds flip-flops of one clock domain only, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. The chains are stitched by location after global
+placement, so their lengths follow the layout. In the first routed pass they
+were:
+
+======  ======================  ==========  =============
+Chains  Registers               Clock       Length
+======  ======================  ==========  =============
+0-3     walker                  clk_core    631 or 632
+4-19    slice s, chains 0 to 3  clk_core    1,483
+20-21   top                     clk_core    991 or 992
+22      top                     clk_fabric  108
+======  ======================  ==========  =============
 
 Pipeline
 --------
@@ -496,14 +514,15 @@ cycle-accurate at the walker's ports and transaction-accurate at the top's.
 The walker has a separate testbench (``tb/walker/mre_walker_tb.sv``), which
 compares each walker output in each cycle with the model and prints
 ``FIGURE walk_nodes_per_1000_cycles``. The walker must reach 1,000, one node a
-cycle. Its runs are still to be named.
+cycle. Its runs are ``+test=sustain`` (the figure), ``+test=back_to_back``,
+``+test=random``, ``+test=head_rows``, ``+test=errors``, ``+test=fence``,
+``+test=reset`` and ``+test=tables``, described in `Walker <walker.rst>`__.
 
 The top testbench is written from `Interface <interface.rst>`__, apart from
 the RTL and by a different author. It checks the copies of each port in order,
 each release, the registers and each reset, and it tests the slices where
 they stand. In all runs, assertions check that no port gets two copies in one cycle
-and that ``lane_valid[2s+1]`` is never high without ``lane_valid[2s]``. All its
-runs are planned.
+and that ``lane_valid[2s+1]`` is never high without ``lane_valid[2s]``.
 
 .. list-table::
    :header-rows: 1
@@ -558,10 +577,11 @@ The project's scripts in ``scripts/`` cover what sign-off does not
 measure. ``scripts/check_floorplan.tcl`` holds the placed design and the flow's
 settings to the floorplan and scan targets (utilization, keep-outs, pin sides,
 macro orientation, chains, routing layers), and ``scripts/loop_slack.tcl``
-reports the node-loop slack of each run. Further scripts are planned for the
-skew and insertion delay, the SLVT share, flat timing across the levels, a scan
-shift simulation through every chain, and a four-state simulation in which no
-control output is unknown after reset.
+reports the node-loop slack of each run. ``scripts/layout_figures.tcl``
+reports utilization, the SLVT share, skew and insertion delay, and the checks
+in `Post-layout checks <checks.rst>`__ cover flat timing across the levels, a
+scan shift simulation through every chain, and a four-state simulation in
+which no control output is unknown after reset.
 
 Each level is signed off with its configuration in ``signoff/``
 (``mre_walker``, ``mre_slice`` and ``mre_top``) with the specification's
