@@ -160,6 +160,24 @@ M8 to M9 vias 0.114 um. The VDD and VSS straps on M8 and M9 stand 1.0 um
 apart, because the spacing rule of those layers asks 1.0 um between wires
 wider than 1 um that run side by side for 1.8 um or more.
 
+Bumps
+~~~~~
+
+The top is fed from flip-chip bumps on M9, and the static IR drop is judged
+with the supply entering only there. The bumps stand on a checkerboard of
+50 um pitch, centred on the die, with VDD where the row and column numbers
+add up to an even number and VSS elsewhere. Each bump is moved in x onto the
+nearest M9 strap of its own rail, which is never more than 11 um away. A pad
+is 16 um across, so each bump feeds its strap at three points 7 um apart.
+On the die of the first routed pass this gives 5 rows of 12 bumps, 30 for
+each rail. ``scripts/bump_sources.py`` derives the feed points from the
+routed DEF and writes them, with the power workload, to
+``signoff/mre_top_power.toml`` (``make bump-sources``).
+
+The drop is shared between the levels because it adds up: at most 2% of the
+supply in the top's grid and 1% in each partition's own grid, which is fed
+at its supply pins.
+
 Scan
 ----
 

@@ -73,3 +73,7 @@ run-picture: $(BUILD)/mre_top/6_final.odb
 	@$(call flow_env,mre_top) PICTURE_STAGE=6_final PICTURE_PIXELS=640 PICTURE_OUT=runs/mre_top_final.png \
 	 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/mre_top/run_picture.log 2>&1 || \
 	 { tail -5 $(BUILD)/mre_top/run_picture.log; exit 1; }
+
+# bump feed points of the top, from its routed DEF
+bump-sources: $(BUILD)/mre_top/6_final.def
+	@python3 scripts/bump_sources.py --def $(BUILD)/mre_top/6_final.def --out signoff/mre_top_power.toml

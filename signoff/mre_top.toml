@@ -1,5 +1,5 @@
 # Kasungu-MRE top level
-include = "signoff/mre_top.limits.toml"
+include = ["signoff/mre_top.limits.toml", "signoff/mre_top_power.toml"]
 design = "designs/mre_top.json"
 
 # Corner views of the partitions. Before the typical and fast views exist,
@@ -77,5 +77,3 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and passes a two-stage synchronizer in every domain that it reaches"
 
-[power]
-workload = "test=workload"
