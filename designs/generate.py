@@ -93,7 +93,7 @@ def main():
         "seconds": 40, "timescale": "1ns/1ps", "plusargs": TOP_RUNS, "instance": "dut.u_slice0",
     }
     slice_design = design("mre_slice", slice_files, [core], partition_reset, slice_bench,
-                          top_model, ["fakeram_256x128", "fakeregfile_64x64"])
+                          top_model, ["fakeram_256x128", "fakeregfile_64x64", "fakeram_256x64"])
 
     # top, with the partitions as hardened blocks
     top_bench = {

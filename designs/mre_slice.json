@@ -72,7 +72,8 @@
   "model": "model/top/mre_top_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

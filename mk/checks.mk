@@ -3,7 +3,7 @@
 LEVELS := mre_walker mre_slice mre_top
 CHECK_DIR := build/checks
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test function-checks early-checks flow-checks
 
@@ -77,3 +77,57 @@ run-picture: $(BUILD)/mre_top/6_final.odb
 # bump feed points of the top, from its routed DEF
 bump-sources: $(BUILD)/mre_top/6_final.def
 	@python3 scripts/bump_sources.py --def $(BUILD)/mre_top/6_final.def --out signoff/mre_top_power.toml
+
+# Whole sign-off of every level from a clean checkout, then the project's
+# own checks. Partitions come first, because the top's levels check needs
+# their passing runs.
+SIGNOFF_DIR := build/signoff-all
+OPENROAD_SCRIPT := openroad -no_init -no_splash -exit
+
+.PHONY: signoff signoff-levels own-checks
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: building every level to GDS"
+	@$(call record_to,$(SIGNOFF_DIR),gds,$(MAKE) --no-print-directory gds handoff bump-sources)
+	@$(MAKE) --no-print-directory -k signoff-levels own-checks || true
+	@echo "signoff:"
+	@cat $(SIGNOFF_DIR)/*.result
+	@passed=$$(cat $(SIGNOFF_DIR)/*.result | grep -c ' PASS$$'); \
+	 failed=$$(cat $(SIGNOFF_DIR)/*.result | grep -c ' FAIL$$'); \
+	 echo "$$passed passed, $$failed failed"; \
+	 test "$$failed" -eq 0
+
+define record_to
+	if $(3) > $(1)/$(2).log 2>&1; then \
+	  echo "$(2) PASS" > $(1)/$(2).result; \
+	else \
+	  echo "$(2) FAIL" > $(1)/$(2).result; \
+	  tail -n 30 $(1)/$(2).log; \
+	fi; \
+	echo "signoff: $(2) done: $$(cat $(1)/$(2).result)"
+endef
+
+# A level passes only on SIGNOFF PASS; OPEN leaves it listed as failed.
+signoff-levels:
+	@for level in mre_walker mre_slice mre_top; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/signoff-$$level.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_DIR)/signoff-$$level.log; \
+	  if tail -n 1 $(SIGNOFF_DIR)/signoff-$$level.log | grep -q '^SIGNOFF PASS'; then \
+	    echo "signoff-$$level PASS" > $(SIGNOFF_DIR)/signoff-$$level.result; \
+	  else \
+	    echo "signoff-$$level FAIL" > $(SIGNOFF_DIR)/signoff-$$level.result; \
+	  fi; \
+	done
+
+own-checks:
+	@$(call record_to,$(SIGNOFF_DIR),scan-shift,$(MAKE) --no-print-directory scan-shift)
+	@$(call record_to,$(SIGNOFF_DIR),four-state,$(MAKE) --no-print-directory four-state four-state-netlist)
+	@$(call record_to,$(SIGNOFF_DIR),flat-timing,$(MAKE) --no-print-directory -j4 flat-timing)
+	@for level in $(LEVELS); do \
+	  $(call record_to,$(SIGNOFF_DIR),floorplan-$$level,CHECK_LEVEL=$$level CHECK_LAYOUT=build/$$level/6_final.def $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl); \
+	  $(call record_to,$(SIGNOFF_DIR),figures-$$level,FIGURES_LEVEL=$$level FIGURES_LAYOUT=build/$$level/6_final.def FIGURES_SPEF=build/$$level/6_final.spef $(OPENROAD_SCRIPT) scripts/layout_figures.tcl); \
+	done
+	@$(call record_to,$(SIGNOFF_DIR),loop-walker,LOOP_LAYOUT=build/mre_walker/6_final.def LOOP_SPEF=build/mre_walker/6_final.spef $(OPENROAD_SCRIPT) scripts/loop_slack.tcl)

@@ -24,6 +24,12 @@ model = ["model/macros/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.sv"]
 
+# The walker's node banks are not in the slice, but the top bench that tests
+# the slice where it stands simulates the walker's RTL with them.
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

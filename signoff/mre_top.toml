@@ -53,6 +53,12 @@ model = ["model/macros/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.sv"]
 
+# AHB-Lite transfer type bit 0 tells NONSEQ from SEQ and IDLE from BUSY.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only ahb_htrans[1] decides whether a transfer is taken"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -92,13 +92,23 @@ module mre_slice_departure
 
   assign lane_data = {lane_young, lane_old};
 
+  // Judge the assertions only once a reset has acted, since a simulation
+  // may start from any state. Nothing but the assertions reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // departure rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     leave_old |-> ready_register[old_copy[COPY_PORT_LSB +: 4]]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     leave_young |-> ready_register[young_copy[COPY_PORT_LSB +: 4]]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid[1] |-> lane_valid[0]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) lane_valid[1] |-> lane_valid[0]);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     lane_valid[1] |-> lane_data[COPY_PORT_LSB +: 4] != lane_data[COPY_W + COPY_PORT_LSB +: 4]);
 
 endmodule

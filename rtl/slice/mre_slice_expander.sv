@@ -352,9 +352,19 @@ module mre_slice_expander
     end
   end
 
+  // Judge the assertions only once a reset has acted, since a simulation
+  // may start from any state. Nothing but the assertions reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // buffer occupancy
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     node_write |-> count < COUNT_BITS'(BUFFER_DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_valid[1] |-> copy_valid[0]);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) copy_valid[1] |-> copy_valid[0]);
 
 endmodule

@@ -104,8 +104,18 @@ module mre_slice_lane_queue
     end
   end
 
+  // Judge the assertions only once a reset has acted, since a simulation
+  // may start from any state. Nothing but the assertions reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // occupancy checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write |-> count < COUNT_BITS'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read |-> head_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) write |-> count < COUNT_BITS'(DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read |-> head_valid);
 
 endmodule

@@ -240,10 +240,15 @@ module mre_slice_lookup
   assign context_index = select_context;
   assign source_mask = (context_src_port[5:4] == slice_number) ? (16'd1 << context_src_port[3:0]) : 16'd0;
 
-  // merge the written entry into the row read a cycle earlier
+  // merge the written entry into the row read a cycle earlier, with constant selects
   always_comb begin
-    bank_wdata = row;
-    bank_wdata[32*select_l3_if[1:0] +: 32] = table_wdata;
+    for (int e = 0; e < 4; e++) begin
+      if (select_l3_if[1:0] == e[1:0]) begin
+        bank_wdata[32*e +: 32] = table_wdata;
+      end else begin
+        bank_wdata[32*e +: 32] = row[32*e +: 32];
+      end
+    end
   end
 
   // check stage
@@ -327,9 +332,19 @@ module mre_slice_lookup
 
   assign unused_ok = node_first;
 
+  // Judge the assertions only once a reset has acted, since a simulation
+  // may start from any state. Nothing but the assertions reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Reservations cover every node between the node queue and the expander.
   // The checks wait for a known reset, because the reset register is unknown
   // before its first clock edge in a four-state simulation.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= BUFFER_BITS'(BUFFER_DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) reserved <= BUFFER_BITS'(BUFFER_DEPTH));
 
 endmodule

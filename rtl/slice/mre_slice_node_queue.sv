@@ -53,9 +53,19 @@ module mre_slice_node_queue
   assign node_data = read_data[NODE_FIELDS_W-1:0];
   assign unused_ok = ^read_data[63:NODE_FIELDS_W];
 
+  // Judge the assertions only once a reset has acted, since a simulation
+  // may start from any state. Nothing but the assertions reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the walker holds a credit for every stored node
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     bcast_valid |-> write_pointer - read_pointer != 7'd64);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read |-> node_available);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read |-> node_available);
 
 endmodule
