@@ -124,6 +124,7 @@ module mre_top_tb;
   longint      window_copies;
   longint      window_accepts;
   longint      slice_copies[SLICES];
+  longint      quarter_copies[SLICES][4];
   bit          order_log_on;
   longint      order_cycle[$];
   logic [1:0]  order_valid[$];
@@ -317,6 +318,7 @@ module mre_top_tb;
           if (lane_valid[lane]) begin
             board.copy_word(s, lane_data[lane*COPY_W +: COPY_W], $realtime);
             slice_copies[s]++;
+            quarter_copies[s][int'(lane_data[lane*COPY_W + COPY_L3_IF_LSB + 10 +: 2])]++;
           end
         end
       end
@@ -790,11 +792,13 @@ module mre_top_tb;
     check_errors(4'h0, none);
   endtask
 
-  // measure throughput on groups of eight interfaces with four ports in every slice
+  // measure throughput on groups of eight interfaces with four ports in every slice, then with
+  // nodes of three and five ports in turn, so that nodes end halfway through a cycle
 
   task automatic test_workload();
     int lower_counts[3];
-    int figures[3];
+    int figures[4];
+    string names[4];
     int lowest;
     lower_counts[0] = 2;
     lower_counts[1] = 3;
@@ -813,14 +817,30 @@ module mre_top_tb;
       end
       for (int i = 0; i < 8; i++) set_node(64 * k + 8 + i, i == 7, 64 * k + 9 + i, 'h100 + 16 * k + i);
       set_head(16 + k, 64 * k + 8);
+      names[k] = $sformatf("split %0d and %0d", lower_counts[k], 4 - lower_counts[k]);
     end
+
+    // three ports in ports 0 to 6 and five in ports 7 to 14, alternating node by node and slice by slice
+    for (int i = 0; i < 8; i++) begin
+      logic [63:0] ports;
+      ports = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        if ((i + s) % 2 == 0) for (int j = 0; j < 3; j++) ports[16*s + (i + s + 2 * j) % 7] = 1'b1;
+        else for (int j = 0; j < 5; j++) ports[16*s + 7 + (i + s + 3 * j) % 8] = 1'b1;
+        if ($countones(ports[16*s +: 16]) != ((i + s) % 2 == 0 ? 3 : 5)) abort("workload node ports overlap");
+      end
+      set_interface('h130 + i, ports);
+    end
+    for (int i = 0; i < 8; i++) set_node(64 * 3 + 8 + i, i == 7, 64 * 3 + 9 + i, 'h130 + i);
+    set_head(19, 64 * 3 + 8);
+    names[3] = "alternating 3 and 5";
     start_engine();
     traffic_source = 1;
     note("tables written, engine enabled");
 
-    // send 100 packets of each split back to back
+    // send 100 packets of each pattern back to back
     $display("FIGURE traffic_start_ns %0d", longint'($realtime));
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       int groups[$];
       int seen_before;
       groups.push_back(16 + k);
@@ -833,16 +853,18 @@ module mre_top_tb;
       wait_cycles(1000);
       window_open = 1'b0;
       figures[k] = int'(window_copies);
-      note($sformatf("split %0d and %0d: %0d copies in 1000 cycles", lower_counts[k], 4 - lower_counts[k],
-                     figures[k]));
+      note($sformatf("%s: %0d copies in 1000 cycles", names[k], figures[k]));
       settle();
     end
 
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
     lowest = figures[0];
-    for (int k = 1; k < 3; k++) if (figures[k] < lowest) lowest = figures[k];
+    for (int k = 1; k < 4; k++) if (figures[k] < lowest) lowest = figures[k];
     $display("FIGURE copies_per_1000_cycles %0d", lowest);
-    if (lowest < 8000) fail($sformatf("workload gives %0d copies per 1000 cycles, below 8000", lowest));
+    for (int k = 0; k < 4; k++) begin
+      if (figures[k] < 8000) fail($sformatf("workload %s gives %0d copies per 1000 cycles, below 8000", names[k],
+                                            figures[k]));
+    end
     check_no_errors();
   endtask
 
@@ -1069,6 +1091,51 @@ module mre_top_tb;
     end
     wait_cycles(100);
     settle();
+    check_no_errors();
+
+    // write and read an entry in each quarter of the interface table in every slice, a value then its complement
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int q = 0; q < 4; q++) begin
+          logic [31:0] value;
+          value = 32'hA5C3_0F96 ^ {4'(s), 4'(q), 24'h5A5A5A} ^ {20'h0, 12'(q * 'h111 + s)};
+          if (round == 1) value = ~value;
+          interface_write(s, 'h400 * q + 'h0A5, value);
+          interface_write(s, 'h400 * q + 'h35A, $urandom);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int q = 0; q < 4; q++) begin
+          interface_check(s, 'h400 * q + 'h0A5);
+          interface_check(s, 'h400 * q + 'h35A);
+        end
+      end
+    end
+    note("interface entries in every quarter read back");
+
+    // send lists that name interfaces in every quarter
+    for (int q = 0; q < 4; q++) begin
+      set_interface('h400 * q + 'h0A5, random_ports(4, 1));
+      set_interface('h400 * q + 'h35A, random_ports(4, 1));
+    end
+    for (int s = 0; s < SLICES; s++) for (int q = 0; q < 4; q++) quarter_copies[s][q] = 0;
+    set_list('h20, 'h180, '{'h0A5, 'h4A5, 'h8A5, 'hCA5});
+    set_list('h21, 'h188, '{'hF5A, 'hB5A, 'h75A, 'h35A});
+    set_list('h22, 'h190, '{'h8A5});
+    set_list('h23, 'h198, '{'hCA5, 'h8A5, 'hB5A, 'h0A5, 'hF5A});
+    set_list('h24, 'h1A0, '{'hB5A});
+    groups = '{'h20, 'h21, 'h22, 'h23, 'h24};
+    traffic(groups, 200);
+    wait_idle();
+    board.drain($realtime);
+    for (int s = 0; s < SLICES; s++) begin
+      note($sformatf("slice %0d: %0d, %0d, %0d and %0d copies on interfaces of quarters 0 to 3", s,
+                     quarter_copies[s][0], quarter_copies[s][1], quarter_copies[s][2], quarter_copies[s][3]));
+      for (int q = 0; q < 4; q++) begin
+        if (quarter_copies[s][q] == 0) fail($sformatf("slice %0d sends no copy on interfaces %03h to %03h", s,
+                                                      'h400 * q, 'h400 * q + 'h3FF));
+      end
+    end
     check_no_errors();
   endtask
 
@@ -1749,7 +1816,10 @@ module mre_top_tb;
     window_open = 1'b0;
     window_copies = 0;
     window_accepts = 0;
-    for (int s = 0; s < SLICES; s++) slice_copies[s] = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_copies[s] = 0;
+      for (int q = 0; q < 4; q++) quarter_copies[s][q] = 0;
+    end
     order_log_on = 1'b0;
     bus_busy = 1'b0;
     bus_active = 1'b0;
