@@ -1,4 +1,21 @@
 name,figure,value
+mre_slice,bench_copies_per_1000_cycles,8000
+mre_slice,bench_cycles,15098
+mre_slice,bench_descriptors_per_1000_cycles,1000
+mre_slice,bench_traffic_end_ns,17629
+mre_slice,bench_traffic_start_ns,9830
+mre_slice,cell_area_um2,3573.57
+mre_slice,core_area_um2,15415.7
+mre_slice,die_area_um2,15957.1
+mre_slice,excepted_endpoints,0
+mre_slice,exceptions,2
+mre_slice,hold_slack_ns,0.004778
+mre_slice,period_ns,1.176
+mre_slice,power_mw,24.1666
+mre_slice,setup_slack_ns,0.023241
+mre_slice,synth_cells,12017
+mre_slice,timed_endpoints,25574
+mre_slice,wire_length_um,195405
 mre_walker,bench_walk_nodes_per_1000_cycles,1000
 mre_walker,cell_area_um2,1842.27
 mre_walker,core_area_um2,25393
