@@ -85,6 +85,24 @@ them is an estimate.
      - 0
      - 0
      - 52.2% (sign-off)
+   * - slice sign-off
+     - 5c46854 (layout of c9fa1b7, netlist unchanged)
+     - mre_slice
+     - whole sign-off, PASS
+     - +23.2 / 0 (sign-off)
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 61.8% (sign-off)
+   * - `top sign-off, first run <2026-12-20-top-signoff-first.rst>`__
+     - c9fa1b7
+     - mre_top
+     - whole sign-off, FAIL
+     - +86.8 / 0 (sign-off)
+     - +4.1 (sign-off)
+     - 0
+     - 0, deck: 4 classes beyond stock
+     - 61.5% (sign-off)
 
 Records
 -------
@@ -93,3 +111,4 @@ Records
 - `Walker mutants on the RTL as read for mutation <2026-12-20-walker-mutant-reading.rst>`__
 - `First routed pass <2026-12-20-first-routed-pass.rst>`__
 - `Walker sign-off <2026-12-20-walker-signoff.rst>`__
+- `Top sign-off, first run <2026-12-20-top-signoff-first.rst>`__
