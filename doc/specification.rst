@@ -590,6 +590,18 @@ with each run's loop slack and reference-model match recorded in ``runs/``. The
 review of the architecture and the test or run that covers each finding are
 listed in `Design review <design_review.rst>`__.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c7497de, after the first whole sign-off of every
+level. The last changes before the freeze came from the sign-off runs: the
+fence counters take registered handshakes (a setup miss at the descriptor
+port), the head and interface rows are merged with constant part-selects (a
+mismatch in the RTL as read for mutation), and the slice assertions wait for
+a reset (gate-level runs from random starts). From now on an RTL change needs
+a reason from a report, a review or a failing test, and continuous
+integration checks coverage and mutants on every landing.
+
 ECO provisions
 --------------
 

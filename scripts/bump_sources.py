@@ -2,9 +2,10 @@
 """Bump feed points of the top's supply grid, written as the sign-off power table.
 
 The top is fed from flip-chip bumps on M9. The bumps stand on a checkerboard
-of 50 um pitch, VDD where the row and column add up to an even number, and
-each bump is moved in x onto the nearest M9 strap of its own rail. A bump pad
-is 16 um across, so each bump feeds its strap at three points 7 um apart.
+of 50 um pitch, VDD where the row and column add up to an even number. A bump
+pad is 16 um across and joins every M9 strap of its own rail that lies wholly
+under it, so each bump feeds each of those straps at points 2 um apart along
+the pad.
 """
 import argparse
 import re
@@ -12,8 +13,8 @@ import sys
 
 PITCH_UM = 50.0
 PAD_UM = 16.0
-POINT_STEP_UM = 7.0
-SNAP_LIMIT_UM = 12.0
+POINT_STEP_UM = 2.0
+POINTS_PER_STRAP = 8
 
 
 def read_def(path):
@@ -26,10 +27,10 @@ def read_def(path):
         net = block.split()[0]
         if net not in straps:
             continue
-        for x0, y0, x1, y1 in re.findall(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
+        for width, x0, y0, x1, y1 in re.findall(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
             if x0 != x1:
                 sys.exit(f"bump_sources: M9 strap of {net} is not vertical")
-            straps[net].append((int(x0) / units, int(y0) / units, int(y1) / units))
+            straps[net].append((int(x0) / units, int(width) / units, int(y0) / units, int(y1) / units))
     return die, straps
 
 
@@ -60,18 +61,24 @@ def main():
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
             x_bump = x_first + column * PITCH_UM
             y_bump = y_first + row * PITCH_UM
-            x_strap, y_low, y_high = min(straps[net], key=lambda strap: abs(strap[0] - x_bump))
-            if abs(x_strap - x_bump) > SNAP_LIMIT_UM:
-                sys.exit(f"bump_sources: FAIL no {net} strap within {SNAP_LIMIT_UM} um of the bump at {x_bump:.1f}")
+            # the straps of the rail that lie wholly under the pad
+            under = [strap for strap in straps[net] if abs(strap[0] - x_bump) + strap[1] / 2 <= PAD_UM / 2]
+            if not under:
+                sys.exit(f"bump_sources: FAIL no {net} strap under the bump at ({x_bump:.1f}, {y_bump:.1f})")
             bumps[net] += 1
-            for step in (-1, 0, 1):
-                y = min(max(y_bump + step * POINT_STEP_UM, y_low), y_high)
-                points[net].append((x_strap, y))
+            # points along the pad, centred on the bump
+            for x_strap, _, y_low, y_high in sorted(under):
+                for step in range(POINTS_PER_STRAP):
+                    y = y_bump + (step - (POINTS_PER_STRAP - 1) / 2) * POINT_STEP_UM
+                    y = min(max(y, y_low), y_high)
+                    if (x_strap, y) not in points[net]:
+                        points[net].append((x_strap, y))
 
     with open(args.out, "w") as out:
         out.write("# Top-level power: workload and bump feed points\n")
         out.write("# Written by scripts/bump_sources.py from the top's routed DEF; do not edit.\n")
-        out.write(f"# {rows} x {columns} bumps at {PITCH_UM:g} um, {PAD_UM:g} um pads, three points each.\n\n")
+        out.write(f"# {rows} x {columns} bumps at {PITCH_UM:g} um, {PAD_UM:g} um pads, {POINTS_PER_STRAP} points {POINT_STEP_UM:g} um apart\n")
+        out.write("# on each strap of the rail under a pad.\n\n")
         out.write("[power]\n")
         out.write('workload = "test=workload"\n')
         out.write('from_ns = "traffic_start_ns"\n')
