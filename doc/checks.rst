@@ -234,3 +234,58 @@ test capture. The four-state bench drives idle inputs only, so an unknown that
 needs traffic to reach an output is not seen. The flat runs read the
 memories' typical views at both corners, so their paths through the memories
 are estimates, and crosstalk is not analyzed.
+
+Static IR drop with distributed partition currents
+--------------------------------------------------
+
+``scripts/ir_partitions.tcl`` runs in openroad and computes the top's static
+drop on each rail. It reads ``build/mre_top/6_final.def`` with the LEFs of
+the layout flow, sets the layer resistances that the sign-off command's IR
+check uses, and takes each cell's power from ``power/instances.tsv`` of the
+top's sign-off run. By default that is the newest run under
+``build/signoff`` that read the same DEF. A run of another layout serves only
+when it names at least 98% of the cells, and the script says so. Each
+partition draws the ``power_mw`` of its own run in ``build/signoff/mre_walker``
+and ``build/signoff/mre_slice``. Each rail is fed at the bump points of
+``signoff/mre_top_power.toml`` alone. The check fails when the drop on a rail
+exceeds 2.0% of 0.7 V (``IR_LIMIT`` sets another limit), and also on a
+missing input, an unparsed line or a solver error. It prints each rail's
+worst drop with its place, and the worst point on each partition's pins.
+
+The sign-off command's solver joins all of a partition's current in one node,
+which it ties to the centre of each supply pin shape. The walker's whole
+current then enters the top's grid on one line across the middle of its
+250 um M6 pins, and each slice's on one line across its M5 pins. That model
+reads 6.61% on ``VDD`` and 6.00% on ``VSS`` for this layout. In the chip, the
+current leaves each pin at every via of the partition's own straps, which
+cross it every 5.4 um. The script therefore keeps each pin shape as a wire of
+the rail and takes the partition off the rail. It places a terminal cell every
+5.4 um along each pin shape, and the partition's current is shared evenly
+among them. No current passes between two pins inside a partition, so the
+model errs on the high side.
+
+``make -j2 ir-partitions`` runs one session for each rail and writes the logs
+and voltage files under ``build/post/ir/``. ``IR_RUN`` names another sign-off
+run of the top.
+
+The latest run read the DEF whose MD5 sum begins with ``2d35d00d``, with the
+cell powers of the sign-off run of that DEF (4.73 mW in the top's cells), the
+walker at 47.56 mW and each slice at 24.17 mW. The walker's current was
+spread over 874 points on each rail and each slice's over 544.
+
+====  ==========  =====  ============================  ===============
+Rail  Worst drop  Share  Worst place (um)              Slice pins
+====  ==========  =====  ============================  ===============
+VDD   12.21 mV    1.74%  walker pin, (511.81, 146.70)  2.46 to 2.78 mV
+VSS   10.73 mV    1.53%  walker pin, (457.81, 151.71)  2.72 to 2.97 mV
+====  ==========  =====  ============================  ===============
+
+Both rails pass. ``make -j2 ir-partitions`` took 128 s, each session about
+2 minutes, most of it spent building the solver's network. One session for
+both rails takes about 5 minutes.
+
+The check was seen to fail three ways. With ``IR_LIMIT=1.0`` the ``VDD``
+session reported 1.74% over the limit and failed. A copy of the bump file
+without the ``VSS`` points failed before reading the layout, because ``VSS``
+had no feed point. The first sign-off run of the top, from an older DEF, left
+25539 of 205698 cells without a power, and the run failed.

@@ -131,3 +131,24 @@ own-checks:
 	  $(call record_to,$(SIGNOFF_DIR),figures-$$level,FIGURES_LEVEL=$$level FIGURES_LAYOUT=build/$$level/6_final.def FIGURES_SPEF=build/$$level/6_final.spef $(OPENROAD_SCRIPT) scripts/layout_figures.tcl); \
 	done
 	@$(call record_to,$(SIGNOFF_DIR),loop-walker,LOOP_LAYOUT=build/mre_walker/6_final.def LOOP_SPEF=build/mre_walker/6_final.spef $(OPENROAD_SCRIPT) scripts/loop_slack.tcl)
+	@$(call record_to,$(SIGNOFF_DIR),ir-partitions,$(MAKE) --no-print-directory -j2 ir-partitions)
+
+# Static IR drop of the top with each partition's current spread along its
+# supply pins, one session per rail; make -j2 ir-partitions runs them side by
+# side. IR_RUN may name the top's sign-off run that gives the cell powers; by
+# default the script takes the newest run of the same DEF.
+IR_RAIL_NAMES := VDD VSS
+
+.PHONY: ir-partitions
+
+ir-partitions: $(addprefix ir-partitions-,$(IR_RAIL_NAMES))
+
+ir-partitions-%:
+	@mkdir -p $(BUILD)/post/ir
+	@echo "ir-partitions: $* of build/mre_top/6_final.def"
+	@$(call flow_env,mre_top) IR_LAYOUT=$(BUILD)/mre_top/6_final.def $(if $(IR_RUN),IR_RUN=$(IR_RUN)) IR_RAILS=$* IR_OUT=$(BUILD)/post/ir \
+	 $(OPENROAD_SCRIPT) scripts/ir_partitions.tcl > $(BUILD)/post/ir/$*.log 2>&1; \
+	 status=$$?; \
+	 grep '^ir_partitions:' $(BUILD)/post/ir/$*.log; \
+	 test $$status -eq 0 && grep -q '^ir_partitions: passed' $(BUILD)/post/ir/$*.log || \
+	 { echo "ir-partitions: $* FAILED"; exit 1; }
