@@ -149,16 +149,38 @@ mre_slice   M1 and M2 rails, M5 0.12 um at 5.4 um pitch          M5
 mre_walker  M1 and M2 rails, M5 0.12 um and M6 0.288 um, both    M6
             at 5.4 um pitch
 mre_top     M1 and M2 rails and M5 straps in its own region,     (bumps on M9)
-            M8 and M9 1.6 um at 21.6 um pitch over the die
+            M8 and M9 1.6 um at 5.4 um pitch over the die
 ==========  ==================================================  ===============
 
 The SRAM supply pins run across each macro on M4 and take vias from the M5
 straps above them. In the top, each slice's M5 supply pins take via stacks
 from the crossing M8 straps, and the walker's M6 supply pins from the
-crossing M9 straps. The M5 to M8 stacks use a cut pitch of 0.078 um and the
-M8 to M9 vias 0.114 um. The VDD and VSS straps on M8 and M9 stand 1.0 um
-apart, because the spacing rule of those layers asks 1.0 um between wires
-wider than 1 um that run side by side for 1.8 um or more.
+crossing M9 straps. The M8 to M9 vias use a cut pitch of 0.114 um. The VDD
+and VSS straps on M8 and M9 stand 1.0 um apart, because the spacing rule of
+those layers asks 1.0 um between wires wider than 1 um that run side by side
+for 1.8 um or more. M8 allows straps of at most 2 um.
+
+The top's M8 and M9 carry the current of the partitions from the bumps
+across the die, so their pairs repeat at the partitions' own pitch of
+5.4 um, and about 30% of each layer belongs to each rail. The walker's M6
+pins run parallel to M8, so the M8 pairs stand in the 4.7 um between two
+pairs of walker pins, 0.12 um above each pair, and the stacks from M9 reach
+every walker pin where an M9 strap of its rail crosses it. The grid script
+takes that offset from the walker's placed pins.
+
+The layout rules allow no M6 wire taller than 0.64 um and no M7 wire wider
+than 0.64 um, so a via stack can't pass either layer on one pad as large as
+the crossing of two 1.6 um straps, or of a 1.6 um strap and a walker pin.
+Where a stack passes M6 or M7, each cut stands alone on a pad of its own
+(pdngen's split cuts), 0.128 um from the next in both directions. The grid
+tool grows each such pad to the layer's least area, 0.054 um square on M6
+and 0.07 um long on M7, and M6 pads that wide need 0.072 um between them,
+which sets the pitch. A stack from M5 to M8 across a whole M8 strap has 12
+cuts on each of V5, V6 and V7, one above the other, and a stack from M9 to
+a walker pin has 24 cuts on V6 and V7 and an array of 48 on V8. The kit's
+bar-shaped V6 cuts for 0.288 um M6 wires are left out of the walker's
+stacks, because the grid tool sets them 34 nm apart and the rules ask for
+45 nm.
 
 Bumps
 ~~~~~
@@ -166,17 +188,32 @@ Bumps
 The top is fed from flip-chip bumps on M9, and the static IR drop is judged
 with the supply entering only there. The bumps stand on a checkerboard of
 50 um pitch, centred on the die, with VDD where the row and column numbers
-add up to an even number and VSS elsewhere. Each bump is moved in x onto the
-nearest M9 strap of its own rail, which is never more than 11 um away. A pad
-is 16 um across, so each bump feeds its strap at three points 7 um apart.
-On the die of the first routed pass this gives 5 rows of 12 bumps, 30 for
-each rail. ``scripts/bump_sources.py`` derives the feed points from the
-routed DEF and writes them, with the power workload, to
-``signoff/mre_top_power.toml`` (``make bump-sources``).
+add up to an even number and VSS elsewhere. A pad is 16 um across and joins
+every M9 strap of its rail that lies wholly under it, two or three at the
+5.4 um pitch, so each bump feeds each of those straps at eight points 2 um
+apart along the pad. On the die of the first routed pass this gives 5 rows
+of 12 bumps, 30 for each rail. ``scripts/bump_sources.py`` derives the feed
+points from the routed DEF and writes them, with the power workload, to
+``signoff/mre_top_power.toml`` (``make bump-sources``). It stops if a pad
+covers no strap of its rail.
 
 The drop is shared between the levels because it adds up: at most 2% of the
 supply in the top's grid and 1% in each partition's own grid, which is fed
 at its supply pins.
+
+The drop check of the top does not spread a partition's current over the
+partition. It gives each partition one node, joined with 1 mOhm to the
+centre of each of its supply pin shapes, and draws the partition's whole
+current there. The walker's pins are straps across its width, so its current
+enters the top's grid on one line down the middle of the walker, and each
+slice's on one line across its middle. In the real chip the current leaves
+each pin at every via from the partition's own M5 straps, 5.4 um apart.
+At 172 mW (the walker at 47.6 mW and each slice at 30 mW) the check reads
+6.6% on VDD, all of it on the line down the walker, whose 68 mA must spread
+16 um or more sideways through M8 and M9 to the nearest pads. With each pin
+shape cut into 5.4 um pieces, so that the current enters the grid where the
+partition's own straps join it, the same grid reads 0.4%. The earlier grid,
+with pairs every 21.6 um and each bump on one strap, read 10.2% and 1.5%.
 
 Scan
 ----
