@@ -113,6 +113,22 @@ budgets can differ by a few ps from the top's own runs.
 Latest results
 --------------
 
+The latest layout of the top (DEF ``1ed52ec3``, netlist ``0723632d``, with the
+grid of split via stacks) was checked again with the same partitions. Scan
+shift passed on every chain with the same lengths, the four-state runs on
+RTL and netlist found no unknown control output, and flat timing passed:
+
+=====  ======  =========  ========
+Mode   Corner  Setup WNS  Hold WNS
+=====  ======  =========  ========
+func   slow    48.4 ps    22.5 ps
+func   fast    204.2 ps   5.9 ps
+shift  slow    943.4 ps   28.8 ps
+shift  fast    1053.1 ps  9.0 ps
+=====  ======  =========  ========
+
+The rest of this section gives the first runs in detail.
+
 The figures below come from the final netlists whose MD5 sums begin with
 ``bca5008a`` (walker), ``e5b80a45`` (slice) and ``cc5eeceb`` (top), and for
 flat timing also from the SPEF files ``86fe4c51``, ``dded7ff2`` and
@@ -279,6 +295,12 @@ Rail  Worst drop  Share  Worst place (um)              Slice pins
 VDD   12.21 mV    1.74%  walker pin, (511.81, 146.70)  2.46 to 2.78 mV
 VSS   10.73 mV    1.53%  walker pin, (457.81, 151.71)  2.72 to 2.97 mV
 ====  ==========  =====  ============================  ===============
+
+On the latest layout (DEF ``1ed52ec3``), whose via stacks to the partitions'
+pins have fewer cuts, with the cell powers of its own sign-off run, the
+drop is 12.86 mV (1.84%) on VDD at a walker pin, (511.81, 146.70), and
+11.37 mV (1.62%) on VSS at (452.41, 151.71). Both rails pass, with less
+margin than before.
 
 Both rails pass. ``make -j2 ir-partitions`` took 128 s, each session about
 2 minutes, most of it spent building the solver's network. One session for
