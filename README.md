@@ -17,11 +17,59 @@ macros in all.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures are from the sign-off command unless the source says otherwise,
+from the runs recorded in `runs/` at commit STATUS_COMMIT.
+Timing and power that rest on the typical-only SRAM views are estimates.
+The layout figures come from commit c9fa1b7's layout, rebuilt unchanged at
+later commits (the netlists are identical).
+
+| Target (specification) | Measured | Source |
+|---|---|---|
+| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +19.7 ps walker, +23.2 ps slice, +61.1 ps top; flat across the levels +51.4 ps | whole sign-off runs, `make flat-timing` |
+| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +4.8 ps slice, +6.1 ps top; flat +1.8 ps | same |
+| `clk_fabric` 400 MHz, scan shift 100 MHz | met in every run above | same |
+| port budgets (descriptor 45%, release 40%, lanes and ready 65%, AHB-Lite 50%) | met, port registers within 22.7 ps of their mean (limit 30) | top sign-off `sdc`, `clocks` |
+| SLVT at most 25% of cells | walker 13.2%, slice 2.2%, top 8.2% | `scripts/layout_figures.tcl` on the final layouts |
+| walker 1 node per cycle | 1,000 nodes per 1,000 cycles | walker bench |
+| 128 copies in 16 cycles for 8 interfaces, 4 ports per slice | 8,000 copies per 1,000 cycles, all splits | top bench `+test=workload` |
+| node-loop slack kept for the ECO, at least 30 ps | +380 ps after routing | `scripts/loop_slack.tcl` |
+| utilization 50% walker, 54% slice at the start | 50% and 54% at the floorplan, 52.2% and 61.8% placed | floorplan, sign-off `placement` |
+| outline about two to one, channels at most 12 um | die 575.86 x 258.39 um (2.23 to 1), channels 10.8 um | top floorplan |
+| routing to M5 (slice), M6 (walker), M7 (top) | met | sign-off `routing` |
+| static IR drop 1% per partition, 2% at the top | walker 0.33%, slice 0.70%; top 7.2% as the sign-off command models the partitions, 1.84% with their current spread over their pins (own check, see Status) | sign-off `ir` |
+| about 118,000 placed cells | 107,182 placed (walker 12,809, slices 4 x 20,281, top 13,249) with `LANE_DEPTH` 20 | sign-off `placement` |
+| scan chains never mix clock domains | 23 chains shifted in simulation | `make scan-shift` |
+
 
 ## Status
 
-STATUS
+The design is not signed off yet: the walker and the slice are, the top is
+not.
+
+| Level | Sign-off | Open |
+|---|---|---|
+| `mre_walker` | SIGNOFF PASS, both modes, every corner | none |
+| `mre_slice` | SIGNOFF PASS, both modes, every corner | none |
+| `mre_top` | 27 checks pass, including the levels check on both partitions' passing runs | IR drop and DRC, below |
+
+- Top IR drop: the sign-off command gives each hardened partition one node
+  joined to the centre of each of its supply pin shapes, so the walker's
+  whole current enters on one line across its pins, and it reads 7.2%. The
+  project's own check `scripts/ir_partitions.tcl` spreads each partition's
+  current over its pins where the partition's own straps join them, and
+  reads 1.84% on VDD and 1.62% on VSS against the 2% limit. The item stands
+  in `signoff/pending` with a reason that starts with `tool:`.
+- Top DRC: the via stacks from the top's M8 and M9 straps down to the
+  partitions' supply pins break four rule classes that stock blocks do not
+  (M6 and M7 maximum width, V6 spacing, V7 enclosure).
+- The RTL is frozen at commit c7497de. The hairpin ECO on the walker has not
+  been started.
+- The project's own post-layout checks pass: scan shift through all 23
+  chains, the four-state reset run on RTL and netlist, flat timing across
+  the levels in both modes at both corners, the floorplan and scan targets,
+  the node-loop slack and the SLVT share (`doc/checks.rst`).
+
+Every open item is listed in `signoff/pending` with its figure.
 
 ## Using the repository
 
