@@ -41,8 +41,9 @@ Resets
 ``rst_core_n`` and ``rst_fabric_n`` are active low. You may assert either of
 them at any time, without reference to its clock, and release it at any time.
 Each passes a two-stage synchronizer in the engine, on both edges. Hold a reset
-low for at least two cycles of its own clock, with the clock running, so that
-the synchronizer is sure to take it.
+low for at least 20 ns (eight ``clk_fabric`` cycles), with both clocks
+running, so that the synchronizer is sure to take it and the fabric half of
+the register bridge is idle before the core domain leaves reset.
 
 The resets have no required order. At power-up, follow these steps:
 

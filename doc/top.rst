@@ -188,7 +188,8 @@ ended.
 
 You must assert both resets together at power-up, because the fabric half of
 the bridge is cleared only by the core reset. Hold ``rst_core_n`` low for at
-least four ``clk_fabric`` cycles. A shorter pulse can end the core reset before
+least 20 ns (eight ``clk_fabric`` cycles), as the interface requires. A
+shorter pulse can end the core reset before
 the core half has seen the fabric half drop its request, and the access can
 then be performed after its ERROR response.
 

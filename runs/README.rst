@@ -103,6 +103,15 @@ them is an estimate.
      - 0
      - 0, deck: 4 classes beyond stock
      - 61.5% (sign-off)
+   * - `top grid <2026-12-20-top-grid.rst>`__
+     - 019e861
+     - mre_top
+     - whole sign-off, IR open as a tool item
+     - +68.5 / 0 (sign-off)
+     - +9.7 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 61.7% (sign-off)
 
 Records
 -------
@@ -112,3 +121,4 @@ Records
 - `First routed pass <2026-12-20-first-routed-pass.rst>`__
 - `Walker sign-off <2026-12-20-walker-signoff.rst>`__
 - `Top sign-off, first run <2026-12-20-top-signoff-first.rst>`__
+- `Top power grid: IR drop and via stacks <2026-12-20-top-grid.rst>`__

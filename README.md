@@ -25,8 +25,8 @@ later commits (the netlists are identical).
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +19.7 ps walker, +23.2 ps slice, +61.1 ps top; flat across the levels +51.4 ps | whole sign-off runs, `make flat-timing` |
-| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +4.8 ps slice, +6.1 ps top; flat +1.8 ps | same |
+| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +19.7 ps walker, +23.2 ps slice, +68.5 ps top; flat across the levels +48.4 ps | whole sign-off runs, `make flat-timing` |
+| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +4.8 ps slice, +9.7 ps top; flat +5.9 ps | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met in every run above | same |
 | port budgets (descriptor 45%, release 40%, lanes and ready 65%, AHB-Lite 50%) | met, port registers within 22.7 ps of their mean (limit 30) | top sign-off `sdc`, `clocks` |
 | SLVT at most 25% of cells | walker 13.2%, slice 2.2%, top 8.2% | `scripts/layout_figures.tcl` on the final layouts |
@@ -43,14 +43,15 @@ later commits (the netlists are identical).
 
 ## Status
 
-The design is not signed off yet: the walker and the slice are, the top is
-not.
+The design is not signed off yet: the walker and the slice are, and the top
+passes every check but the IR drop, which the sign-off command cannot judge
+for this design.
 
 | Level | Sign-off | Open |
 |---|---|---|
 | `mre_walker` | SIGNOFF PASS, both modes, every corner | none |
 | `mre_slice` | SIGNOFF PASS, both modes, every corner | none |
-| `mre_top` | 27 checks pass, including the levels check on both partitions' passing runs | IR drop and DRC, below |
+| `mre_top` | every check passes but `ir`, including DRC and the levels check on both partitions' passing runs | IR drop, below |
 
 - Top IR drop: the sign-off command gives each hardened partition one node
   joined to the centre of each of its supply pin shapes, so the walker's
@@ -59,15 +60,13 @@ not.
   current over its pins where the partition's own straps join them, and
   reads 1.84% on VDD and 1.62% on VSS against the 2% limit. The item stands
   in `signoff/pending` with a reason that starts with `tool:`.
-- Top DRC: the via stacks from the top's M8 and M9 straps down to the
-  partitions' supply pins break four rule classes that stock blocks do not
-  (M6 and M7 maximum width, V6 spacing, V7 enclosure).
 - The RTL is frozen at commit c7497de. The hairpin ECO on the walker has not
   been started.
-- The project's own post-layout checks pass: scan shift through all 23
-  chains, the four-state reset run on RTL and netlist, flat timing across
-  the levels in both modes at both corners, the floorplan and scan targets,
-  the node-loop slack and the SLVT share (`doc/checks.rst`).
+- The project's own post-layout checks pass on the final layouts: scan
+  shift through all 23 chains, the four-state reset run on RTL and netlist,
+  flat timing across the levels in both modes at both corners, the
+  distributed IR check, the floorplan and scan targets, the node-loop slack
+  and the SLVT share (`doc/checks.rst`).
 
 Every open item is listed in `signoff/pending` with its figure.
 
