@@ -20,8 +20,8 @@ macros in all.
 Figures are from the sign-off command unless the source says otherwise,
 from the runs recorded in `runs/` at commit STATUS_COMMIT.
 Timing and power that rest on the typical-only SRAM views are estimates.
-The layout figures come from commit c9fa1b7's layout, rebuilt unchanged at
-later commits (the netlists are identical).
+The partitions' layouts are those of commit c9fa1b7, rebuilt unchanged at
+every later commit, and the top's is that of commit 019e861.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -29,7 +29,7 @@ later commits (the netlists are identical).
 | hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +4.8 ps slice, +9.7 ps top; flat +5.9 ps | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met in every run above | same |
 | port budgets (descriptor 45%, release 40%, lanes and ready 65%, AHB-Lite 50%) | met, port registers within 22.7 ps of their mean (limit 30) | top sign-off `sdc`, `clocks` |
-| SLVT at most 25% of cells | walker 13.2%, slice 2.2%, top 8.2% | `scripts/layout_figures.tcl` on the final layouts |
+| SLVT at most 25% of cells | walker 13.2%, slice 2.2%, top 4.6% | `scripts/layout_figures.tcl` on the final layouts |
 | walker 1 node per cycle | 1,000 nodes per 1,000 cycles | walker bench |
 | 128 copies in 16 cycles for 8 interfaces, 4 ports per slice | 8,000 copies per 1,000 cycles, all splits | top bench `+test=workload` |
 | node-loop slack kept for the ECO, at least 30 ps | +380 ps after routing | `scripts/loop_slack.tcl` |
@@ -44,8 +44,8 @@ later commits (the netlists are identical).
 ## Status
 
 The design is not signed off yet: the walker and the slice are, and the top
-passes every check but the IR drop, which the sign-off command cannot judge
-for this design.
+passes every check but the IR drop, which the sign-off command's model of a
+hardened partition cannot judge for this design.
 
 | Level | Sign-off | Open |
 |---|---|---|
