@@ -106,12 +106,12 @@ them is an estimate.
    * - `top grid <2026-12-20-top-grid.rst>`__
      - 019e861
      - mre_top
-     - whole sign-off, IR open as a tool item
+     - whole sign-off, OPEN on IR only
      - +68.5 / 0 (sign-off)
      - +9.7 (sign-off)
      - 0
      - 0, deck: none beyond stock
-     - 61.7% (sign-off)
+     - 1,559, 61.7% (sign-off)
 
 Records
 -------

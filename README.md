@@ -18,7 +18,7 @@ macros in all.
 ## Targets and results
 
 Figures are from the sign-off command unless the source says otherwise,
-from the runs recorded in `runs/` at commit STATUS_COMMIT.
+from the runs recorded in `runs/` at commit 019e861 and later.
 Timing and power that rest on the typical-only SRAM views are estimates.
 The partitions' layouts are those of commit c9fa1b7, rebuilt unchanged at
 every later commit, and the top's is that of commit 019e861.
@@ -28,7 +28,7 @@ every later commit, and the top's is that of commit 019e861.
 | `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +19.7 ps walker, +23.2 ps slice, +68.5 ps top; flat across the levels +48.4 ps | whole sign-off runs, `make flat-timing` |
 | hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +4.8 ps slice, +9.7 ps top; flat +5.9 ps | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met in every run above | same |
-| port budgets (descriptor 45%, release 40%, lanes and ready 65%, AHB-Lite 50%) | met, port registers within 22.7 ps of their mean (limit 30) | top sign-off `sdc`, `clocks` |
+| port budgets (descriptor 45%, release 40%, lanes and ready 65%, AHB-Lite 50%) | met, port registers within 16.0 ps of their mean (limit 30) | top sign-off `sdc`, `clocks` |
 | SLVT at most 25% of cells | walker 13.2%, slice 2.2%, top 4.6% | `scripts/layout_figures.tcl` on the final layouts |
 | walker 1 node per cycle | 1,000 nodes per 1,000 cycles | walker bench |
 | 128 copies in 16 cycles for 8 interfaces, 4 ports per slice | 8,000 copies per 1,000 cycles, all splits | top bench `+test=workload` |
@@ -37,7 +37,7 @@ every later commit, and the top's is that of commit 019e861.
 | outline about two to one, channels at most 12 um | die 575.86 x 258.39 um (2.23 to 1), channels 10.8 um | top floorplan |
 | routing to M5 (slice), M6 (walker), M7 (top) | met | sign-off `routing` |
 | static IR drop 1% per partition, 2% at the top | walker 0.33%, slice 0.70%; top 7.2% as the sign-off command models the partitions, 1.84% with their current spread over their pins (own check, see Status) | sign-off `ir` |
-| about 118,000 placed cells | 107,182 placed (walker 12,809, slices 4 x 20,281, top 13,249) with `LANE_DEPTH` 20 | sign-off `placement` |
+| about 118,000 placed cells | 106,705 placed (walker 12,809, slices 4 x 20,281, top 12,772) with `LANE_DEPTH` 20 | sign-off `placement` |
 | scan chains never mix clock domains | 23 chains shifted in simulation | `make scan-shift` |
 
 
@@ -51,7 +51,7 @@ hardened partition cannot judge for this design.
 |---|---|---|
 | `mre_walker` | SIGNOFF PASS, both modes, every corner | none |
 | `mre_slice` | SIGNOFF PASS, both modes, every corner | none |
-| `mre_top` | every check passes but `ir`, including DRC and the levels check on both partitions' passing runs | IR drop, below |
+| `mre_top` | SIGNOFF OPEN: 29 checks pass, including DRC and the levels check on both partitions' passing runs | IR drop, below |
 
 - Top IR drop: the sign-off command gives each hardened partition one node
   joined to the centre of each of its supply pin shapes, so the walker's
