@@ -25,3 +25,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Die area at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16100

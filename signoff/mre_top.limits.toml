@@ -82,3 +82,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_copies_per_1000_cycles"
 min = 8000
+
+# Die area of the two-to-one outline, slices in a row on the south edge, channels of 12 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 150000

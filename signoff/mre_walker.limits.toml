@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_walk_nodes_per_1000_cycles"
 min = 1000
+
+# Die area at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26400
