@@ -307,8 +307,19 @@ def read_stitch_report(path):
     return chains
 
 
+# Take the latest stitching of a level
+# The clock tree stage stitches the chains again in leaf order, and an ECO
+# that adds a flop to a chain writes its own report.
+def stitch_report(directory):
+    for name in ("6_final_scan.rpt", "4_cts_scan.rpt", "3_place_scan.rpt"):
+        path = os.path.join(directory, name)
+        if os.path.exists(path):
+            return path
+    raise SystemExit(f"scan_shift: no stitching report in {directory}")
+
+
 def chain_plan(level, build):
-    reports = {name: read_stitch_report(os.path.join(build, name, "3_place_scan.rpt"))
+    reports = {name: read_stitch_report(stitch_report(os.path.join(build, name)))
                for name in (level,) + (PARTITIONS if level == "mre_top" else ())}
     if level != "mre_top":
         return {index: dict(entry, owner="") for index, entry in reports[level].items()}

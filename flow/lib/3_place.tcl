@@ -12,13 +12,7 @@ global_placement -density $place_density -routability_driven -timing_driven
 puts "place: global placement done"
 
 # Scan chains by location
-set chains [stitch_scan_chains $scan_plan]
-set file [open $build_dir/3_place_scan.rpt w]
-puts $file "chain clock flops first last"
-foreach {index root count first last} $chains {
-  puts $file "$index $root $count $first $last"
-}
-close $file
+write_scan_report [stitch_scan_chains $scan_plan] $build_dir/3_place_scan.rpt
 
 # Buffer the ports
 # Every port that switches must meet a buffer, not logic. Ports under case

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] procs.tcl]
 source $flow_root/flow/lib/checks.tcl
 source $flow_root/flow/lib/tree.tcl
+source $flow_root/flow/lib/scan.tcl
 source $flow_root/flow/$level/setup.tcl
 
 load_stage 3_place $repair_corners
@@ -10,6 +11,9 @@ estimate_parasitics -placement
 
 # Build the level's tree
 source $flow_root/flow/$level/clock.tcl
+
+# Stitch the chains again in leaf order
+write_scan_report [restitch_by_leaf $scan_plan] $build_dir/4_cts_scan.rpt
 
 # Read the constraints again
 # The port budgets count from the mean arrival at the registers, which only

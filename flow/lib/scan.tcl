@@ -275,3 +275,157 @@ proc stitch_scan_chains {chain_plan} {
   }
   return $report
 }
+
+# Leaf nets of a clock tree in the tree's own order
+# A net that clocks flip-flops is a leaf. The children of each net are taken
+# from west to east, so sibling leaves follow each other.
+proc tree_leaves {net} {
+  set leaves {}
+  set children {}
+  set has_flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match SDF* [$master getName]]} {
+      set has_flops 1
+      continue
+    }
+    if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lassign [instance_center $inst] x y
+        lappend children [list $x $y [$output getNet]]
+      }
+    }
+  }
+  if {$has_flops} {
+    lappend leaves $net
+  }
+  foreach child [lsort -integer -index 0 [lsort -integer -index 1 $children]] {
+    lappend leaves {*}[tree_leaves [lindex $child 2]]
+  }
+  return $leaves
+}
+
+# Connect one chain between the port buffers of scan_in and scan_out
+proc connect_buffered_chain {chain index} {
+  set block [ord::get_db_block]
+  set previous [port_net "scan_in\[$index\]"]
+  set port_loads [$previous getITerms]
+  if {[llength $port_loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set previous [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+  }
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set driver [net_driver $out_net]
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    error "scan: scan_out\[$index\] has no port buffer"
+  }
+  set input [[$driver getInst] findITerm A]
+  $input disconnect
+  $input connect $previous
+}
+
+# Remove buffers that drive nothing after a restitch
+proc remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Stitch every domain again in clock leaf order
+# Once the tree stands, flops that share a leaf net see nearly the same edge,
+# so a shift path between them needs no hold buffer. The domain is ordered
+# leaf by leaf in the tree's order and cut into chains of the lengths that
+# the placement stitching gave.
+proc restitch_by_leaf {chain_plan} {
+  set block [ord::get_db_block]
+  set domains [scan_flops_by_clock]
+  set report {}
+  dict for {root indices} $chain_plan {
+    if {![dict exists $domains $root]} {
+      error "scan: no scan flops on $root"
+    }
+    set flops [dict get $domains $root]
+    set by_leaf {}
+    foreach inst $flops {
+      dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set ordered {}
+    set leaf_count 0
+    foreach net [tree_leaves [[$block findBTerm $root] getNet]] {
+      if {[dict exists $by_leaf [$net getName]]} {
+        lappend ordered {*}[serpentine [dict get $by_leaf [$net getName]]]
+        dict unset by_leaf [$net getName]
+        incr leaf_count
+      }
+    }
+    if {[dict size $by_leaf] > 0 || [llength $ordered] != [llength $flops]} {
+      error "scan: [llength $flops] flops on $root, of which the tree walk reached [llength $ordered]"
+    }
+    set total [llength $ordered]
+    set chain_count [llength $indices]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      set index [lindex $indices $chain]
+      set first [expr {$chain * $total / $chain_count}]
+      set last [expr {($chain + 1) * $total / $chain_count - 1}]
+      set members [fix_chain_end [start_near_port [lrange $ordered $first $last] "scan_in\[$index\]"]]
+      connect_buffered_chain $members $index
+      set changes 0
+      set previous ""
+      foreach inst $members {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr changes
+        }
+        set previous $leaf
+      }
+      puts "scan: chain $index on $root has [llength $members] flops over [expr {$changes + 1}] leaf nets"
+      lappend report $index $root [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]
+    }
+    puts "scan: $root has $total flops on $leaf_count leaf nets"
+  }
+  puts "scan: removed [remove_dead_buffers] buffers left without loads"
+  return $report
+}
+
+proc write_scan_report {chains path} {
+  set file [open $path w]
+  puts $file "chain clock flops first last"
+  foreach {index root count first last} $chains {
+    puts $file "$index $root $count $first $last"
+  }
+  close $file
+}
