@@ -201,17 +201,32 @@ define layout_stage
 	@cat $(BUILD)/$(1)/$(2).time
 endef
 
-# Hand-off views of every level
-HANDOFF := $(BUILD)/handoff
+# Constraints of every mode, as resolved on the routed level
+MODES := func shift
+$(BUILD)/%/modes.done: $(BUILD)/%/views.stamp
+	@for mode in $(MODES); do \
+	  echo "views: $* constraints of $$mode"; \
+	  $(call flow_env,$*) FLOW_SDC=constraints/$*_$$mode.sdc FLOW_MODE=$$mode $(PNR_RUN) -log $(BUILD)/$*/mode_$$mode.log flow/lib/mode_sdc.tcl > /dev/null 2>&1 || \
+	   { grep -h "ERROR\|Error" $(BUILD)/$*/mode_$$mode.log | head -20; exit 1; }; \
+	done
+	@touch $@
 
-handoff-%: $(BUILD)/%/6_final.gds $(BUILD)/%/views.done
-	@mkdir -p $(HANDOFF)/$*
-	@cp $(BUILD)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
-	@cp $(BUILD)/$*/6_final.v $(HANDOFF)/$*/$*.v
-	@cp $(BUILD)/$*/6_final.spef $(HANDOFF)/$*/$*.spef
-	@cp $(BUILD)/$*/6_final.sdc $(HANDOFF)/$*/$*.sdc
-	@cp $(BUILD)/$*/$*.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$*/$*_$(corner).lib) $(HANDOFF)/$*/
-	@echo "handoff: $* in $(HANDOFF)/$*"
+# Hand-off views of one level of one revision
+# $(1) is the revision, $(2) the level and $(3) the folder of its layout.
+HANDOFF := $(BUILD)/handoff
+define handoff_copy
+	@mkdir -p $(HANDOFF)/$(1)/$(2)
+	@cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	@cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	@cp $(3)/6_final.spef $(HANDOFF)/$(1)/$(2)/$(2).spef
+	@for mode in $(MODES); do cp $(3)/6_final_$$mode.sdc $(HANDOFF)/$(1)/$(2)/$(2)_$$mode.sdc; done
+	@cp $(3)/$(2).lef $(HANDOFF)/$(1)/$(2)/
+	@for corner in $(VIEW_CORNERS); do cp $(3)/$(2)_$$corner.lib $(HANDOFF)/$(1)/$(2)/; done
+	@echo "handoff: $(2), $(1) revision, in $(HANDOFF)/$(1)/$(2)"
+endef
+
+handoff-%: $(BUILD)/%/6_final.gds $(BUILD)/%/views.done $(BUILD)/%/modes.done
+	$(call handoff_copy,base,$*,$(BUILD)/$*)
 
 # Stage targets
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/1_synth.v))
@@ -221,7 +236,7 @@ $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.png))
 $(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.done))
-.PHONY: $(foreach stage,synth floorplan place cts route final views,$(addprefix $(stage)-,$(LEVELS))) gds handoff
+.PHONY: $(foreach stage,synth floorplan place cts route final views,$(addprefix $(stage)-,$(LEVELS))) gds handoff handoff-base
 
 # The top reads the partitions' routed views and layouts
 block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
@@ -230,7 +245,9 @@ $(BUILD)/mre_top/gds.stamp: $(call block_gds,mre_top)
 
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.png)
 
-handoff: $(addprefix handoff-,$(LEVELS))
+handoff: handoff-base $(HANDOFF_REVISIONS)
+
+handoff-base: $(addprefix handoff-,$(LEVELS))
 
 synth-all: synth-mre_walker synth-mre_slice synth-mre_top
 
@@ -245,7 +262,7 @@ help:
 	@echo "  route-LEVEL      global and detailed route"
 	@echo "  final-LEVEL      fill, parasitics, reports, GDS and a picture"
 	@echo "  views-LEVEL      abstract and timing views of a routed level"
-	@echo "  handoff-LEVEL    GDS, LEF, Liberty, netlist, SPEF and SDC in $(HANDOFF)/LEVEL"
+	@echo "  handoff-LEVEL    GDS, LEF, Liberty, netlist, SPEF and SDC in $(HANDOFF)/base/LEVEL"
 	@echo "  equiv-LEVEL      placed netlist against the RTL"
 	@echo "  gds, handoff     all three levels, partitions first"
 	@echo "  synth-all, ci-flow"

@@ -148,9 +148,35 @@ against the partitions' flip-flops than the extracted wires do. With hold
 repaired on the estimates, one lane path kept 82 ps of hold slack after
 extraction behind three hold buffers that it did not need.
 
-The scan flops' own hold checks on ``SI`` are timed in every mode, so every
-short chain hop between two leaves of the tree needs hold padding. These
-hops take most of the hold buffers in the partitions.
+The scan flops' own hold checks on ``SI`` are timed in every mode, so a
+chain hop between two leaves of the tree needs hold padding, while a hop
+between two flops on one leaf net needs none. The placement stage stitches
+the chains by location, before any tree exists, and in the slice nearly every
+hop then crossed leaves. The clock stage therefore stitches every chain again
+once the tree stands (``restitch_by_leaf`` in ``flow/lib/scan.tcl``). It
+walks the tree from the clock port, takes the leaf nets in the tree's order
+with siblings together, orders the flip-flops leaf by leaf and cuts the
+domain into the same chain lengths as before. The scan ports keep their
+buffers. A slice chain of 1,483 flops then changes leaf 170 to 220 times.
+
+The table gives the hold buffers of each final layout by the path they
+serve, as ``scripts/hold_buffers.py`` counts them. A scan hop is a buffer
+whose loads are scan inputs only, a port path starts or ends at a port of
+the level, and a partition path at the top starts or ends at a pin of a
+partition. The share is of the level's standard-cell area without fill and
+taps.
+
+==========  ===========================  ===========================
+Level       Stitched by location          Stitched again by leaf
+            (scan hop, all, area share)   (scan hop, all, area share)
+==========  ===========================  ===========================
+walker      207 of 982, 3.2%              5 of 605, 2.0%
+slice       5,348 of 5,746, 10.0%         12 of 684, 1.5%
+top         71 of 3,459, 15.7%            4 of 2,728, 12.9%
+==========  ===========================  ===========================
+
+The top's remaining hold buffers are on partition paths (2,365), for the
+reason given under `Balancing the top`_.
 
 Scan enable
 -----------

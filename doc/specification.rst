@@ -74,11 +74,21 @@ depth in that range, so the choice affects size alone.
 The first synthesis at depth 16 gave 9,757 cells for the walker, 10,964 for
 a slice and 4,722 for the top's own logic, about 58,000 in all, half the plan.
 ``LANE_DEPTH`` is therefore 20, the largest accepted value. At depth 20 a slice
-synthesizes to 12,022 cells and the engine to about 62,700, and after the
-clock trees, repair and port buffers the placed total is about 107,000
-(walker 12,809, each slice 20,281, top 13,206, in the first routed pass
-recorded in ``runs/``). The planned sizes stand corrected by these figures.
-Nothing is added to reach a size.
+synthesizes to 12,022 cells and the engine to about 62,700. After the clock
+trees, repair and port buffers the first routed pass placed about 107,000
+cells (walker 12,809, each slice 20,281, top 13,206). Most of the growth in
+the slice was hold buffers on scan paths between clock leaves. Once the
+chains were stitched again in clock-leaf order after the tree (see `Clocking
+<clocking.rst>`__), the placed total fell to about 85,700 (walker 12,414,
+each slice 15,290, top 12,102, in the routed layouts of commit af63b29). The
+planned sizes stand corrected by these figures. Nothing is added to reach a
+size.
+
+The sign-off limits give each level a cell ceiling of twice its estimate
+(40,000 for the walker, 44,000 for the slice and 20,000 for the top's own
+logic), and the sign-off size check allows synthesized cells up to 1.5 times
+that ceiling. The estimates above are the sizing figures, and the ceilings
+only bound them.
 
 Units
 -----
