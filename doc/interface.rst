@@ -248,10 +248,31 @@ Bits      Field      Meaning
 21:0      (free)     stored, ignored
 ========  =========  ==================================================
 
-Writing NODE_DATA_LO only stores the value. Writing NODE_DATA_HI writes the
-row NODE_INDEX with NODE_DATA_HI above the stored NODE_DATA_LO. Reading
-NODE_DATA_LO reads row NODE_INDEX from the table, returns bits 31:0 and keeps
-bits 63:32, which a following read of NODE_DATA_HI returns.
+A node row is wider than a register, so you write and read it through
+NODE_DATA_LO and NODE_DATA_HI.
+
+==============  ======  ============================================================
+Register        Access  Effect
+==============  ======  ============================================================
+NODE_DATA_LO    write   stores the value for later NODE_DATA_HI writes, and does not
+                        access the table
+NODE_DATA_HI    write   writes row NODE_INDEX, with the write data as bits 63:32 and
+                        the stored value as bits 31:0
+NODE_DATA_LO    read    reads row NODE_INDEX, returns bits 31:0 and keeps bits 63:32
+NODE_DATA_HI    read    returns the kept bits, and does not access the table
+==============  ======  ============================================================
+
+The stored value changes only when NODE_DATA_LO is written. A read of
+NODE_DATA_LO does not replace it, and a NODE_DATA_HI write does not clear it,
+so rows that share their low word can be written with one NODE_DATA_LO write
+and one NODE_DATA_HI write for each row.
+
+The kept bits change only when NODE_DATA_LO is read. Writes to NODE_INDEX and
+to the table leave them as they are, so after NODE_INDEX changes, NODE_DATA_HI
+still returns bits 63:32 of the row that the last NODE_DATA_LO read. To read a
+row, read NODE_DATA_LO and then NODE_DATA_HI. The two halves then come from
+the same read of the table, even if the row is written between the two reads.
+A core reset sets the stored value and the kept bits to 0.
 
 Interface table (4,096 entries in each slice)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +306,13 @@ node parity error         the walk ends, a closing node with the drop mark is
                           sent, and ``ERROR.walk_limit`` is set
 interface not valid       that slice sends no copy for that node
 interface parity error    as above, and the slice's ``ERROR.if_parity`` is set
+hairpin copy              in the revision with the hairpin rule, a node whose
+                          l3_if equals the descriptor's ingress and whose
+                          hairpin bit is 0 gets the drop mark, the walk goes
+                          on, and ``ERROR.hairpin_drop`` is set
 ========================  ======================================================
+
+A node that fails parity is a node parity error and never a hairpin copy.
 
 A node with the drop mark gives no copy in any slice. In every case the packet
 still gets exactly one release, in its place, whose count is the number of
@@ -301,7 +328,8 @@ list safely:
 
 1. Unlink: write the group head or the next pointers so that no new packet
    can reach the nodes to be reused.
-2. Write FENCE. ``STATUS.fence_pending`` reads 1 from the write's response on.
+2. Write FENCE. ``STATUS.fence_pending`` reads 1 from the write's response on
+   while a packet that the fence covers is in flight.
 3. Poll STATUS until ``fence_pending`` reads 0.
 4. Reuse the nodes and the interface entries that only those nodes named.
 
@@ -311,6 +339,11 @@ returned the copy count of every covered packet. A slice returns the count
 after its last interface lookup for the packet, so once the bit is 0 no
 covered packet reads any table again. A new FENCE write while the bit is 1
 extends the fence to the packets then in flight.
+
+A fence that covers no packet is complete at once. When every descriptor
+accepted so far has been released, a FENCE write leaves ``fence_pending`` at 0,
+STATUS reads 0 from the write's response on, and the first poll of step 3
+ends the wait.
 
 Requests that meet
 ------------------
@@ -366,6 +399,26 @@ after ``rst_core_n`` rises also ends with ERROR. A later access waits in wait
 states until the core domain has left reset, and is then performed. An access
 in progress when the core reset arrives ends with ERROR, and may or may not
 have taken effect.
+
+A table write in progress when the core reset arrives is either made whole or
+dropped whole. It is made if its row is written no later than the first cycle
+in which the reset is asserted at the partition that holds the table, and it
+is dropped otherwise, with its row unchanged.
+
+==================  ===========================================================
+Write               Bank cycles
+==================  ===========================================================
+NODE_DATA_HI        the row is written in the cycle of the grant
+HEAD_DATA, IF_DATA  the row is read in the cycle of the grant, and the merged
+                    row is written in the next cycle
+==================  ===========================================================
+
+A NODE_DATA_HI write granted in the first cycle of the reset is therefore
+made, and a HEAD_DATA or IF_DATA write granted in that cycle is dropped. A
+write that is still waiting for its grant is dropped. Every other entry keeps
+its value, including entry 0, to which the reset returns the index registers.
+Because the access ends with ERROR either way, you cannot tell which outcome
+it had, so write the entry again after the reset.
 
 The first descriptor after a core reset is accepted once software has set
 ``CONTROL.enable`` again.

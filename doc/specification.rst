@@ -526,7 +526,8 @@ compares each walker output in each cycle with the model and prints
 ``FIGURE walk_nodes_per_1000_cycles``. The walker must reach 1,000, one node a
 cycle. Its runs are ``+test=sustain`` (the figure), ``+test=back_to_back``,
 ``+test=random``, ``+test=head_rows``, ``+test=errors``, ``+test=fence``,
-``+test=reset`` and ``+test=tables``, described in `Walker <walker.rst>`__.
+``+test=reset``, ``+test=tables`` and ``+test=hairpin``, described in
+`Walker <walker.rst>`__.
 
 The top testbench is written from `Interface <interface.rst>`__, apart from
 the RTL and by a different author. It checks the copies of each port in order,
@@ -599,6 +600,197 @@ limits. The engine is done when the base and ECO revisions pass at every level,
 with each run's loop slack and reference-model match recorded in ``runs/``. The
 review of the architecture and the test or run that covers each finding are
 listed in `Design review <design_review.rst>`__.
+
+Registers without reset
+-----------------------
+
+Every control register takes the synchronous reset. The registers below have
+none. Most are data registers that a reset valid bit or counter qualifies, so
+their value after a reset is never used. A few are loaded in every cycle, and
+a few are kept out of the reset on purpose. The memories (group head, node
+and interface tables, node queues) have no reset either. Software writes
+every table entry that a list can reach before it sets ``CONTROL.enable``, and
+a node queue is read only where its pointers, which are reset, show a stored
+node.
+
+Walker
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Register
+     - Module
+     - Why safe
+   * - ``out_data``, ``skid_data``
+     - ``mre_reg_slice`` (intake and release slices)
+     - qualified by ``out_valid`` and ``skid_valid``, which are reset.
+       ``rel_data`` may be nonzero with ``rel_valid`` low for one cycle after
+       a reset, which the release protocol ignores.
+   * - ``storage``
+     - ``mre_walker_fifo`` (head queue, count and handle FIFOs)
+     - an entry is read only while ``count``, which is reset, shows it as
+       written
+   * - ``lookup_context``
+     - ``mre_walker_lookup``
+     - loaded by each lookup and pushed into the head queue only with
+       ``lookup_valid``, which is reset
+   * - ``entry_select``
+     - ``mre_walker_lookup``
+     - loaded in every cycle, and its entry is used only with
+       ``lookup_valid`` or ``head_done``, which are reset
+   * - ``slot_first``, ``slot_context``
+     - ``mre_walker_loop``
+     - loaded in every cycle or at each list start, and reach the broadcast
+       only through the node register with ``node_valid``, which is reset
+   * - ``node_data``, ``node_context``, ``node_real``, ``node_first``,
+       ``node_parity_bad``
+     - ``mre_walker_loop``
+     - loaded in every cycle, and the broadcast register and the error
+       events use them only with ``node_valid``, which is reset
+   * - ``walk_count``
+     - ``mre_walker_loop``
+     - set to 1 at every list start, and counted only by the reads of the
+       walk that the start began. ``at_limit`` is reset.
+   * - ``held_pointer``
+     - ``mre_walker_loop``
+     - loaded by every node read, and used only while ``held_valid``, which
+       is reset, is set
+   * - ``credit_ok``, ``start_credit_ok``
+     - ``mre_walker_loop``
+     - recomputed in every cycle from the reset credit counters. In the first
+       cycle after a reset no slot can use them, because no walk, held
+       pointer, head queue entry or table request is left.
+   * - ``access_write``, ``request_address``, ``write_data``
+     - ``mre_walker_regs``
+     - loaded by every request, and used only while ``register_request``,
+       ``head_request`` or ``node_request``, which are reset, is set
+   * - ``wait_count``
+     - ``mre_walker_regs``
+     - cleared in every cycle without a waiting table request, and acts only
+       together with ``head_request`` or ``node_request``. A reset clears both
+       requests, so the count is 0 when the next request arrives.
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Register
+     - Module
+     - Why safe
+   * - ``node_word``
+     - ``mre_slice``
+     - loaded with each broadcast node, and stored only with ``node_valid``,
+       which is reset
+   * - ``row``
+     - ``mre_slice_context``
+     - written with the packet context on the packet's first node, before
+       any lookup or copy of the packet reads it
+   * - ``select_*``, ``check_*``, ``count_stage_last``,
+       ``count_stage_copies``
+     - ``mre_slice_lookup``
+     - loaded in every cycle, and each stage is used only with its valid bit
+       (``select_valid``, ``check_valid``, ``count_stage_valid``), which is
+       reset. A table access uses them only in states that the reset leaves.
+   * - ``slice_number``
+     - ``mre_slice_lookup``
+     - loaded in every cycle from the constant ``slice_id``, so it is right
+       after the first clock edge of the reset, during which the clock runs
+   * - ``info``, ``mask``, ``copies``
+     - ``mre_slice_expander``
+     - written when a node enters the buffer, and read only where the head
+       pointer and ``count``, which are reset, show a stored node
+   * - ``edit_port``, ``edit_second``, ``edit_first_fields``,
+       ``edit_second_fields``
+     - ``mre_slice_expander``
+     - loaded with each copy, and used only with ``edit_valid``, which is
+       reset
+   * - ``row``
+     - ``mre_slice_lane_queue``
+     - written before it is read, and read only while ``count``, which is
+       reset, shows a stored copy
+   * - ``ready_register``
+     - ``mre_slice_departure``
+     - loaded in every cycle from the port ready, and decides a departure
+       only with ``head_valid``, and the lane queues are empty after a reset
+   * - ``lane_old``, ``lane_young``
+     - ``mre_slice_departure``
+     - loaded with each departure, and qualified by ``lane_valid``, which is
+       reset
+   * - ``request_write``, ``request_addr``, ``request_wdata``
+     - ``mre_slice_registers``
+     - loaded by every request, and used only with ``request`` or during a
+       table access, whose state is reset
+   * - ``reset_seen``
+     - node queue, lookup, expander, lane queue and departure
+     - read only by the assertions, which it holds off until a reset has
+       acted. Synthesis removes it.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Register
+     - Module
+     - Why safe
+   * - ``first_stage``, ``sync_out``
+     - ``mre_sync`` (reset synchronizers, and the request, acknowledge and
+       busy synchronizers of the bridge)
+     - a synchronizer has no reset. A reset synchronizer passes the reset
+       itself, which takes two edges of its clock, and both resets are held
+       for at least 20 ns with their clocks running. The bridge signals that
+       they carry are reset or cleared at their source.
+   * - ``walker_rst_n``, ``slice_rst_n``
+     - ``mre_top``
+     - the reset stage of each partition, which follows the synchronized
+       core reset one cycle later
+   * - ``bcast_data``, ``count_data``, ``lane_data``
+     - ``mre_top``
+     - qualified by ``bcast_valid``, ``count_valid`` and ``lane_valid``,
+       which are reset
+   * - ``ready_capture``
+     - ``mre_top``
+     - loaded in every cycle from ``port_ready``, and judged by a slice only
+       for a copy at a lane head, and the lane queues are empty after a reset
+   * - ``out_data``, ``skid_data``
+     - ``mre_reg_slice`` (descriptor and release pin slices)
+     - qualified by ``out_valid`` and ``skid_valid``, which are reset
+   * - ``access_addr``, ``access_write``
+     - ``mre_ahb_slave``
+     - loaded on the way into ``PENDING``, and used only in ``PENDING`` and
+       ``WAITING``, which the reset leaves
+   * - ``bridge_addr``, ``bridge_write``, ``bridge_wdata``
+     - ``mre_ahb_slave``
+     - loaded at each start and held while ``bridge_req`` is high, and the
+       core side copies them only when it takes a request
+   * - ``bridge_req``
+     - ``mre_ahb_slave``
+     - kept out of the fabric reset on purpose, so that a fabric reset lets a
+       started handshake finish. The synchronized core reset clears it, and
+       both resets are asserted together at power-up.
+   * - ``access_addr``, ``access_write``, ``access_wdata``
+     - ``mre_cfg_master``
+     - loaded when a request is taken, and used only from ``issue`` and
+       ``waiting`` on, which are reset
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``mre_cfg_master``
+     - loaded in every cycle, and taken by a partition only with its
+       ``cfg_req``, which is reset
+   * - ``rdata_in``
+     - ``mre_cfg_master``
+     - loaded in every cycle, and used only with ``ack_in``, which is reset
+   * - ``bridge_rdata``
+     - ``mre_cfg_master``
+     - kept out of the reset on purpose, so that it stays still while the
+       fabric side samples it, even when a core reset drops ``bridge_ack``.
+       The fabric side takes it only after the acknowledge, in ``WAITING``.
 
 RTL freeze
 ----------

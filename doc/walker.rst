@@ -266,8 +266,9 @@ Register             Value read, effect of a write
 CONTROL              bit 0 enable
 STATUS               bit 0 fence_pending
 FENCE                reads 0, a write sets the fence (see `Fence`_)
-ERROR                bits 2:0, a write clears the bits written with 1, bit 3
-                     reads 0
+ERROR                bits 2:0, and bit 3 in the revision with the hairpin
+                     rule (reads 0 in the base), a write clears the bits
+                     written with 1
 HEAD_INDEX           bits 11:0
 HEAD_DATA            table access
 NODE_INDEX           bits 10:0
@@ -304,7 +305,9 @@ Reset
 clears all its pipelines, queues, FIFOs, counters and registers to the reset
 values above, and drops a request in progress without an answer. It answers
 a request that arrives in the first cycle after the reset. The tables keep
-their contents.
+their contents. A table write whose row is written in the first cycle of the
+reset is made (a NODE_DATA_HI write granted in that cycle), and one whose row
+would be written later is dropped whole, as the interface document states.
 
 Timing of the node loop
 -----------------------
@@ -319,10 +322,13 @@ through registered terms. Parity is checked in the read cycle into a register
 and acts a cycle later, which is why a bad node is followed by a dropped
 read.
 
-The later hairpin rule needs three things beside this path, and the RTL keeps
-them there. The packet context of the node in the node register holds the
-ingress interface. The drop bit of the broadcast register has one input term,
-to which the rule's term is ORed. ERROR bit 3 is unused.
+The hairpin rule of the ECO revision needs three things beside this path,
+and the RTL keeps them there. The packet context of the node in the node
+register holds the ingress interface. The drop bit of the broadcast register
+has one input term, to which the rule's term is ORed. ERROR bit 3 is free in
+the base. The base netlist has no register for the node's hairpin bit,
+because synthesis removes a register that nothing reads, so the ECO adds it
+beside its neighbours of the node register (see `ECO <eco.rst>`__).
 
 Testbench
 ---------
@@ -336,6 +342,17 @@ the tables, each release against the counts it returned, the node and packet
 credits it holds, the fence against the counts still out, and the answer time
 of every register access. Select a run with ``+test=NAME`` and, for the
 random runs, ``+seed=N``.
+
+Add ``+hairpin`` to check the revision with the hairpin rule, built from the
+RTL with the patch in ``eco/`` applied to a copy. The model and the bench's
+copy of the lists then drop every L3 copy whose interface equals the packet's
+ingress and whose node has the hairpin bit at 0. Without ``+hairpin`` they
+expect the base revision, in which nothing is dropped for this reason and
+ERROR bit 3 reads 0. Every run passes in both settings, and a run with the
+setting that does not match the RTL fails at the first hairpin copy. Outside
+the ``hairpin`` run a random node meets its packet's ingress only now and
+then, so there the bench leaves ERROR bit 3 to the comparison with the model.
+The last line of each run counts the hairpin drops it saw.
 
 ============  ==============================================================
 Run           What it covers
@@ -354,10 +371,34 @@ errors        a list with a cycle, node parity errors in the first, a middle
               and the last node, invalid heads and head parity errors, with
               the sticky bits and their clearing
 fence         a walk stalled on node credits, unlink, fence and polling, the
-              bit held while the slices keep their counts, then reuse
+              bit held while the slices keep their counts, then reuse, and
+              the ``fence_idle`` sequence at the end
 reset         core resets in mid-traffic, during a stall, during a waiting
-              table access and in the cycle of an answer, and an access in
-              the first cycle after a reset
-tables        the register map, table accesses forced during long walks and
-              ``CONTROL.enable`` cleared during traffic
+              table access and in the cycle of an answer, an access in the
+              first cycle after a reset, and the ``reset_write`` sequence at
+              the end
+tables        the register map, table accesses forced during long walks,
+              ``CONTROL.enable`` cleared during traffic, and the
+              ``node_data`` sequence at the end
+hairpin       a copy dropped and one kept by its hairpin bit, packets whose
+              every copy is dropped (release count 0), the sticky ERROR
+              bit 3 and its clear, back-to-back packets of one group with
+              different ingress interfaces, a parity failure on the ingress
+              interface, and a drop on the 2,048th node of a walk, both at
+              the walk limit and at the end of a list of exactly 2,048 nodes
+node_data     NODE_DATA_LO reads between a NODE_DATA_LO write and the
+              NODE_DATA_HI write, a second NODE_DATA_HI write on the same
+              stored value, NODE_DATA_HI after NODE_INDEX changes and after
+              its row is written, and both values after a reset, with walks
+              running
+fence_idle    FENCE with nothing in flight, then after traffic has drained,
+              and once with a packet whose counts are held for contrast
+reset_write   a reset whose first cycle is the grant cycle of a NODE_DATA_HI
+              or HEAD_DATA write, or the cycle after it, and a reset while a
+              NODE_DATA_HI write waits behind a walk, with row 0 and the
+              rest of each head row read back after every reset
 ============  ==============================================================
+
+The sign-off list holds at most twelve runs, so ``node_data``,
+``fence_idle`` and ``reset_write`` also close the ``tables``, ``fence`` and
+``reset`` runs, and each can be run alone.

@@ -31,7 +31,10 @@ module mre_walker_model
 
   input  logic                      scan_en,
   input  logic [WALKER_CHAINS-1:0]  scan_in,
-  output logic [WALKER_CHAINS-1:0]  scan_out
+  output logic [WALKER_CHAINS-1:0]  scan_out,
+
+  // revision with the hairpin rule
+  input  logic                      hairpin_rule
 );
 
   // slot kinds
@@ -105,7 +108,7 @@ module mre_walker_model
   logic [10:0] node_index;
   logic [31:0] low_store;
   logic [31:0] high_keep;
-  logic [2:0]  error_bits;
+  logic [3:0]  error_bits;
   logic        take_seen;
   logic [3:0]  count_seen;
   int          in_flight [0:3];
@@ -146,13 +149,110 @@ module mre_walker_model
     logic [31:0] read_value;
     logic        ack_next;
     logic [31:0] rdata_next;
-    logic [2:0]  error_set;
-    logic [2:0]  error_clear;
+    logic [3:0]  error_set;
+    logic [3:0]  error_clear;
     logic        fence_write;
     logic        enable_next;
     int          intake_next;
     logic [31:0] entry;
     logic [51:0] front_context;
+
+    // decode the registered request
+    head_table_access = 1'b0;
+    node_table_access = 1'b0;
+    register_access = 1'b0;
+    access_write = request_write;
+    if (request_valid && access_state == ACCESS_IDLE) begin
+      if (request_address == 12'h014) begin
+        head_table_access = 1'b1;
+      end else if (request_address == 12'h024 && !request_write) begin
+        node_table_access = 1'b1;
+      end else if (request_address == 12'h028 && request_write) begin
+        node_table_access = 1'b1;
+      end else begin
+        register_access = 1'b1;
+      end
+    end
+    if (access_state == ACCESS_WAIT) begin
+      head_table_access = request_address == 12'h014;
+      node_table_access = request_address != 12'h014;
+    end
+    force_access = access_state == ACCESS_WAIT && access_wait >= 16;
+
+    // intake and head lookup
+    take = desc_valid & desc_ready;
+    lookup_issue = 1'b0;
+    head_grant = 1'b0;
+    if (head_table_access) begin
+      head_grant = force_access || !(intake_count > 0 && head_count + lookup_valid < 4);
+    end
+    if (intake_count > 0 && head_count + lookup_valid < 4 && !head_grant && access_state != ACCESS_HEAD_WRITE) begin
+      lookup_issue = 1'b1;
+    end
+
+    // node loop inputs
+    abort = node_valid & node_real & node_parity_bad & ~node_data[63];
+    follow = (slot_kind == SLOT_READ) & ~abort;
+    held = held_valid & ~abort;
+    credit_ok = 1'b1;
+    start_ok = head_count > 0 && slots_used < 16;
+    for (int s = 0; s < 4; s++) begin
+      if (node_credit[s] < 1) begin
+        credit_ok = 1'b0;
+      end
+      if (packet_credit[s] < 1) begin
+        start_ok = 1'b0;
+      end
+    end
+    start_ok = start_ok & credit_ok;
+    last = slot_data[63];
+    next = slot_data[62:52];
+
+    // issue choice
+    if (follow && credit_ok && !force_access && !last) begin
+      rule = 1;
+    end else if (force_access && node_table_access) begin
+      rule = 2;
+    end else if (held && credit_ok) begin
+      rule = 3;
+    end else if (!held && start_ok) begin
+      rule = 4;
+    end else if (node_table_access && !(follow && credit_ok)) begin
+      rule = 5;
+    end else begin
+      rule = 6;
+    end
+    stall = follow && !last && rule != 1;
+    table_grant = rule == 2 || rule == 5;
+    start = rule == 4;
+
+    issue_kind = SLOT_NONE;
+    issue_first = 1'b0;
+    issue_address = '0;
+    if (rule == 1 || rule == 3) begin
+      issue_address = rule == 1 ? next : held_pointer;
+      issue_kind = walk_count >= 2048 ? SLOT_CLOSE_LIMIT : SLOT_READ;
+    end
+    if (start) begin
+      issue_first = 1'b1;
+      issue_address = head_queue[0][10:0];
+      issue_kind = head_queue[0][11] ? SLOT_CLOSE_HEAD : SLOT_READ;
+    end
+    if (table_grant && !access_write) begin
+      issue_kind = SLOT_TABLE_READ;
+      issue_address = node_index;
+    end
+    node_slot = rule == 1 || rule == 3 || rule == 4;
+
+    // bank writes, which a reset cycle still makes
+    // The RTL writes a granted node row and a merged head row from its own
+    // registers, which the reset clears only at the end of the cycle.
+    if (access_state == ACCESS_HEAD_WRITE) begin
+      head_table[head_index] <= request_data;
+    end
+    if (table_grant && access_write) begin
+      node_table[node_index] <= {request_data, low_store};
+    end
 
     if (!rst_n) begin
       // reset everything but the tables
@@ -203,93 +303,6 @@ module mre_walker_model
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      // decode the registered request
-      head_table_access = 1'b0;
-      node_table_access = 1'b0;
-      register_access = 1'b0;
-      access_write = request_write;
-      if (request_valid && access_state == ACCESS_IDLE) begin
-        if (request_address == 12'h014) begin
-          head_table_access = 1'b1;
-        end else if (request_address == 12'h024 && !request_write) begin
-          node_table_access = 1'b1;
-        end else if (request_address == 12'h028 && request_write) begin
-          node_table_access = 1'b1;
-        end else begin
-          register_access = 1'b1;
-        end
-      end
-      if (access_state == ACCESS_WAIT) begin
-        head_table_access = request_address == 12'h014;
-        node_table_access = request_address != 12'h014;
-      end
-      force_access = access_state == ACCESS_WAIT && access_wait >= 16;
-
-      // intake and head lookup
-      take = desc_valid & desc_ready;
-      lookup_issue = 1'b0;
-      head_grant = 1'b0;
-      if (head_table_access) begin
-        head_grant = force_access || !(intake_count > 0 && head_count + lookup_valid < 4);
-      end
-      if (intake_count > 0 && head_count + lookup_valid < 4 && !head_grant && access_state != ACCESS_HEAD_WRITE) begin
-        lookup_issue = 1'b1;
-      end
-
-      // node loop inputs
-      abort = node_valid & node_real & node_parity_bad & ~node_data[63];
-      follow = (slot_kind == SLOT_READ) & ~abort;
-      held = held_valid & ~abort;
-      credit_ok = 1'b1;
-      start_ok = head_count > 0 && slots_used < 16;
-      for (int s = 0; s < 4; s++) begin
-        if (node_credit[s] < 1) begin
-          credit_ok = 1'b0;
-        end
-        if (packet_credit[s] < 1) begin
-          start_ok = 1'b0;
-        end
-      end
-      start_ok = start_ok & credit_ok;
-      last = slot_data[63];
-      next = slot_data[62:52];
-
-      // issue choice
-      if (follow && credit_ok && !force_access && !last) begin
-        rule = 1;
-      end else if (force_access && node_table_access) begin
-        rule = 2;
-      end else if (held && credit_ok) begin
-        rule = 3;
-      end else if (!held && start_ok) begin
-        rule = 4;
-      end else if (node_table_access && !(follow && credit_ok)) begin
-        rule = 5;
-      end else begin
-        rule = 6;
-      end
-      stall = follow && !last && rule != 1;
-      table_grant = rule == 2 || rule == 5;
-      start = rule == 4;
-
-      issue_kind = SLOT_NONE;
-      issue_first = 1'b0;
-      issue_address = '0;
-      if (rule == 1 || rule == 3) begin
-        issue_address = rule == 1 ? next : held_pointer;
-        issue_kind = walk_count >= 2048 ? SLOT_CLOSE_LIMIT : SLOT_READ;
-      end
-      if (start) begin
-        issue_first = 1'b1;
-        issue_address = head_queue[0][10:0];
-        issue_kind = head_queue[0][11] ? SLOT_CLOSE_HEAD : SLOT_READ;
-      end
-      if (table_grant && !access_write) begin
-        issue_kind = SLOT_TABLE_READ;
-        issue_address = node_index;
-      end
-      node_slot = rule == 1 || rule == 3 || rule == 4;
-
       // release pop
       pop = handle_fill > 0 && !skid_valid;
       for (int s = 0; s < 4; s++) begin
@@ -313,7 +326,7 @@ module mre_walker_model
         case (request_address)
           12'h000: read_value = {31'b0, enable};
           12'h004: read_value = {31'b0, fence_pending};
-          12'h00C: read_value = {29'b0, error_bits};
+          12'h00C: read_value = {28'b0, error_bits};
           12'h010: read_value = {20'b0, head_index};
           12'h020: read_value = {21'b0, node_index};
           12'h028: read_value = high_keep;
@@ -325,7 +338,7 @@ module mre_walker_model
           case (request_address)
             12'h000: enable_next = request_data[0];
             12'h008: fence_write = 1'b1;
-            12'h00C: error_clear = request_data[2:0];
+            12'h00C: error_clear = request_data[3:0];
             12'h010: head_index <= request_data[11:0];
             12'h020: node_index <= request_data[10:0];
             12'h024: low_store <= request_data;
@@ -341,7 +354,6 @@ module mre_walker_model
       end
       if (access_state == ACCESS_HEAD_WRITE) begin
         ack_next = 1'b1;
-        head_table[head_index] <= request_data;
       end
 
       // node table access
@@ -351,7 +363,6 @@ module mre_walker_model
         high_keep <= slot_data[63:32];
       end
       if (table_grant && access_write) begin
-        node_table[node_index] <= {request_data, low_store};
         ack_next = 1'b1;
       end
 
@@ -462,12 +473,17 @@ module mre_walker_model
       bcast_valid <= node_valid;
       if (node_valid) begin
         logic good;
+        logic hairpin;
         good = node_real && !node_parity_bad;
+        hairpin = hairpin_rule && good && !node_data[51] && node_data[50:39] == node_context[51:40];
         bcast_data[11:0] <= good ? node_data[50:39] : '0;
         bcast_data[27:12] <= good ? node_data[38:23] : '0;
         bcast_data[28] <= node_first;
         bcast_data[29] <= good ? node_data[63] : 1'b1;
-        bcast_data[30] <= !good;
+        bcast_data[30] <= !good || hairpin;
+        if (hairpin) begin
+          error_set[3] = 1'b1;
+        end
         bcast_data[82:31] <= node_context;
         if (node_real && node_parity_bad) begin
           error_set[1] = 1'b1;

@@ -21,6 +21,7 @@ module mre_walker_tb;
 
   // clock, reset and stimulus
   logic                  clk_core = 1'b0;
+  logic                  hairpin_rule = 1'b0;
   logic                  rst_n = 1'b0;
   real                   period_ns = 1.176;
   logic                  desc_valid = 1'b0;
@@ -104,7 +105,8 @@ module mre_walker_tb;
     .cfg_rdata     (model_cfg_rdata),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
-    .scan_out      (model_scan_out)
+    .scan_out      (model_scan_out),
+    .hairpin_rule  (hairpin_rule)
   );
 
   // run state
@@ -116,7 +118,10 @@ module mre_walker_tb;
   int    reset_cycles = 0;
   bit    reset_on_ack = 1'b0;
   bit    reset_on_request = 1'b0;
+  int    reset_delay = 1;
+  int    reset_countdown = 0;
   bit    in_reset = 1'b1;
+  bit    error_exact = 1'b0;
 
   // traffic settings
   int    desc_rate = 100;
@@ -147,14 +152,17 @@ module mre_walker_tb;
   // packet being broadcast
   int          walk_handle = -1;
   logic [30:0] walk_expect [$];
+  bit          walk_hairpin [$];
   int          walk_kept = 0;
   logic [30:0] expand_result [$];
+  bit          expand_hairpin [$];
 
   // releases expected
   int          release_handle [$];
   int          release_count [$];
   int          released = 0;
   int          accepted_total = 0;
+  int          release_expect [int];
 
   // slice returns
   int          node_due [4][$];
@@ -189,6 +197,7 @@ module mre_walker_tb;
   // counters for figures
   int          bcast_total = 0;
   int          accept_total = 0;
+  int          hairpin_total = 0;
 
   // report a failure
   task automatic fail(input string message);
@@ -233,13 +242,16 @@ module mre_walker_tb;
   endtask
 
   // expected broadcast words of a list, bits 30:0
-  function automatic void expand(input logic [31:0] head);
+  function automatic void expand(input logic [31:0] head, input logic [11:0] ingress);
     logic [63:0] node;
     logic [10:0] pointer;
     int          count;
+    bit          hairpin;
     expand_result.delete();
+    expand_hairpin.delete();
     if (!head[11] || (^head[12:0])) begin
       expand_result.push_back({3'b111, 28'b0});
+      expand_hairpin.push_back(1'b0);
       return;
     end
     pointer = head[10:0];
@@ -249,14 +261,18 @@ module mre_walker_tb;
       count++;
       if (^node[63:22]) begin
         expand_result.push_back({2'b11, count == 1, 28'b0});
+        expand_hairpin.push_back(1'b0);
         return;
       end
-      expand_result.push_back({1'b0, node[63], count == 1, node[38:23], node[50:39]});
+      hairpin = hairpin_rule && !node[51] && node[50:39] == ingress;
+      expand_result.push_back({hairpin, node[63], count == 1, node[38:23], node[50:39]});
+      expand_hairpin.push_back(hairpin);
       if (node[63]) begin
         return;
       end
       if (count == 2048) begin
         expand_result.push_back({3'b110, 28'b0});
+        expand_hairpin.push_back(1'b0);
         return;
       end
       pointer = node[62:52];
@@ -307,7 +323,7 @@ module mre_walker_tb;
       end
       found = 1'b0;
       for (int i = 0; i < packet_heads[slot] && !found; i++) begin
-        expand(packet_head[slot][i]);
+        expand(packet_head[slot][i], packet_desc[slot][51:40]);
         if (expand_result[0] == word) begin
           found = 1'b1;
         end
@@ -316,6 +332,7 @@ module mre_walker_tb;
         fail($sformatf("packet %0d first node %h matches no head entry", handle, word));
       end
       walk_expect = expand_result;
+      walk_hairpin = expand_hairpin;
       walk_handle = handle;
       walk_kept = 0;
       for (int s = 0; s < 4; s++) begin
@@ -335,6 +352,7 @@ module mre_walker_tb;
     end else begin
       logic [30:0] expected;
       expected = walk_expect.pop_front();
+      hairpin_total += int'(walk_hairpin.pop_front());
       if (expected != word) begin
         fail($sformatf("packet %0d node %h, expected %h", handle, word, expected));
       end
@@ -408,8 +426,10 @@ module mre_walker_tb;
     accepted.delete();
     walk_handle = -1;
     walk_expect.delete();
+    walk_hairpin.delete();
     release_handle.delete();
     release_count.delete();
+    release_expect.delete();
     fence_marked.delete();
     desc_holding = 1'b0;
     for (int s = 0; s < 4; s++) begin
@@ -435,6 +455,13 @@ module mre_walker_tb;
     if (reset_on_ack && dut_cfg_ack && reset_cycles == 0) begin
       reset_on_ack = 1'b0;
       reset_cycles = 3;
+    end
+
+    if (reset_countdown > 0) begin
+      reset_countdown--;
+      if (reset_countdown == 0) begin
+        reset_cycles = 3;
+      end
     end
 
     if (reset_cycles > 0) begin
@@ -480,6 +507,12 @@ module mre_walker_tb;
           end
           void'(release_handle.pop_front());
           void'(release_count.pop_front());
+        end
+        if (release_expect.exists(handle)) begin
+          if (release_expect[handle] != count) begin
+            fail($sformatf("release %0d count %0d, the rule gives %0d", handle, count, release_expect[handle]));
+          end
+          release_expect.delete(handle);
         end
         released++;
       end
@@ -538,10 +571,11 @@ module mre_walker_tb;
         cfg_write = cfg_post_write;
         cfg_addr = cfg_post_address;
         cfg_wdata = cfg_post_data;
-        // reset from the cycle after the request, the grant cycle when idle
+        // reset from reset_delay cycles after the request, so a delay of 1
+        // puts the grant cycle of an idle table first
         if (reset_on_request) begin
           reset_on_request = 1'b0;
-          reset_cycles = 3;
+          reset_countdown = reset_delay;
         end
       end else begin
         cfg_write = 1'($urandom);
@@ -578,6 +612,12 @@ module mre_walker_tb;
   task automatic cfg_check(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] value;
     cfg_access(1'b0, address, 32'b0, value);
+
+    // A random node can meet its packet's ingress interface, so with the
+    // rule on ERROR.hairpin_drop is left to the model outside its own run.
+    if (address == ERROR && hairpin_rule && !error_exact) begin
+      value[3] = expected[3];
+    end
     if (!cfg_dropped && value !== expected) begin
       fail($sformatf("%s reads %h, expected %h", what, value, expected));
     end
@@ -657,9 +697,11 @@ module mre_walker_tb;
   endtask
 
   // queue descriptors
-  task automatic send(input int group, input int count = 1);
+  task automatic send(input int group, input int count = 1, input int ingress = -1);
     for (int i = 0; i < count; i++) begin
-      desc_queue.push_back({12'(group), 12'($urandom), 6'($urandom), 15'($urandom), 19'(next_handle)});
+      logic [11:0] interface_in;
+      interface_in = ingress < 0 ? 12'($urandom) : 12'(ingress);
+      desc_queue.push_back({12'(group), interface_in, 6'($urandom), 15'($urandom), 19'(next_handle)});
       next_handle = (next_handle % 500000) + 1;
     end
   endtask
@@ -1068,6 +1110,7 @@ module mre_walker_tb;
         fail("fence pending after all counts returned");
       end
     end
+    run_fence_idle();
   endtask
 
   task automatic run_reset();
@@ -1155,6 +1198,7 @@ module mre_walker_tb;
       check_head(row_group + k);
       check_head(k);
     end
+    run_reset_write();
   endtask
 
   task automatic run_tables();
@@ -1270,6 +1314,369 @@ module mre_walker_tb;
     if (pending) begin
       fail("fence pending after traffic");
     end
+    run_node_data();
+  endtask
+
+  // node entry with a chosen interface and hairpin bit
+  function automatic logic [63:0] make_hairpin_node(input bit last, input int next, input int rep,
+                                                     input logic [11:0] l3_if, input bit hairpin);
+    logic [63:0] node;
+    node = {last, 11'(next), hairpin, l3_if, 16'(rep), 1'b0, 22'($urandom)};
+    node[22] = ^node[63:23];
+    return node;
+  endfunction
+
+  // queue one descriptor and the release count that the rule gives it
+  task automatic send_counted(input int group, input logic [11:0] ingress, input int kept_base, input int kept_rule);
+    release_expect[next_handle] = 10 * (hairpin_rule ? kept_rule : kept_base);
+    send(group, 1, int'(ingress));
+  endtask
+
+  task automatic check_releases();
+    if (release_expect.size() != 0) begin
+      fail($sformatf("%0d releases with a set count never came", release_expect.size()));
+      release_expect.delete();
+    end
+  endtask
+
+  // NODE_DATA_LO and NODE_DATA_HI around reads, index changes and a reset
+  task automatic run_node_data();
+    int          row [5];
+    int          group;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] old_row;
+
+    $display("node_data: reads and index changes with walks running");
+    group = 4000;
+    build_list(group, 120);
+    for (int i = 0; i < 5; i++) begin
+      row[i] = next_node + i;
+      write_node(row[i], {$urandom, $urandom});
+    end
+    next_node += 5;
+    enable_walker();
+    send(group, 12);
+    repeat (20) @(negedge clk_core);
+
+    // a NODE_DATA_LO read leaves the stored low word
+    low = $urandom;
+    cfg_write_register(NODE_INDEX, 32'(row[2]));
+    cfg_write_register(NODE_DATA_LO, low);
+    cfg_write_register(NODE_INDEX, 32'(row[1]));
+    cfg_check(NODE_DATA_LO, node_image[row[1]][31:0], "NODE_DATA_LO of another row");
+    cfg_write_register(NODE_INDEX, 32'(row[2]));
+    cfg_check(NODE_DATA_LO, node_image[row[2]][31:0], "NODE_DATA_LO before the row is written");
+    high = $urandom;
+    cfg_write_register(NODE_DATA_HI, high);
+    node_image[row[2]] = {high, low};
+    check_node(row[2]);
+    $display("node_data: a second NODE_DATA_HI write takes the same low word");
+    high = $urandom;
+    cfg_write_register(NODE_INDEX, 32'(row[3]));
+    cfg_write_register(NODE_DATA_HI, high);
+    node_image[row[3]] = {high, low};
+    check_node(row[3]);
+
+    // NODE_DATA_HI keeps the half of the row that NODE_DATA_LO read
+    $display("node_data: NODE_DATA_HI after NODE_INDEX changes");
+    cfg_write_register(NODE_INDEX, 32'(row[0]));
+    cfg_check(NODE_DATA_LO, node_image[row[0]][31:0], "NODE_DATA_LO");
+    cfg_write_register(NODE_INDEX, 32'(row[4]));
+    cfg_check(NODE_INDEX, 32'(row[4]), "NODE_INDEX");
+    cfg_check(NODE_DATA_HI, node_image[row[0]][63:32], "NODE_DATA_HI after NODE_INDEX moved");
+    repeat (30) @(negedge clk_core);
+    cfg_check(NODE_DATA_HI, node_image[row[0]][63:32], "NODE_DATA_HI after further walks");
+
+    // a write to the row does not refresh the kept half
+    old_row = node_image[row[0]];
+    cfg_write_register(NODE_INDEX, 32'(row[0]));
+    cfg_write_register(NODE_DATA_LO, ~old_row[31:0]);
+    cfg_write_register(NODE_DATA_HI, ~old_row[63:32]);
+    node_image[row[0]] = ~old_row;
+    cfg_check(NODE_DATA_HI, old_row[63:32], "NODE_DATA_HI after its row was written");
+    check_node(row[0]);
+    cfg_write_register(NODE_INDEX, 32'(row[4]));
+    cfg_check(NODE_DATA_HI, ~old_row[63:32], "NODE_DATA_HI after NODE_INDEX moved again");
+    wait_idle();
+
+    // a reset clears the stored low word and the kept half
+    $display("node_data: both values after a reset");
+    core_reset(5);
+    cfg_check(NODE_DATA_HI, 32'd0, "NODE_DATA_HI after a reset");
+    high = $urandom;
+    cfg_write_register(NODE_INDEX, 32'(row[4]));
+    cfg_write_register(NODE_DATA_HI, high);
+    node_image[row[4]] = {high, 32'd0};
+    check_node(row[4]);
+  endtask
+
+  // FENCE with no packet in flight, and with one for contrast
+  task automatic run_fence_idle();
+    bit pending;
+    int group;
+    int polls;
+
+    $display("fence_idle: FENCE with nothing in flight");
+    write_fence();
+    cfg_check(STATUS, 32'd0, "STATUS right after a FENCE with nothing in flight");
+    write_fence();
+    write_fence();
+    cfg_check(STATUS, 32'd0, "STATUS after three FENCE writes with nothing in flight");
+
+    $display("fence_idle: FENCE after traffic has drained");
+    group = 4001;
+    build_list(group, 3);
+    enable_walker();
+    send(group, 40);
+    wait_idle();
+    write_fence();
+    cfg_check(STATUS, 32'd0, "STATUS after a FENCE once every packet was released");
+
+    $display("fence_idle: FENCE with one packet still counting");
+    hold_counts = 1'b1;
+    send(group);
+    while (desc_queue.size() != 0 || desc_holding || accepted.size() != 0 || walk_handle != -1) begin
+      @(negedge clk_core);
+    end
+    write_fence();
+    cfg_check(STATUS, 32'd1, "STATUS after a FENCE with a packet in flight");
+    hold_counts = 1'b0;
+    polls = 0;
+    do begin
+      read_status(pending);
+      polls++;
+    end while (pending && polls < 50);
+    if (pending) begin
+      fail("fence never clears");
+    end
+    wait_idle();
+    write_fence();
+    cfg_check(STATUS, 32'd0, "STATUS after a FENCE once the packet was released");
+  endtask
+
+  // table writes that meet the first cycle of a reset
+  task automatic reset_during_write(input bit head, input int delay, input logic [31:0] data, output bit dropped);
+    logic [31:0] ignored;
+    reset_delay = delay;
+    reset_on_request = 1'b1;
+    cfg_access(1'b1, head ? HEAD_DATA : NODE_DATA_HI, data, ignored);
+    dropped = cfg_dropped;
+    while (reset_cycles > 0 || reset_countdown > 0) begin
+      @(negedge clk_core);
+    end
+    reset_delay = 1;
+  endtask
+
+  task automatic run_reset_write();
+    int          row;
+    int          row_group;
+    int          group;
+    bit          dropped;
+    logic [31:0] low;
+    logic [31:0] data;
+
+    $display("reset_write: known entries at row 0 and in the rows written");
+    write_node(0, {$urandom, $urandom});
+    for (int k = 0; k < 4; k++) begin
+      write_head(k, $urandom);
+    end
+    row = next_node + 1;
+    next_node += 4;
+    for (int i = 0; i < 3; i++) begin
+      write_node(row + i, {$urandom, $urandom});
+    end
+    row_group = 4 * int'($urandom_range(1000, 800));
+    for (int k = 0; k < 4; k++) begin
+      write_head(row_group + k, $urandom);
+    end
+
+    // the node row is written in the grant cycle, so the reset keeps it
+    $display("reset_write: NODE_DATA_HI granted in the first reset cycle");
+    low = $urandom;
+    data = $urandom;
+    cfg_write_register(NODE_INDEX, 32'(row));
+    cfg_write_register(NODE_DATA_LO, low);
+    reset_during_write(1'b0, 1, data, dropped);
+    if (!dropped) begin
+      fail("node write answered through the reset");
+    end
+    node_image[row] = {data, low};
+    check_node(row);
+    check_node(0);
+
+    $display("reset_write: NODE_DATA_HI granted in the cycle before the reset");
+    low = $urandom;
+    data = $urandom;
+    cfg_write_register(NODE_INDEX, 32'(row + 1));
+    cfg_write_register(NODE_DATA_LO, low);
+    reset_during_write(1'b0, 2, data, dropped);
+    node_image[row + 1] = {data, low};
+    check_node(row + 1);
+    check_node(0);
+
+    // A write still waiting for a slot is dropped with its request. Credits
+    // come back promptly, so the walk keeps the slots from the write.
+    $display("reset_write: NODE_DATA_HI waiting behind a walk");
+    prompt = 1'b1;
+    group = 4002;
+    build_list(group, 200);
+    enable_walker();
+    send(group, 2);
+    while (walk_handle == -1) begin
+      @(negedge clk_core);
+    end
+    cfg_write_register(NODE_INDEX, 32'(row + 2));
+    cfg_write_register(NODE_DATA_LO, $urandom);
+    reset_during_write(1'b0, 4, $urandom, dropped);
+    if (!dropped) begin
+      fail("waiting node write answered through the reset");
+    end
+    check_node(row + 2);
+    check_node(0);
+
+    // the head row is merged a cycle after its grant
+    $display("reset_write: HEAD_DATA granted in the first reset cycle");
+    cfg_write_register(HEAD_INDEX, 32'(row_group + 1));
+    reset_during_write(1'b1, 1, $urandom, dropped);
+    if (!dropped) begin
+      fail("head write answered through the reset");
+    end
+    for (int k = 0; k < 4; k++) begin
+      check_head(row_group + k);
+      check_head(k);
+    end
+
+    $display("reset_write: HEAD_DATA granted in the cycle before the reset");
+    data = $urandom;
+    cfg_write_register(HEAD_INDEX, 32'(row_group + 2));
+    reset_during_write(1'b1, 2, data, dropped);
+    if (!dropped) begin
+      fail("head write answered through the reset");
+    end
+    head_image[row_group + 2] = data;
+    for (int k = 0; k < 4; k++) begin
+      check_head(row_group + k);
+      check_head(k);
+    end
+  endtask
+
+  // hairpin rule in either revision
+  task automatic run_hairpin();
+    logic [11:0] interface_a;
+    logic [11:0] interface_b;
+    logic [11:0] interface_c;
+    logic [11:0] interface_other;
+    int          first;
+    logic [31:0] flag;
+
+    $display("hairpin: rule %0s, ERROR.hairpin_drop checked exactly", hairpin_rule ? "on" : "off");
+    error_exact = 1'b1;
+    flag = hairpin_rule ? 32'd8 : 32'd0;
+    interface_a = 12'h0A5 + 12'($urandom_range(255, 0));
+    interface_b = 12'h3C0 + 12'($urandom_range(255, 0));
+    interface_c = 12'h6F0 + 12'($urandom_range(255, 0));
+    interface_other = 12'hE00 + 12'($urandom_range(255, 0));
+
+    // group 50: a, b, then a with the hairpin bit
+    first = next_node;
+    write_node(first, make_hairpin_node(1'b0, first + 1, 9000, interface_a, 1'b0));
+    write_node(first + 1, make_hairpin_node(1'b0, first + 2, 9001, interface_b, 1'b0));
+    write_node(first + 2, make_hairpin_node(1'b1, 0, 9002, interface_a, 1'b1));
+    write_head(50, make_head(first, 1'b1, 1'b0));
+
+    // group 51: four copies to c, group 52: one copy to c
+    first = next_node + 3;
+    for (int i = 0; i < 4; i++) begin
+      write_node(first + i, make_hairpin_node(i == 3, first + i + 1, 9010 + i, interface_c, 1'b0));
+    end
+    write_node(first + 4, make_hairpin_node(1'b1, 0, 9020, interface_c, 1'b0));
+    write_head(51, make_head(first, 1'b1, 1'b0));
+    write_head(52, make_head(first + 4, 1'b1, 1'b0));
+
+    // group 53: a kept node, then a node to a with bad parity
+    first = next_node + 8;
+    write_node(first, make_hairpin_node(1'b0, first + 1, 9030, interface_b, 1'b0));
+    write_node(first + 1, make_hairpin_node(1'b1, 0, 9031, interface_a, 1'b0) ^ 64'h0040_0000);
+    write_head(53, make_head(first, 1'b1, 1'b0));
+    next_node += 10;
+    enable_walker();
+    cfg_check(ERROR, 32'd0, "ERROR before any packet");
+
+    $display("hairpin: no copy to the ingress interface");
+    send_counted(50, interface_other, 3, 3);
+    wait_idle();
+    cfg_check(ERROR, 32'd0, "ERROR after a packet without a match");
+
+    $display("hairpin: a copy to the ingress interface, and one with its hairpin bit set");
+    send_counted(50, interface_a, 3, 2);
+    wait_idle();
+    cfg_check(ERROR, flag, "ERROR after the first drop");
+
+    $display("hairpin: ERROR bit 3 until it is written with 1");
+    send_counted(50, interface_b, 3, 2);
+    wait_idle();
+    cfg_check(ERROR, flag, "ERROR after a second drop");
+    cfg_write_register(ERROR, 32'd7);
+    cfg_check(ERROR, flag, "ERROR after clearing the other bits");
+    cfg_write_register(ERROR, 32'd8);
+    cfg_check(ERROR, 32'd0, "ERROR after clearing hairpin_drop");
+    send_counted(50, interface_other, 3, 3);
+    wait_idle();
+    cfg_check(ERROR, 32'd0, "ERROR after a packet without a match");
+    send_counted(50, interface_b, 3, 2);
+    wait_idle();
+    cfg_check(ERROR, flag, "ERROR after a drop following the clear");
+    cfg_write_register(ERROR, 32'hFFFF_FFFF);
+    cfg_check(ERROR, 32'd0, "ERROR after clearing every bit");
+
+    $display("hairpin: packets whose every copy goes to the ingress interface");
+    send_counted(51, interface_c, 4, 0);
+    send_counted(52, interface_c, 1, 0);
+    wait_idle();
+    cfg_check(ERROR, flag, "ERROR after packets with every copy dropped");
+
+    // the context changes at each list boundary without a gap
+    $display("hairpin: back-to-back packets of one group, each with its own ingress");
+    desc_rate = 100;
+    for (int i = 0; i < 30; i++) begin
+      case (i % 3)
+        0: send_counted(51, interface_c, 4, 0);
+        1: send_counted(51, interface_other, 4, 4);
+        default: send_counted(50, interface_a, 3, 2);
+      endcase
+    end
+    wait_idle();
+    cfg_write_register(ERROR, 32'd8);
+
+    // parity is judged first, and a failed node is no hairpin drop
+    $display("hairpin: a node with bad parity that names the ingress interface");
+    send_counted(53, interface_a, 1, 1);
+    wait_idle();
+    cfg_check(ERROR, 32'd2, "ERROR after a parity failure on the ingress interface");
+    cfg_write_register(ERROR, 32'd2);
+
+    // The walk-limit lists take every node of the table, so they come last.
+    $display("hairpin: a cycle of 2048 nodes whose 2048th read names the ingress interface");
+    for (int i = 0; i < 2047; i++) begin
+      write_node(i, make_hairpin_node(1'b0, i + 1, i, interface_other, 1'b0));
+    end
+    write_node(2047, make_hairpin_node(1'b0, 0, 2047, interface_a, 1'b0));
+    write_head(54, make_head(0, 1'b1, 1'b0));
+    send_counted(54, interface_a, 2048, 2047);
+    wait_idle();
+    cfg_check(ERROR, flag | 32'd4, "ERROR after a drop that meets the walk limit");
+    cfg_write_register(ERROR, 32'hF);
+
+    $display("hairpin: a list of exactly 2048 nodes whose last node names the ingress interface");
+    write_node(2047, make_hairpin_node(1'b1, 0, 2047, interface_a, 1'b0));
+    send_counted(54, interface_a, 2048, 2047);
+    send_counted(54, interface_b, 2048, 2048);
+    send_counted(54, interface_other, 2048, 1);
+    wait_idle();
+    cfg_check(ERROR, flag, "ERROR after a dropped last node at 2048");
+    check_releases();
+    error_exact = 1'b0;
   endtask
 
   // watchdog
@@ -1286,8 +1693,10 @@ module mre_walker_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    hairpin_rule = $test$plusargs("hairpin");
     void'($urandom(seed));
-    $display("walker bench: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    $display("walker bench: test %s, seed %0d, period %0.3f ns, hairpin rule %0s", test_name, seed, period_ns,
+             hairpin_rule ? "on" : "off");
     clear_traffic();
     reset_cycles = 6;
     while (reset_cycles > 0) begin
@@ -1305,13 +1714,18 @@ module mre_walker_tb;
       "fence": run_fence();
       "reset": run_reset();
       "tables": run_tables();
+      "node_data": run_node_data();
+      "fence_idle": run_fence_idle();
+      "reset_write": run_reset_write();
+      "hairpin": run_hairpin();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (desc_queue.size() != 0 || accepted.size() != 0 || release_handle.size() != 0) begin
       fail("packets left at the end");
     end
-    $display("walker bench: %0d cycles, %0d descriptors, %0d releases, %0d nodes", cycle, accepted_total, released, bcast_total);
+    $display("walker bench: %0d cycles, %0d descriptors, %0d releases, %0d nodes, %0d hairpin drops", cycle, accepted_total,
+             released, bcast_total, hairpin_total);
     if (errors != 0) begin
       $display("BENCH FAIL");
     end else begin
