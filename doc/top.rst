@@ -87,8 +87,9 @@ mapped register                               w + 1   0 for w cycles,       0
                                                       then 1
 ============================================  ======  ====================  ======
 
-``ahb_hrdata`` is valid in the last cycle of a read. It holds its value until
-the next read completes, and it reads 0 after a fabric reset. Write data is
+``ahb_hrdata`` is valid in the last cycle of a read. It changes only at the
+end of a transfer, when it takes the read data of a read or 0 after a write,
+and it reads 0 after a fabric reset. Write data is
 taken from ``ahb_hwdata`` at the end of the first data-phase cycle in which
 the bridge is free, which is legal because the master holds it during wait
 states. An ERROR response has no effect in the core domain.

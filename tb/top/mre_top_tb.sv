@@ -125,6 +125,10 @@ module mre_top_tb;
   longint      window_accepts;
   longint      slice_copies[SLICES];
   longint      quarter_copies[SLICES][4];
+  int          handle_bank[int];
+  int          last_release_count;
+  longint      bank_packets[4];
+  longint      bank_copies[4];
   bit          order_log_on;
   longint      order_cycle[$];
   logic [1:0]  order_valid[$];
@@ -196,8 +200,13 @@ module mre_top_tb;
     .clk_fabric    (clk_fabric),
     .rst_fabric_n  (rst_fabric_n),
     .fabric_check  (fabric_check),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp)
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
   );
 
   // clocks
@@ -237,7 +246,8 @@ module mre_top_tb;
     note($sformatf("%0d descriptors, %0d releases, %0d copies, %0d dropped by reset, %0d errors",
                    board.accepted, board.released, board.copies_seen, board.dropped, board.errors));
     $display("FIGURE cycles %0d", cycle);
-    if (board.errors == 0 && model.problem == "") $display("BENCH PASS");
+    if (port_checker.failures > 0) note($sformatf("%0d port rules broken", port_checker.failures));
+    if (board.errors == 0 && port_checker.failures == 0 && model.problem == "") $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endtask
@@ -305,6 +315,8 @@ module mre_top_tb;
     if (reset_seen && reset_edges < 4) begin
       if (desc_valid && desc_ready) begin
         board.accept(desc_data, $realtime);
+        handle_bank[desc_handle(desc_data)] = desc_group(desc_data) / 1024;
+        bank_packets[desc_group(desc_data) / 1024]++;
         void'(desc_queue.pop_front());
         taken = 1'b1;
         if (window_open) window_accepts++;
@@ -312,13 +324,19 @@ module mre_top_tb;
       if (desc_ready && !control_on && !control_pending && reset_edges == 0) begin
         fail("desc_ready is high while CONTROL.enable is 0");
       end
-      if (rel_valid && rel_ready) board.release_word(rel_data, $realtime);
+      if (rel_valid && rel_ready) begin
+        board.release_word(rel_data, $realtime);
+        last_release_count = int'(rel_data[COUNT_W-1:0]);
+      end
       for (int s = 0; s < SLICES; s++) begin
         for (int lane = 2 * s; lane < 2 * s + 2; lane++) begin
           if (lane_valid[lane]) begin
             board.copy_word(s, lane_data[lane*COPY_W +: COPY_W], $realtime);
             slice_copies[s]++;
             quarter_copies[s][int'(lane_data[lane*COPY_W + COPY_L3_IF_LSB + 10 +: 2])]++;
+            if (handle_bank.exists(int'(lane_data[lane*COPY_W + COPY_HANDLE_LSB +: HANDLE_W]))) begin
+              bank_copies[handle_bank[int'(lane_data[lane*COPY_W + COPY_HANDLE_LSB +: HANDLE_W])]]++;
+            end
           end
         end
       end
@@ -999,6 +1017,36 @@ module mre_top_tb;
     end
     note("back-to-back transfers checked");
 
+    // Read data is valid in the last cycle of a read and holds until the next read completes
+    // (doc/top.rst), so idle and BUSY transfers see the last read's data; the port checker holds
+    // ahb_hrdata still in every wait state. The reads end from the top, walker and slice regions,
+    // right behind a write, and ERROR responses come between them.
+    bus_write(TOP_SCRATCH, 32'h600D_CAFE);
+    bus_write(HEAD_INDEX, 32'h0000_0123);
+    bus_list.delete();
+    bus_list.push_back(make_transfer(1'b0, TOP_SCRATCH));
+    bus_list.push_back(make_transfer(1'b0, TOP_SCRATCH, 32'h0, 3'd2, IDLE));
+    bus_list.push_back(make_transfer(1'b0, 16'h6000));
+    bus_list.push_back(make_transfer(1'b0, TOP_SCRATCH, 32'h0, 3'd2, BUSY));
+    bus_list.push_back(make_transfer(1'b0, HEAD_INDEX));
+    bus_list.push_back(make_transfer(1'b0, HEAD_INDEX, 32'h0, 3'd0));
+    bus_list.push_back(make_transfer(1'b0, TOP_SCRATCH, 32'h0, 3'd2, IDLE, 1'b0));
+    bus_list.push_back(make_transfer(1'b1, slice_base(2) + PORT_ENABLE, 32'h0000_0F0F));
+    bus_list.push_back(make_transfer(1'b0, slice_base(2) + PORT_ENABLE));
+    bus_list.push_back(make_transfer(1'b0, TOP_ID, 32'h0, 3'd2, SEQ));
+    bus_list.push_back(make_transfer(1'b0, TOP_ID, 32'h0, 3'd2, IDLE));
+    bus_run();
+    expected = '{32'h600D_CAFE, 32'h600D_CAFE, 32'h0, 32'h600D_CAFE, 32'h123, 32'h0, 32'h123, 32'h0, 32'h0F0F,
+                 ID_VALUE, ID_VALUE};
+    foreach (expected[i]) begin
+      if (!bus_list[i].write && bus_list[i].expect_response != BUS_ERROR && bus_list[i].rdata !== expected[i]) begin
+        fail($sformatf("transfer %0d (%s at %04h) ends with read data %08h, expected %08h", i,
+                       bus_list[i].expect_response == BUS_IDLE ? "idle" : "read", bus_list[i].address,
+                       bus_list[i].rdata, expected[i]));
+      end
+    end
+    note("read data held across idle transfers and ERROR responses");
+
     // access the tables through the index and data registers
     node_value = make_node(1'b1, 3, 1'b0, 9, 'hBEEF, 1'b0, 22'h2AAAAA);
     head_write(12, make_head(77, 1'b1, 1'b0, 19'h5A5A5));
@@ -1136,6 +1184,54 @@ module mre_top_tb;
                                                       'h400 * q, 'h400 * q + 'h3FF));
       end
     end
+    check_no_errors();
+    head_banks();
+  endtask
+
+  // Groups 1024 b to 1024 b + 1023 have their heads in head bank b. Write and read an entry in two
+  // rows of every bank, then send lists whose heads lie in every bank and in every entry of a row.
+  task automatic head_banks();
+    int groups[$];
+    int interfaces[$];
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [31:0] value;
+        value = 32'h5A3C_C3A5 ^ {4'(b), 28'h0} ^ 32'(b * 'h1111);
+        if (round == 1) value = ~value;
+        head_write('h400 * b + 'h0A6, value);
+        head_write('h400 * b + 'h359, $urandom);
+      end
+      for (int b = 0; b < 4; b++) begin
+        head_check('h400 * b + 'h0A6);
+        head_check('h400 * b + 'h359);
+      end
+    end
+    note("group heads in every head bank read back");
+
+    interfaces = '{'h0A5, 'h4A5, 'h8A5, 'hCA5, 'h35A, 'h75A, 'hB5A, 'hF5A};
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 2; k++) begin
+        int list[$];
+        int group;
+        group = 'h400 * b + 'h1C4 + 'h124 * k + (b + 2 * k) % 4;
+        list.delete();
+        for (int i = 0; i <= (b + k) % 3; i++) list.push_back(interfaces[(2 * b + k + i) % 8]);
+        set_list(group, 'h1C0 + 8 * (2 * b + k), list);
+        groups.push_back(group);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      bank_packets[b] = 0;
+      bank_copies[b] = 0;
+    end
+    traffic(groups, 160);
+    wait_idle();
+    board.drain($realtime);
+    for (int b = 0; b < 4; b++) begin
+      note($sformatf("head bank %0d: %0d packets, %0d copies", b, bank_packets[b], bank_copies[b]));
+      if (bank_packets[b] == 0 || bank_copies[b] == 0) fail($sformatf("no copy of a group in head bank %0d", b));
+    end
+    for (int i = 0; i < groups.size(); i++) head_check(groups[i]);
     check_no_errors();
   endtask
 
@@ -1318,6 +1414,166 @@ module mre_top_tb;
     settle();
     slices[1] = 4'b0001;
     check_errors(4'b0011, slices);
+    bus_write(WALKER_ERROR, 32'hF);
+    bus_write(slice_base(1) + SLICE_ERROR, 32'h1);
+    check_no_errors();
+
+    parity_while_held();
+    hairpin_tables();
+    hairpin_cases();
+  endtask
+
+  // A node parity error in a walk that waits for node credits. A node with four ports in every
+  // slice takes each slice two cycles, so once the node queues are full the walk, which could read
+  // a node a cycle, runs on returned credits alone: a node read is mostly followed by a cycle
+  // without credit, in which the walk holds its next pointer. A corrupt node that is not last then
+  // aborts the walk while that pointer is held. The walk must end there with its closing node, the
+  // next list must start, and the node behind the corrupt one must never be read.
+  task automatic parity_while_held();
+    logic [3:0] none[SLICES];
+    int accepted;
+    for (int s = 0; s < SLICES; s++) none[s] = '0;
+    set_interface('h310, 64'h0F00_00F0_000F_0F00);
+    set_interface('h311, 64'h0001_0001_0001_0001);
+    for (int i = 0; i < 8; i++) set_node('h380 + i, i == 7, 'h381 + i, 'h310);
+    set_head(109, 'h380);
+    for (int i = 0; i < 5; i++) set_node('h390 + i, 1'b0, 'h391 + i, 'h310);
+    set_node('h395, 1'b0, 'h396, 'h310, -1, 1'b0, 1'b1);
+    set_node('h396, 1'b1, 0, 'h311);
+    set_head(108, 'h390);
+    accepted = board.accepted;
+    for (int i = 0; i < 24; i++) push_desc(109, 63);
+    for (int i = 0; i < 40; i++) begin
+      push_desc(108, 63);
+      push_desc(109, 63);
+    end
+    wait_idle();
+    board.drain($realtime);
+    note($sformatf("%0d packets, 40 of them with a corrupt node, on four-port nodes", board.accepted - accepted));
+    check_errors(4'b0010, none);
+    bus_write(WALKER_ERROR, 32'h2);
+    check_no_errors();
+  endtask
+
+  // The hairpin rule of the ECO revision, selected with +hairpin: a node whose L3 interface equals
+  // the packet's ingress interface gives no copy unless its hairpin bit is set, and the walk goes on.
+  // ERROR.hairpin_drop (bit 3) is set by the first drop and stays set until software writes 1 to
+  // it. The base revision keeps every copy, and bit 3 reads 0. Release counts are checked against
+  // counts worked out here from the bitmaps, besides the scoreboard's check against the model.
+
+  task automatic hairpin_tables();
+    set_interface('h320, 64'h0010_0020_0040_0080);
+    set_interface('h321, 64'h0300_0000_0C00_0003);
+    set_interface('h322, 64'h0001_8000_0001_0100);
+    set_interface('h324, 64'h0000_0000_0000_0008);
+    set_interface('h325, 64'h0000_0200_0000_0000);
+    // group 110: a node on the ingress interface between two others
+    set_node('h340, 1'b0, 'h341, 'h320);
+    set_node('h341, 1'b0, 'h342, 'h321);
+    set_node('h342, 1'b1, 0, 'h322);
+    set_head(110, 'h340);
+    // group 111: the ingress interface with the hairpin bit set, then as the last node without it
+    set_node('h348, 1'b0, 'h349, 'h321, -1, 1'b1);
+    set_node('h349, 1'b1, 0, 'h321);
+    set_head(111, 'h348);
+    // group 112: every node on the ingress interface, none with the hairpin bit
+    for (int i = 0; i < 3; i++) set_node('h350 + i, i == 2, 'h351 + i, 'h321);
+    set_head(112, 'h350);
+    // group 113: one node on the ingress interface with the hairpin bit
+    set_node('h358, 1'b1, 0, 'h321, -1, 1'b1);
+    set_head(113, 'h358);
+    // group 115: a corrupt node on the ingress interface, then one that the walk must not reach
+    set_node('h368, 1'b0, 'h369, 'h321, -1, 1'b0, 1'b1);
+    set_node('h369, 1'b1, 0, 'h320);
+    set_head(115, 'h368);
+    // group 114: a cycle of two nodes, which ends at the walk limit of 2,048 nodes
+    set_node('h360, 1'b0, 'h361, 'h324);
+    set_node('h361, 1'b0, 'h360, 'h325);
+    set_head(114, 'h360);
+  endtask
+
+  // send one packet from port 63 and check the count of its release
+  task automatic hairpin_packet(int group, int ingress, int base_count, int eco_count, string what);
+    int expected;
+    int released;
+    expected = hairpin_rule ? eco_count : base_count;
+    released = board.released;
+    push_desc(group, 63, ingress);
+    wait_idle();
+    if (board.released != released + 1) fail($sformatf("%s: %0d releases", what, board.released - released));
+    else if (last_release_count != expected) begin
+      fail($sformatf("%s: release count %0d, expected %0d", what, last_release_count, expected));
+    end
+    note($sformatf("%s: release count %0d", what, last_release_count));
+  endtask
+
+  task automatic hairpin_cases();
+    logic [3:0] none[SLICES];
+    logic [3:0] drop;
+    int groups[$];
+    for (int s = 0; s < SLICES; s++) none[s] = '0;
+    drop = hairpin_rule ? 4'b1000 : 4'b0000;
+    bus_write(WALKER_ERROR, 32'hF);
+    check_no_errors();
+
+    // no drop: a node on the ingress interface with the hairpin bit, and a packet from elsewhere
+    hairpin_packet(113, 'h321, 6, 6, "hairpin bit set");
+    hairpin_packet(110, 'h7FF, 14, 14, "no node on the ingress interface");
+    check_no_errors();
+
+    // the first drop sets the sticky bit; the walk goes on to the node behind
+    hairpin_packet(110, 'h321, 14, 8, "middle node on the ingress interface");
+    check_errors(drop, none);
+    hairpin_packet(112, 'h321, 18, 0, "every node on the ingress interface");
+    check_errors(drop, none);
+
+    // writes of 0 to bit 3 keep it; a write of 1 clears it
+    bus_write(WALKER_ERROR, 32'h0);
+    check_errors(drop, none);
+    bus_write(WALKER_ERROR, 32'hFFFF_FFF7);
+    check_errors(drop, none);
+    bus_write(WALKER_ERROR, 32'h8);
+    check_no_errors();
+    hairpin_packet(113, 'h321, 6, 6, "hairpin bit set, after the clear");
+    check_no_errors();
+
+    // a kept first node with the hairpin bit and a dropped last node set it again
+    hairpin_packet(111, 'h321, 12, 6, "hairpin bit set, then the last node dropped");
+    check_errors(drop, none);
+    bus_write(WALKER_ERROR, 32'h8);
+    check_no_errors();
+
+    // a node that fails parity ends the walk as a node parity error and is never a hairpin copy
+    hairpin_packet(115, 'h321, 0, 0, "corrupt node on the ingress interface");
+    check_errors(4'b0010, none);
+    bus_write(WALKER_ERROR, 32'h2);
+    check_no_errors();
+
+    // drops at the walk limit: the 2,048th node, then the 2,047th with the 2,048th kept
+    hairpin_packet(114, 'h325, 2048, 1024, "walk limit, last node read on the ingress interface");
+    check_errors(4'b0100 | drop, none);
+    bus_write(WALKER_ERROR, 32'hC);
+    check_no_errors();
+    hairpin_packet(114, 'h324, 2048, 1024, "walk limit, the node before the last on the ingress interface");
+    check_errors(4'b0100 | drop, none);
+    bus_write(WALKER_ERROR, 32'hF);
+
+    // the cases back to back with ready stalls, against the model
+    groups = '{110, 111, 112, 113};
+    ready_rate = 85;
+    for (int i = 0; i < 60; i++) push_desc(groups[$urandom_range(3)], 63, $urandom_range(1) ? 'h321 : 'h320);
+    wait_idle();
+    ready_rate = 100;
+    board.drain($realtime);
+    check_errors(drop, none);
+    bus_write(WALKER_ERROR, 32'hF);
+    check_no_errors();
+  endtask
+
+  task automatic test_hairpin();
+    hairpin_tables();
+    start_engine();
+    hairpin_cases();
   endtask
 
   // unlink, fence, poll and reuse while old packets are stalled
@@ -1361,6 +1617,7 @@ module mre_top_tb;
     // fence with nothing in flight
     bus_write(FENCE, 32'h1);
     poll_status(0, 50, polls);
+    fence_held_slice();
 
     // stall slice 1 under packets of group 200
     ready_hold = 64'h0000_0000_FFFF_0000;
@@ -1412,6 +1669,52 @@ module mre_top_tb;
     traffic(groups, 100);
     settle();
     bus_check(STATUS, 32'h0, "STATUS when idle");
+    check_no_errors();
+
+    // fence with nothing in flight after all the traffic: the fence covers no packet
+    bus_write(FENCE, 32'h1);
+    poll_status(0, 20, polls);
+    note($sformatf("fence with nothing in flight cleared after %0d reads", polls));
+  endtask
+
+  // Hold slice 0 behind port 0 under a packet of 50 nodes with copies for ports 0 and 1 in slice 0.
+  // Its lanes (2 x LANE_DEPTH copies), editor and node buffer (6 nodes) take about 30 of its nodes,
+  // so slice 0 cannot look up its last node, while the walk ends (50 nodes fit the 64 node credits)
+  // and the other slices finish it and the packets behind it. With two and then three packets in
+  // flight only in slice 0, a FENCE must hold fence_pending at 1 until the port returns, and it must
+  // clear after that, as it must for a FENCE with nothing in flight in between.
+  task automatic fence_held_slice();
+    int polls;
+    int released;
+    set_interface('h430, 64'h0000_0000_0020_0003);
+    set_interface('h431, 64'h0000_0080_0000_0004);
+    for (int i = 0; i < 50; i++) set_node('h500 + i, i == 49, 'h501 + i, 'h430, 'h5000 + i);
+    set_head(202, 'h500);
+    set_list(203, 'h540, '{'h431});
+    for (int count = 2; count <= 3; count++) begin
+      ready_hold = 64'h1;
+      released = board.released;
+      push_desc(202, 63);
+      for (int i = 1; i < count; i++) push_desc(203, 63);
+      wait_cycles(300);
+      note($sformatf("port 0 held: %0d packets in flight, %0d released, %0d waiting at the pins", board.in_flight(),
+                     board.released - released, desc_queue.size()));
+      if (desc_queue.size() != 0 || board.in_flight() != count) begin
+        fail($sformatf("%0d packets are not all accepted behind port 0", count));
+      end
+      if (board.released != released) fail("a packet held in slice 0 is released");
+      bus_write(FENCE, 32'h1);
+      bus_check(STATUS, 32'h1, $sformatf("STATUS with %0d packets held in slice 0", count));
+      wait_cycles(200);
+      bus_check(STATUS, 32'h1, $sformatf("STATUS with %0d packets held in slice 0 200 cycles later", count));
+      ready_hold = '0;
+      poll_status(0, 100, polls);
+      note($sformatf("fence over %0d packets held in slice 0 cleared after %0d reads", count, polls));
+      wait_idle();
+      board.drain($realtime);
+      bus_write(FENCE, 32'h1);
+      poll_status(0, 20, polls);
+    end
     check_no_errors();
   endtask
 
@@ -1809,6 +2112,7 @@ module mre_top_tb;
     ready_rate = 100;
     ready_hold = '0;
     next_handle = $urandom_range(1000);
+    last_release_count = -1;
     traffic_left = 0;
     traffic_source = 0;
     control_on = 1'b0;
@@ -1819,6 +2123,10 @@ module mre_top_tb;
     for (int s = 0; s < SLICES; s++) begin
       slice_copies[s] = 0;
       for (int q = 0; q < 4; q++) quarter_copies[s][q] = 0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      bank_packets[b] = 0;
+      bank_copies[b] = 0;
     end
     order_log_on = 1'b0;
     bus_busy = 1'b0;
@@ -1870,6 +2178,7 @@ module mre_top_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "random": test_random();
+      "hairpin": test_hairpin();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
