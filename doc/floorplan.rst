@@ -94,12 +94,40 @@ and the walker stands above them at the east end. Every channel between
 partitions and from a partition to the die edge is 10.8 um, within the 12 um
 of the specification. The die width is four slices, three channels and two
 edges (575.86 um), and the height is a slice, a channel, the walker and two
-edges (254.07 um), which is 2.27 to one. The top's own region is the part of
+edges (258.39 um on the final layout, where the slice is 122.31 um tall),
+which is 2.23 to one and 148,795 um2, within the outline goal of 150,000 um2. The top's own region is the part of
 the north row west of the walker (about 291 x 104 um), and it holds the
 AHB-Lite slave, the bridge and the reset synchronizers. The broadcast and
 return pipelines settle in the channel between the walker and the slices,
 and the lane registers in the channel along the south edge. All partitions
 keep R0.
+
+The walker stands at the east end of the north row rather than over the
+middle of the slices. The top's own logic then forms one region next to its
+pins on the west edge (AHB-Lite, clocks, resets and scan) and to the
+walker's ``cfg_`` pins on the walker's west edge, and the broadcast, which
+the top registers once for each slice, has a whole cycle on each leg. The
+price is the broadcast leg to slice 0, about 430 um long. The table gives
+the worst setup slack of each leg at the slow corner, from flat timing of
+the final layouts of commit af63b29 (``make flat-timing``, mode func).
+
+=====================================  ========  ========  ========  ========
+Leg (setup slack, ps)                  Slice 0   Slice 1   Slice 2   Slice 3
+=====================================  ========  ========  ========  ========
+broadcast, walker to top register      230.1     392.3     625.8     825.0
+broadcast, top register to slice       559.6     784.6     773.7     714.6
+return, slice to top register          385.2     493.6     771.9     784.9
+return, top register to walker         667.0     605.4     775.6     736.3
+register bus, top to slice and back    671.4     777.4     733.5     458.8
+=====================================  ========  ========  ========  ========
+
+The register bus to the walker has 679.3 ps. The least of these, 230.1 ps,
+is a fifth of the period, while the worst path of the whole engine (72.7 ps)
+lies inside a partition. A walker over the middle would shorten the leg to
+slice 0 and lengthen the one to slice 3, and would split the top's own region
+into two parts of about 145 um on either side of it, with the register bus
+crossing between them. The figures give the centre nothing to gain, so the
+walker stays at the east end.
 
 A partition's pins lie on the M4 and M5 tracks of its own die, so each
 partition is placed with its origin on a multiple of both the 0.048 um track
@@ -163,10 +191,18 @@ for 1.8 um or more. M8 allows straps of at most 2 um.
 The top's M8 and M9 carry the current of the partitions from the bumps
 across the die, so their pairs repeat at the partitions' own pitch of
 5.4 um, and about 30% of each layer belongs to each rail. The walker's M6
-pins run parallel to M8, so the M8 pairs stand in the 4.7 um between two
-pairs of walker pins, 0.12 um above each pair, and the stacks from M9 reach
-every walker pin where an M9 strap of its rail crosses it. The grid script
-takes that offset from the walker's placed pins.
+pins run parallel to M8, so the M8 pairs are placed in the 4.7 um between
+two pairs of walker pins, 0.12 um above each pair, and the stacks from M9
+reach every walker pin where an M9 strap of its rail crosses it. The grid
+script takes that offset from the walker's placed pins.
+
+Over the walker itself the routed grid has no M8. The grid tool clears the
+core grid's M8 over a partition grid whose via stacks pass M8, and the M9
+straps then carry the walker's current alone. Drawing the M8 pairs in the
+walker's own grid instead left every stack from M9 to the walker's pins out,
+because the pairs stand too close to the stacks' M8 pads, and the grid check
+then found the walker cut off from both supplies. The project's drop figure
+below is for the grid as built, without M8 over the walker.
 
 The layout rules allow no M6 wire taller than 0.64 um and no M7 wire wider
 than 0.64 um, so a via stack can't pass either layer on one pad as large as

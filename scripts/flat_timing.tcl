@@ -138,6 +138,58 @@ foreach {instance level} $partitions {
   }
 }
 
+# Report the slack of each interface of the data flow
+# These figures argue the walker's place in the floorplan. The broadcast runs
+# from the walker through one register of the top for each slice, and the
+# credit and count returns come back through one register each. Each leg is
+# reported on its own, with the register bus to every partition.
+proc report_leg {name instance args} {
+  foreach kind {max min} {
+    set path [find_timing_paths {*}$args -path_delay $kind -group_path_count 1 -sort_by_slack]
+    if {[llength $path] == 0} {
+      fail "no path for the $name leg of $instance"
+      continue
+    }
+    puts [format "flat_timing: interface %-22s %-9s %-5s %8.1f ps  %s -> %s" $name $instance \
+            [dict get {max setup min hold} $kind] [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+proc register_cells {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    set found [get_cells -quiet $pattern]
+    if {[llength $found] == 0} {
+      fail "no register $pattern"
+    }
+    foreach cell $found {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+set bcast_width [expr {[llength [get_pins u_slice0/bcast_data*]]}]
+set count_width [expr {[llength [get_pins u_slice0/count_data*]]}]
+for {set slice 0} {$slice < 4} {incr slice} {
+  set instance u_slice$slice
+  set broadcast_registers [list "bcast_valid\[$slice\]*"]
+  for {set bit 0} {$bit < $bcast_width} {incr bit} {
+    lappend broadcast_registers "bcast_data\[[expr {$slice * $bcast_width + $bit}]\]*"
+  }
+  set return_registers [list "credit_node\[$slice\]*" "credit_packet\[$slice\]*" "count_valid\[$slice\]*"]
+  for {set bit 0} {$bit < $count_width} {incr bit} {
+    lappend return_registers "count_data\[[expr {$slice * $count_width + $bit}]\]*"
+  }
+  report_leg "broadcast, walker to top" $instance -through [get_pins u_walker/bcast_*] -to [register_cells $broadcast_registers]
+  report_leg "broadcast, top to slice" $instance -through [get_pins $instance/bcast_*]
+  report_leg "return, slice to top" $instance -through [get_pins "$instance/credit_* $instance/count_*"]
+  report_leg "return, top to walker" $instance -from [register_cells $return_registers] -through [get_pins "u_walker/credit_* u_walker/count_*"]
+  report_leg "register bus" $instance -through [get_pins $instance/cfg_*]
+}
+report_leg "register bus" u_walker -through [get_pins u_walker/cfg_*]
+
 # Judge the slack
 if {$setup_wns eq "" || $hold_wns eq ""} {
   fail "no slack found"

@@ -7,7 +7,9 @@
 # IR_SLICE_RUN are the partitions' runs, whose report.json gives each
 # partition's total. IR_BUMPS names the bump feed points, IR_LIMIT the largest
 # drop in percent of the supply (2.0 by default), IR_RAILS the rails to solve
-# and IR_OUT the folder for the voltage files. The LEFs are read as
+# and IR_OUT the folder for the voltage files. IR_TAP_PITCH is the spacing of
+# the terminal points along a partition pin in um (5.4 by default); a pitch
+# longer than the pin leaves one point at its centre. The LEFs are read as
 # flow/lib/picture.tcl reads them, from FLOW_PLATFORM and FLOW_BLOCKS.
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 proc setting {name default} {
@@ -38,8 +40,11 @@ set layer_ohms {V0 0.0 M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2
 # Pitch of the terminal points along a partition's supply pin
 # Inside each partition an M5 or M6 strap of its own grid crosses every
 # supply pin each 5.4 um (flow/lib/pdn.tcl), and the current leaves the pin
-# through the vias of those straps.
-set tap_pitch_um 5.4
+# through the vias of those straps. Each point is a cell of its own with a
+# fixed share of the current. Points that shared one instance pin would be
+# tied together by the solver through that pin's node, which acts as a
+# lossless bus across the partition and hides the drop along its pins.
+set tap_pitch_um [setting IR_TAP_PITCH 5.4]
 
 proc fail {message} {
   puts "ir_partitions: $message"
@@ -53,6 +58,9 @@ set start [clock seconds]
 puts "ir_partitions: top from $layout"
 if {![string is double -strict $limit_pct] || $limit_pct <= 0} {
   fail "IR_LIMIT is not a positive number: $limit_pct"
+}
+if {![string is double -strict $tap_pitch_um] || $tap_pitch_um <= 0} {
+  fail "IR_TAP_PITCH is not a positive number: $tap_pitch_um"
 }
 
 # Find the sign-off run of this layout
@@ -289,8 +297,10 @@ proc place_box {inst box} {
 
 # Spread each partition's current along its supply pins
 # Each pin shape stays as a wire of the rail, the partition leaves the rail,
-# and terminal points every 5.4 um along the shape share its current evenly.
+# and terminal points at the tap pitch along the shape share its current
+# evenly.
 set pitch [expr {round($tap_pitch_um * $dbu)}]
+puts "ir_partitions: terminal points every $tap_pitch_um um along the partitions' pins"
 set tap_points {}
 set tap_masters {}
 foreach inst $partitions {
@@ -356,12 +366,17 @@ close $file
 read_lef $tap_lef
 
 # Place the terminal cells and give each its share
+set tap_total {}
+foreach rail $rails {
+  dict set tap_total $rail 0.0
+}
 foreach inst $partitions {
   set master [[$inst getMaster] getName]
   foreach rail $rails {
     set net [$block findNet $rail]
     set points [dict get $tap_points [$inst getName] $rail]
     set power [expr {[dict get $partition_watts $master] / [llength $points]}]
+    dict set tap_total $rail [expr {[dict get $tap_total $rail] + $power * [llength $points]}]
     set index 0
     foreach point $points {
       lassign $point tap_master x y
@@ -374,6 +389,14 @@ foreach inst $partitions {
     }
     puts [format "ir_partitions: %s %s current over %d points, %.2f uA each" [$inst getName] $rail [llength $points] [expr {$power / $supply * 1e6}]]
   }
+}
+
+# Report the current of each rail
+foreach rail $rails {
+  set partition_ma [expr {[dict get $tap_total $rail] / $supply * 1e3}]
+  set cell_ma [expr {$cell_total / $supply * 1e3}]
+  puts [format "ir_partitions: %s draws %.2f mA, %.2f mA at the partitions' pins and %.2f mA in top cells" \
+    $rail [expr {$partition_ma + $cell_ma}] $partition_ma $cell_ma]
 }
 
 # Feed each rail at its bump points

@@ -30,8 +30,6 @@ module mre_port_checker
   logic [REL_W-1:0] rel_held_data;
   logic        error_first;
   logic        data_phase;
-  logic        data_write;
-  bit          write_change_noted;
   logic        hrdata_known;
   logic [31:0] hrdata_last;
   int          fabric_reset_edges;
@@ -49,8 +47,6 @@ module mre_port_checker
     rel_held_data = '0;
     error_first = 1'b0;
     data_phase = 1'b0;
-    data_write = 1'b0;
-    write_change_noted = 1'b0;
     hrdata_known = 1'b0;
     hrdata_last = '0;
     fabric_reset_edges = 0;
@@ -109,11 +105,8 @@ module mre_port_checker
     error_first <= fabric_check && rst_fabric_n && ahb_hresp && !ahb_hreadyout;
   end
 
-  // ahb_hrdata holds its value until the next read completes, and reads 0 after a fabric reset
-  // (doc/top.rst, AHB-Lite slave), so it never changes in a wait state or an idle cycle. The RTL
-  // also loads the answer of a write, which is 0, in the write's last cycle; that departure from
-  // top.rst is noted once and allowed, so the rule checked is: ahb_hrdata changes only into the
-  // last cycle of a data phase, or to 0 from a fabric reset until the slave's reset has ended.
+  // Check that ahb_hrdata changes only in the last cycle of a data phase
+  // A fabric reset may set it to 0 until the slave's own reset has ended.
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n) fabric_reset_edges = 4;
     else if (fabric_reset_edges > 0) fabric_reset_edges--;
@@ -126,11 +119,6 @@ module mre_port_checker
         assert (data_phase && ahb_hreadyout)
           else flag($sformatf("ahb_hrdata changes from %08h to %08h outside the last cycle of a data phase",
                               hrdata_last, ahb_hrdata));
-        if (data_phase && ahb_hreadyout && data_write && !write_change_noted) begin
-          $display("NOTE: ahb_hrdata changes from %08h to %08h in the last cycle of a write, where top.rst has",
-                   hrdata_last, ahb_hrdata, " it hold until the next read completes");
-          write_change_noted = 1'b1;
-        end
       end
     end
     hrdata_known <= fabric_check && !$isunknown(ahb_hrdata);
@@ -139,7 +127,6 @@ module mre_port_checker
       data_phase <= 1'b0;
     end else if (ahb_hready && ahb_hreadyout) begin
       data_phase <= ahb_hsel && ahb_htrans[1];
-      data_write <= ahb_hwrite;
     end
   end
 

@@ -1017,10 +1017,9 @@ module mre_top_tb;
     end
     note("back-to-back transfers checked");
 
-    // Read data is valid in the last cycle of a read and holds until the next read completes
-    // (doc/top.rst), so idle and BUSY transfers see the last read's data; the port checker holds
-    // ahb_hrdata still in every wait state. The reads end from the top, walker and slice regions,
-    // right behind a write, and ERROR responses come between them.
+    // End reads in every bridge state: from the top, walker and slice regions, right behind a
+    // write, and with ERROR responses between them. The port checker lets ahb_hrdata change only
+    // at the end of a transfer.
     bus_write(TOP_SCRATCH, 32'h600D_CAFE);
     bus_write(HEAD_INDEX, 32'h0000_0123);
     bus_list.delete();
