@@ -172,10 +172,10 @@ Level       Stitched by location          Stitched again by leaf
 ==========  ===========================  ===========================
 walker      207 of 982, 3.2%              5 of 605, 2.0%
 slice       5,348 of 5,746, 10.0%         12 of 684, 1.5%
-top         71 of 3,459, 15.7%            4 of 2,728, 12.9%
+top         71 of 3,459, 15.7%            3 of 2,599, 12.5%
 ==========  ===========================  ===========================
 
-The top's remaining hold buffers are on partition paths (2,365), for the
+The top's remaining hold buffers are on partition paths (2,216), for the
 reason given under `Balancing the top`_.
 
 Scan enable

@@ -79,9 +79,9 @@ trees, repair and port buffers the first routed pass placed about 107,000
 cells (walker 12,809, each slice 20,281, top 13,206). Most of the growth in
 the slice was hold buffers on scan paths between clock leaves. Once the
 chains were stitched again in clock-leaf order after the tree (see `Clocking
-<clocking.rst>`__), the placed total fell to about 85,700 (walker 12,414,
-each slice 15,290, top 12,102, in the routed layouts of commit af63b29). The
-planned sizes stand corrected by these figures. Nothing is added to reach a
+<clocking.rst>`__), the placed total fell to about 85,500 (walker 12,402,
+each slice 15,285, top 11,976, as sign-off counts them on the routed layouts
+of commit 1ad5e0c). The planned sizes stand corrected by these figures. Nothing is added to reach a
 size.
 
 The sign-off limits give each level a cell ceiling of twice its estimate

@@ -84,14 +84,14 @@ bump-sources: $(BUILD)/mre_top/6_final.def
 SIGNOFF_DIR := build/signoff-all
 OPENROAD_SCRIPT := openroad -no_init -no_splash -exit
 
-.PHONY: signoff signoff-levels own-checks
+.PHONY: signoff signoff-levels signoff-own own-checks
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR)
 	@mkdir -p $(SIGNOFF_DIR)
-	@echo "signoff: building every level to GDS"
-	@$(call record_to,$(SIGNOFF_DIR),gds,$(MAKE) --no-print-directory gds handoff bump-sources)
-	@$(MAKE) --no-print-directory -k signoff-levels own-checks || true
+	@echo "signoff: building every level of both revisions to GDS"
+	@$(call record_to,$(SIGNOFF_DIR),gds,$(MAKE) --no-print-directory gds bump-sources $(SIGNOFF_BUILDS) handoff)
+	@$(MAKE) --no-print-directory -k -j3 signoff-levels signoff-own $(SIGNOFF_CHECKS) || true
 	@echo "signoff:"
 	@cat $(SIGNOFF_DIR)/*.result
 	@passed=$$(cat $(SIGNOFF_DIR)/*.result | grep -c ' PASS$$'); \
@@ -109,18 +109,30 @@ define record_to
 	echo "signoff: $(2) done: $$(cat $(1)/$(2).result)"
 endef
 
-# A level passes only on SIGNOFF PASS; OPEN leaves it listed as failed.
-signoff-levels:
-	@for level in mre_walker mre_slice mre_top; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/signoff-$$level.log 2>&1; \
-	  tail -n 1 $(SIGNOFF_DIR)/signoff-$$level.log; \
-	  if tail -n 1 $(SIGNOFF_DIR)/signoff-$$level.log | grep -q '^SIGNOFF PASS'; then \
-	    echo "signoff-$$level PASS" > $(SIGNOFF_DIR)/signoff-$$level.result; \
-	  else \
-	    echo "signoff-$$level FAIL" > $(SIGNOFF_DIR)/signoff-$$level.result; \
-	  fi; \
-	done
+# The project's own checks, once the top's run has given the cell powers that
+# the distributed IR check reads
+signoff-own: signoff-mre_top
+	@$(MAKE) --no-print-directory own-checks
+
+# Whole runs of the sign-off command
+# The partitions run side by side. A top waits for its partitions, because
+# its levels check needs their passing runs, and the tops run one at a time
+# for their memory. A level passes only on SIGNOFF PASS, so OPEN is listed as
+# failed.
+signoff-levels: signoff-mre_walker signoff-mre_slice signoff-mre_top
+
+signoff-mre_top: signoff-mre_walker signoff-mre_slice
+
+signoff-%:
+	@echo "signoff: $*"
+	@start=$$(date +%s); \
+	 signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/signoff-$*.log 2>&1; \
+	 echo "signoff: $* took $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(SIGNOFF_DIR)/signoff-$*.log)"; \
+	 if tail -n 1 $(SIGNOFF_DIR)/signoff-$*.log | grep -q '^SIGNOFF PASS'; then \
+	   echo "signoff-$* PASS" > $(SIGNOFF_DIR)/signoff-$*.result; \
+	 else \
+	   echo "signoff-$* FAIL" > $(SIGNOFF_DIR)/signoff-$*.result; \
+	 fi
 
 own-checks:
 	@$(call record_to,$(SIGNOFF_DIR),scan-shift,$(MAKE) --no-print-directory scan-shift)

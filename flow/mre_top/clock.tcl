@@ -11,3 +11,24 @@ set tree_options {}
 run_hook clock_tree
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_buffer BUFx4_ASAP7_75t_L {*}$tree_options
+
+# Keep the port buffers through the repairs
+# With the chains stitched again after the tree, the repair at this stage
+# removed the buffers of ahb_hsel and ahb_htrans[1], and every port must meet
+# a buffer. The buffer on each signal port is therefore held as it is. The
+# scan ports are left free, because the chains are stitched again next.
+set kept_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept_buffers
+    }
+  }
+}
+puts "clock: $kept_buffers port buffers held through the repairs"
