@@ -18,6 +18,7 @@ WALKER_RUNS = [
     "+test=reset +seed=1",
     "+test=reset +seed=2",
     "+test=tables",
+    "+test=hairpin",
 ]
 TOP_RUNS = [
     "+test=workload",
@@ -33,6 +34,10 @@ TOP_RUNS = [
     "+test=random +seed=1",
     "+test=random +seed=2",
 ]
+
+
+# ECO revision: the patched copy of the RTL that the ECO build makes
+ECO_RTL_COPY = "build/eco"
 
 
 def sources(pattern):
@@ -67,6 +72,14 @@ def design(top, files, clocks, reset, bench, model, macros, more_resets=None):
     if more_resets:
         entry["more_resets"] = more_resets
     return entry
+
+
+def hairpin_revision(entry):
+    """The same design on the patched RTL, each run keeping its name with the hairpin rule on."""
+    revision = dict(entry, files=[f"{ECO_RTL_COPY}/{name}" for name in entry["files"]])
+    runs = {",".join(word[1:] for word in run.split()): f"{run} +hairpin" for run in entry["bench"]["plusargs"]}
+    revision["bench"] = dict(entry["bench"], plusargs=runs)
+    return revision
 
 
 def main():
@@ -105,8 +118,13 @@ def main():
                  ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "mre_walker", "mre_slice"],
                  more_resets=[{"port": "rst_fabric_n", "active": "low", "sync": False}])
 
-    for entry in (walker, slice_design, top):
-        path = ROOT / "designs" / f"{entry['top']}.json"
+    # walker and top of the hairpin ECO
+    walker_eco = hairpin_revision(walker)
+    top_eco = hairpin_revision(top)
+
+    for name, entry in (("mre_walker", walker), ("mre_slice", slice_design), ("mre_top", top),
+                        ("mre_walker_eco", walker_eco), ("mre_top_eco", top_eco)):
+        path = ROOT / "designs" / f"{name}.json"
         path.write_text(json.dumps(entry, indent=2) + "\n")
         print(f"wrote {path.relative_to(ROOT)}")
 

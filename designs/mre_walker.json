@@ -50,7 +50,8 @@
       "+test=fence",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=tables"
+      "+test=tables",
+      "+test=hairpin"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,7 +81,7 @@ the slice was hold buffers on scan paths between clock leaves. Once the
 chains were stitched again in clock-leaf order after the tree (see `Clocking
 <clocking.rst>`__), the placed total fell to about 85,500 (walker 12,402,
 each slice 15,285, top 11,976, as sign-off counts them on the routed layouts
-of commit 1ad5e0c). The planned sizes stand corrected by these figures. Nothing is added to reach a
+of commit 1fae6e0). The planned sizes stand corrected by these figures. Nothing is added to reach a
 size.
 
 The sign-off limits give each level a cell ceiling of twice its estimate
