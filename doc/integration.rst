@@ -9,6 +9,49 @@ in `Interface <interface.rst>`__, and the design in
 `Kasungu-MRE specification <specification.rst>`__. This page says what you must
 provide around the engine when you place it in the chip.
 
+Revisions and views
+-------------------
+
+The engine is delivered in two revisions with the same pins, outline, pin
+placement and port timing. The base revision has no hairpin rule, and the
+ECO revision adds it to the walker by a functional ECO on the base walker's
+routed layout (`Hairpin ECO <eco.rst>`__). The slices and the top's own
+layout are the same in both, and only the walker inside differs. You select a
+revision by taking its folder of views. Software tells them apart by
+``ERROR`` bit 3 of the walker, which only the ECO revision can set.
+
+``make handoff`` writes the views of both revisions, one folder for each
+revision and level.
+
+======================================  =============================================
+Folder                                  Contents
+======================================  =============================================
+``build/handoff/base/LEVEL/``           the base revision of ``mre_walker``,
+                                        ``mre_slice`` and ``mre_top``
+``build/handoff/eco/LEVEL/``            the ECO revision, with the ECO walker
+======================================  =============================================
+
+==================================  ==========================================================
+File in each folder                 Contents
+==================================  ==========================================================
+``LEVEL.gds``                       the routed layout, with the partitions and the cells
+                                    merged in (the SRAM macros stay empty)
+``LEVEL.lef``                       the abstract, with the pins and the obstructions of
+                                    every routing layer used
+``LEVEL_slow.lib``,                 timing models at SS (0.63 V, 100 C), TT and FF,
+``LEVEL_typical.lib``,              each written in a session of its own
+``LEVEL_fast.lib``
+``LEVEL.v``                         the final netlist, with scan stitched
+``LEVEL.spef``                      parasitics extracted from the routed layout
+``LEVEL_func.sdc``,                 the constraints of each mode, as the timer resolved
+``LEVEL_shift.sdc``                 them on the routed level
+==================================  ==========================================================
+
+For the chip you need only ``mre_top``. The partitions' folders serve a flat
+timing run, which reads each level's netlist and parasitics. The SRAM
+macros' typical-only views make every timing and power figure that rests on
+them an estimate.
+
 Clocks
 ------
 
@@ -189,8 +232,11 @@ engine, up to the bumps, is not part of its 3%.
 Scan
 ----
 
-The engine has 23 scan chains, listed with their clocks in
-`Interface <interface.rst>`__ (Scan). A chain holds flip-flops of one clock
+The engine has 23 scan chains, listed with their clocks and lengths in
+`Interface <interface.rst>`__ (Scan) and in the specification (Modes): four
+in the walker, four in each slice, two of the top's ``clk_core`` registers
+and one of its ``clk_fabric`` registers. The ECO revision has one more
+flip-flop in each of two walker chains. A chain holds flip-flops of one clock
 domain only. Hold ``scan_en`` at 0 in functional mode. In shift mode both clocks run at 100 MHz and each chain shifts one bit
 a cycle. The chains are stitched in the layout, so the RTL drives ``scan_out``
 low, and the chain lengths are known only from the stitched netlist, which the

@@ -242,8 +242,8 @@ shift   1            both at 100 MHz (10 ns)          scan shift through 23 chai
 
 A scan chain holds flip-flops of one clock domain only, and no chain ends on a
 synchronizer's first stage. The chains are stitched by location after global
-placement, so their lengths follow the layout. In the first routed pass they
-were:
+placement and again in clock-leaf order once the clock tree stands, with the
+lengths that the first stitching gives. In the base revision they are:
 
 ======  ======================  ==========  =============
 Chains  Registers               Clock       Length
@@ -253,6 +253,8 @@ Chains  Registers               Clock       Length
 20-21   top                     clk_core    991 or 992
 22      top                     clk_fabric  108
 ======  ======================  ==========  =============
+
+The ECO revision adds one flip-flop each to two of the walker's chains.
 
 Pipeline
 --------

@@ -64,6 +64,8 @@ hold WNS func (ps)         +8.9 / +8.9            +4.8 / +8.4            +9.7 / 
 hold WNS shift (ps)        +8.9 / +8.9            +4.8 / +8.4            +9.7 / TOP_HOLD_SHIFT
 =========================  =====================  =====================  =====================
 
+The slice's wire length grew from 195,405 um to 213,485 um, because a chain
+now follows the tree's leaves instead of a serpentine through its strip.
 The hold figures are the worst of each mode at every corner of the whole
 sign-off runs, which all end in the fast corner. Power barely moves, because
 the hold buffers draw little: the workload's scan inputs switch only with

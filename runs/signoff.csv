@@ -4,18 +4,18 @@ mre_slice,bench_cycles,15098
 mre_slice,bench_descriptors_per_1000_cycles,1000
 mre_slice,bench_traffic_end_ns,17629
 mre_slice,bench_traffic_start_ns,9830
-mre_slice,cell_area_um2,3573.57
+mre_slice,cell_area_um2,3267.82
 mre_slice,core_area_um2,15415.7
 mre_slice,die_area_um2,15957.1
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.004778
+mre_slice,hold_slack_ns,0.008449
 mre_slice,period_ns,1.176
-mre_slice,power_mw,24.1666
-mre_slice,setup_slack_ns,0.023241
+mre_slice,power_mw,24.2017
+mre_slice,setup_slack_ns,0.021756
 mre_slice,synth_cells,12017
 mre_slice,timed_endpoints,25574
-mre_slice,wire_length_um,195405
+mre_slice,wire_length_um,213485
 mre_top,bench_copies_per_1000_cycles,8000
 mre_top,bench_cycles,15098
 mre_top,bench_descriptors_per_1000_cycles,1000
@@ -35,15 +35,15 @@ mre_top,synth_cells,4716
 mre_top,timed_endpoints,11688
 mre_top,wire_length_um,169123
 mre_walker,bench_walk_nodes_per_1000_cycles,1000
-mre_walker,cell_area_um2,1842.27
+mre_walker,cell_area_um2,1834.22
 mre_walker,core_area_um2,25393
 mre_walker,die_area_um2,26157.2
 mre_walker,excepted_endpoints,0
 mre_walker,exceptions,2
-mre_walker,hold_slack_ns,0.008908
+mre_walker,hold_slack_ns,0.008942
 mre_walker,period_ns,1.176
-mre_walker,power_mw,47.5575
-mre_walker,setup_slack_ns,0.019692
+mre_walker,power_mw,47.5748
+mre_walker,setup_slack_ns,0.020101
 mre_walker,synth_cells,9866
 mre_walker,timed_endpoints,12710
-mre_walker,wire_length_um,172246
+mre_walker,wire_length_um,168859
