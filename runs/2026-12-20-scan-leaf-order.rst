@@ -58,10 +58,10 @@ Figure                     Walker before / after  Slice before / after   Top bef
 =========================  =====================  =====================  =====================
 placed cells               12,809 / 12,402        20,281 / 15,285        12,772 / 11,976
 cell area (um2)            1,842.3 / 1,834.2      3,573.6 / 3,267.8      1,559.0 / 1,495.2
-power (mW, sign-off)       47.56 / 47.57          24.17 / 24.20          148.83 / TOP_POWER
-setup WNS (ps, sign-off)   +19.7 / +20.1          +23.2 / +21.8          +68.5 / TOP_SETUP
-hold WNS func (ps)         +8.9 / +8.9            +4.8 / +8.4            +9.7 / TOP_HOLD_FUNC
-hold WNS shift (ps)        +8.9 / +8.9            +4.8 / +8.4            +9.7 / TOP_HOLD_SHIFT
+power (mW, sign-off)       47.56 / 47.57          24.17 / 24.20          148.83 / 148.92
+setup WNS (ps, sign-off)   +19.7 / +20.1          +23.2 / +21.8          +68.5 / +70.4
+hold WNS func (ps)         +8.9 / +8.9            +4.8 / +8.4            +9.7 / +8.5
+hold WNS shift (ps)        +8.9 / +8.9            +4.8 / +8.4            +9.7 / +8.5
 =========================  =====================  =====================  =====================
 
 The slice's wire length grew from 195,405 um to 213,485 um, because a chain

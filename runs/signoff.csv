@@ -21,19 +21,19 @@ mre_top,bench_cycles,15098
 mre_top,bench_descriptors_per_1000_cycles,1000
 mre_top,bench_traffic_end_ns,17629
 mre_top,bench_traffic_start_ns,9830
-mre_top,cell_area_um2,1558.97
+mre_top,cell_area_um2,1495.18
 mre_top,core_area_um2,148795
 mre_top,die_area_um2,148795
 mre_top,excepted_endpoints,340
 mre_top,exceptions,18
-mre_top,hold_slack_ns,0.009709
+mre_top,hold_slack_ns,0.008457
 mre_top,max_delays_ns,3.676
 mre_top,period_ns,1.176
-mre_top,power_mw,148.828
-mre_top,setup_slack_ns,0.068545
-mre_top,synth_cells,4716
+mre_top,power_mw,148.919
+mre_top,setup_slack_ns,0.070426
+mre_top,synth_cells,4719
 mre_top,timed_endpoints,11688
-mre_top,wire_length_um,169123
+mre_top,wire_length_um,167689
 mre_walker,bench_walk_nodes_per_1000_cycles,1000
 mre_walker,cell_area_um2,1834.22
 mre_walker,core_area_um2,25393
