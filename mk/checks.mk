@@ -126,7 +126,7 @@ signoff-mre_top: signoff-mre_walker signoff-mre_slice
 signoff-%:
 	@echo "signoff: $*"
 	@start=$$(date +%s); \
-	 signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/signoff-$*.log 2>&1; \
+	 signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_$*) > $(SIGNOFF_DIR)/signoff-$*.log 2>&1; \
 	 echo "signoff: $* took $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(SIGNOFF_DIR)/signoff-$*.log)"; \
 	 if tail -n 1 $(SIGNOFF_DIR)/signoff-$*.log | grep -q '^SIGNOFF PASS'; then \
 	   echo "signoff-$* PASS" > $(SIGNOFF_DIR)/signoff-$*.result; \

@@ -1,0 +1,84 @@
+# Kasungu-MRE walker partition with the hairpin ECO
+# The ECO writes the frozen check's exceptions beside its layout: the gates
+# of the old cones that it removed and the registers that it added.
+include = ["signoff/mre_walker.limits.toml", "build/mre_walker_eco/frozen.toml"]
+design = "designs/mre_walker_eco.json"
+
+[files]
+synth = "build/mre_walker_eco/1_synth.v"
+def = "build/mre_walker_eco/6_final.def"
+gds = "build/mre_walker_eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_walker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_walker_shift.sdc"]
+
+# The kit's models of the memories are replaced by the project's own.
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Port budgets, as derived in Timing constraints, Partition ports. The top
+# registers every partition port, so the partition keeps a quarter of the
+# period and the top's wire and register the rest. The reset fans out to
+# every register of the partition and keeps half.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# The walker's own bench has no workload run; its sustained walk gives the
+# activity.
+[power]
+workload = "test=sustain"
+
+# What the ECO keeps of the base layout
+[frozen]
+start = "build/mre_walker_eco/base/6_final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO removes the gates of the old fan-in cones that drive nothing any more, and its new registers join the clock leaves of their neighbours"
+
+# Size of the ECO, as the specification's ECO provisions bound it
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
