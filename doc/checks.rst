@@ -17,7 +17,7 @@ a miss, on a missing input and on a run that ends without a verdict.
      - Inputs
      - Fails when
    * - ``make scan-shift``
-     - ``6_final.v`` and ``3_place_scan.rpt`` of every level
+     - ``6_final.v`` and the latest stitching report of every level
      - a chain differs from its stitching, mixes clocks or shifts wrongly
    * - ``make four-state``
      - the RTL and ``tests/cases/reset/mre_reset_tb.sv``
@@ -43,7 +43,9 @@ also those of the walker and the slice, and walks each chain back from
 (``SDFH``, whose only output ``QN`` inverts) and follows a chain into a
 partition and out again through its scan pins. Each chain must start at
 ``scan_in[i]``, hold exactly the flops, first flop and last flop that the
-stitching step reported in ``3_place_scan.rpt``, and have every flop clocked
+stitching reported in the level's latest stitching report
+(``6_final_scan.rpt`` of an ECO, ``4_cts_scan.rpt`` of the clock stage or
+``3_place_scan.rpt``), and have every flop clocked
 from the clock port that the report names. The clock trace passes buffers,
 inverters and clock gates. At the top, chains 0 to 19 are compared with the
 partitions' reports in the order of the interface's scan table.

@@ -112,6 +112,43 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - 1,559, 61.7% (sign-off)
+   * - `leaf-order stitching <2026-12-20-scan-leaf-order.rst>`__
+     - af63b29
+     - mre_walker
+     - whole sign-off, PASS
+     - +20.1 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 1,834, 12,402 placed (sign-off)
+   * - leaf-order stitching
+     - af63b29
+     - mre_slice
+     - whole sign-off, PASS
+     - +21.8 / 0 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 3,268, 15,285 placed (sign-off)
+   * - leaf-order stitching, port buffers held
+     - 1fae6e0
+     - mre_top
+     - whole sign-off, FAIL on levels (it read the partitions' partial runs) and open on IR
+     - +70.4 / 0 (sign-off)
+     - +8.5 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,495, 11,976 placed (sign-off)
+   * - `hairpin ECO <../doc/eco.rst>`__
+     - ECO scripts of 5b2e373, before the commit
+     - mre_walker_eco
+     - whole sign-off, FAIL on record alone (no row yet)
+     - +20.4 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 1,844, 12,517 placed, 124 added (sign-off)
+
 
 Records
 -------
@@ -122,3 +159,6 @@ Records
 - `Walker sign-off <2026-12-20-walker-signoff.rst>`__
 - `Top sign-off, first run <2026-12-20-top-signoff-first.rst>`__
 - `Top power grid: IR drop and via stacks <2026-12-20-top-grid.rst>`__
+- `Top IR drop: how the partitions' current enters <2026-12-20-top-ir-models.rst>`__
+- `Scan chains in clock-leaf order <2026-12-20-scan-leaf-order.rst>`__
+- `Release 1.0 <2026-12-21-release-1.0.rst>`__
