@@ -235,8 +235,8 @@ Scan
 The engine has 23 scan chains, listed with their clocks and lengths in
 `Interface <interface.rst>`__ (Scan) and in the specification (Modes): four
 in the walker, four in each slice, two of the top's ``clk_core`` registers
-and one of its ``clk_fabric`` registers. The ECO revision has one more
-flip-flop in each of two walker chains. A chain holds flip-flops of one clock
+and one of its ``clk_fabric`` registers. In the ECO revision the walker's
+chain 3 has two more flip-flops (634). A chain holds flip-flops of one clock
 domain only. Hold ``scan_en`` at 0 in functional mode. In shift mode both clocks run at 100 MHz and each chain shifts one bit
 a cycle. The chains are stitched in the layout, so the RTL drives ``scan_out``
 low, and the chain lengths are known only from the stitched netlist, which the

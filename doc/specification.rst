@@ -254,7 +254,8 @@ Chains  Registers               Clock       Length
 22      top                     clk_fabric  108
 ======  ======================  ==========  =============
 
-The ECO revision adds one flip-flop each to two of the walker's chains.
+The ECO revision adds two flip-flops to the walker's chain 3, which then
+holds 634.
 
 Pipeline
 --------
