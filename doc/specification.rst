@@ -552,11 +552,13 @@ and that ``lane_valid[2s+1]`` is never high without ``lane_valid[2s]``.
        split, and its activity gives the power.
    * - ``+test=ahb``
      - back-to-back NONSEQ transfers, zero-wait IDLE, wait states during core
-       accesses, the two-cycle ERROR response, reset values and access types
+       accesses, the two-cycle ERROR response, reset values and access types,
+       and reads that end in every bridge state, with ``ahb_hrdata`` changing
+       only at the end of a transfer
    * - ``+test=tables``
      - the four entries of one group head row and one interface row written
        one by one with traffic running and read back, with each lookup seeing
-       a whole old or whole new entry
+       a whole old or whole new entry, and group heads in all four head banks
    * - ``+test=flow``
      - ``desc_valid`` and ``rel_ready`` changing at random each cycle, each
        descriptor and release counted once, and one-node groups back to back
@@ -564,11 +566,15 @@ and that ``lane_valid[2s+1]`` is never high without ``lane_valid[2s]``.
    * - ``+test=errors``
      - invalid and corrupt group heads, a node parity error, a list with a
        cycle, invalid and corrupt interface entries, with release counts,
-       sticky bits and the next packet checked
+       sticky bits and the next packet checked, a corrupt node read while the
+       walk waits for credits, and the hairpin cases (dropped and kept
+       copies, a fully dropped packet, the sticky bit, a drop at the walk
+       limit) in whichever revision ``+hairpin`` selects
    * - ``+test=fence``
      - a stalled walk and a slice stalled behind a port, unlink and fence,
-       ``fence_pending`` held while a marked packet can still read, then
-       reuse of nodes and interface entries with no old copy on the new list
+       ``fence_pending`` held while a marked packet can still read, with two
+       and three packets in flight in one slice, then reuse of nodes and
+       interface entries with no old copy on the new list
    * - ``+test=stall``
      - one port's ready held low for 10,000 cycles in mid-traffic and then
        raised, with no copy lost, repeated or reordered and none later than
