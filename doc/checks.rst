@@ -115,19 +115,20 @@ budgets can differ by a few ps from the top's own runs.
 Latest results
 --------------
 
-The latest layout of the top (DEF ``1ed52ec3``, netlist ``0723632d``, with the
-grid of split via stacks) was checked again with the same partitions. Scan
-shift passed on every chain with the same lengths, the four-state runs on
-RTL and netlist found no unknown control output, and flat timing passed:
+The release 1.0 run (``make signoff`` on a fresh checkout of commit 5b2e373)
+ran every check on the final layouts of both revisions. Scan shift passed on
+every chain, the four-state runs on RTL and netlist found no unknown control
+output, and flat timing passed in both revisions. The ECO revision's runs
+read the ECO walker with the base slice and top.
 
-=====  ======  =========  ========
-Mode   Corner  Setup WNS  Hold WNS
-=====  ======  =========  ========
-func   slow    48.4 ps    22.5 ps
-func   fast    204.2 ps   5.9 ps
-shift  slow    943.4 ps   28.8 ps
-shift  fast    1053.1 ps  9.0 ps
-=====  ======  =========  ========
+=====  ======  ===============  ===============
+Mode   Corner  Base setup/hold  ECO setup/hold
+=====  ======  ===============  ===============
+func   slow    56.5 / 28.2 ps   56.5 / 28.1 ps
+func   fast    204.7 / 8.7 ps   205.3 / 8.7 ps
+shift  slow    932.5 / 28.2 ps  932.5 / 28.1 ps
+shift  fast    1052.9 / 8.7 ps  1052.9 / 8.7 ps
+=====  ======  ===============  ===============
 
 The rest of this section gives the first runs in detail.
 

@@ -109,20 +109,21 @@ walker's ``cfg_`` pins on the walker's west edge, and the broadcast, which
 the top registers once for each slice, has a whole cycle on each leg. The
 price is the broadcast leg to slice 0, about 430 um long. The table gives
 the worst setup slack of each leg at the slow corner, from flat timing of
-the final layouts of commit af63b29 (``make flat-timing``, mode func).
+the final layouts in the release 1.0 run (commit 5b2e373, ``make
+flat-timing``, mode func).
 
 =====================================  ========  ========  ========  ========
 Leg (setup slack, ps)                  Slice 0   Slice 1   Slice 2   Slice 3
 =====================================  ========  ========  ========  ========
-broadcast, walker to top register      230.1     392.3     625.8     825.0
-broadcast, top register to slice       559.6     784.6     773.7     714.6
-return, slice to top register          385.2     493.6     771.9     784.9
-return, top register to walker         667.0     605.4     775.6     736.3
-register bus, top to slice and back    671.4     777.4     733.5     458.8
+broadcast, walker to top register      251.6     386.7     593.1     850.2
+broadcast, top register to slice       556.8     784.4     772.1     695.6
+return, slice to top register          479.1     505.4     780.9     783.3
+return, top register to walker         659.4     602.6     779.5     747.2
+register bus, top to slice and back    679.1     773.9     740.0     517.7
 =====================================  ========  ========  ========  ========
 
-The register bus to the walker has 679.3 ps. The least of these, 230.1 ps,
-is a fifth of the period, while the worst path of the whole engine (72.7 ps)
+The register bus to the walker has 672.4 ps. The least of these, 251.6 ps,
+is a fifth of the period, while the worst path of the whole engine (56.5 ps)
 lies inside a partition. A walker over the middle would shorten the leg to
 slice 0 and lengthen the one to slice 3, and would split the top's own region
 into two parts of about 145 um on either side of it, with the register bus

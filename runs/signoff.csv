@@ -34,6 +34,24 @@ mre_top,setup_slack_ns,0.070426
 mre_top,synth_cells,4719
 mre_top,timed_endpoints,11688
 mre_top,wire_length_um,167689
+mre_top_eco,bench_copies_per_1000_cycles,8000
+mre_top_eco,bench_cycles,15098
+mre_top_eco,bench_descriptors_per_1000_cycles,1000
+mre_top_eco,bench_traffic_end_ns,17629
+mre_top_eco,bench_traffic_start_ns,9830
+mre_top_eco,cell_area_um2,1495.18
+mre_top_eco,core_area_um2,148795
+mre_top_eco,die_area_um2,148795
+mre_top_eco,excepted_endpoints,340
+mre_top_eco,exceptions,18
+mre_top_eco,hold_slack_ns,0.008457
+mre_top_eco,max_delays_ns,3.676
+mre_top_eco,period_ns,1.176
+mre_top_eco,power_mw,148.933
+mre_top_eco,setup_slack_ns,0.070426
+mre_top_eco,synth_cells,4719
+mre_top_eco,timed_endpoints,11688
+mre_top_eco,wire_length_um,167689
 mre_walker,bench_walk_nodes_per_1000_cycles,1000
 mre_walker,cell_area_um2,1834.22
 mre_walker,core_area_um2,25393
@@ -47,3 +65,17 @@ mre_walker,setup_slack_ns,0.020101
 mre_walker,synth_cells,9866
 mre_walker,timed_endpoints,12710
 mre_walker,wire_length_um,168859
+mre_walker_eco,bench_walk_nodes_per_1000_cycles,1000
+mre_walker_eco,cell_area_um2,1844.49
+mre_walker_eco,core_area_um2,25393
+mre_walker_eco,die_area_um2,26157.2
+mre_walker_eco,eco_cells_added_or_moved,124
+mre_walker_eco,excepted_endpoints,0
+mre_walker_eco,exceptions,2
+mre_walker_eco,hold_slack_ns,0.008918
+mre_walker_eco,period_ns,1.176
+mre_walker_eco,power_mw,47.5885
+mre_walker_eco,setup_slack_ns,0.020378
+mre_walker_eco,synth_cells,10037
+mre_walker_eco,timed_endpoints,12718
+mre_walker_eco,wire_length_um,172400

@@ -29,7 +29,7 @@ every level. Later commits add only records and documents.
 |---|---|---|
 | `mre_walker` | SIGNOFF PASS | SIGNOFF PASS (`mre_walker_eco`) |
 | `mre_slice` | SIGNOFF PASS | same layout as the base |
-| `mre_top` | RELEASE_TOP | RELEASE_TOP_ECO (`mre_top_eco`) |
+| `mre_top` | SIGNOFF OPEN: 29 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco`): 29 checks pass, IR drop open |
 
 **The top is not signed off in either revision.** Its static IR drop item
 fails in the sign-off command and stands in `signoff/pending` with a reason
@@ -50,14 +50,14 @@ and power that rest on the typical-only SRAM views are estimates.
 
 | Target (specification) | Base revision | ECO revision | Source |
 |---|---|---|---|
-| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +20.1 ps walker, +21.8 ps slice, TOP_SETUP top; flat across the levels FLAT_SETUP | setup +20.4 ps walker, TOP_ECO_SETUP top; flat +56.5 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
-| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +8.4 ps slice, TOP_HOLD top; flat FLAT_HOLD | +8.9 ps walker, TOP_ECO_HOLD top; flat +8.7 ps | same |
+| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +20.1 ps walker, +21.8 ps slice, +70.4 ps top; flat across the levels +56.5 ps | setup +20.4 ps walker, +70.4 ps top; flat +56.5 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
+| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +8.4 ps slice, +8.5 ps top; flat +8.7 ps | +8.9 ps walker, +8.5 ps top; flat +8.7 ps | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met | met | same |
 | port budgets, port registers within 30 ps of their mean | met | met | top sign-off `sdc`, `clocks` |
-| SLVT at most 25% of cells | SLVT_SHARES | not measured | `scripts/layout_figures.tcl` |
+| SLVT at most 25% of cells | walker 18.7%, slice 2.3%, top 4.6% | not measured | `scripts/layout_figures.tcl` |
 | walker 1 node per cycle | 1,000 nodes per 1,000 cycles | 1,000 | walker bench |
 | 128 copies in 16 cycles for 8 interfaces | 8,000 copies per 1,000 cycles, all splits | same | top bench `+test=workload` |
-| node-loop slack kept for the ECO, at least 30 ps | LOOP_BASE after routing | +390.5 ps | `scripts/loop_slack.tcl` |
+| node-loop slack kept for the ECO, at least 30 ps | +395.4 ps after routing | +390.5 ps | `scripts/loop_slack.tcl` |
 | ECO adds or moves at most 200 cells, clock tree frozen | | 124 added (2 flops on existing leaves and chain 3), 0 moved, 9 removed, 0 resized | sign-off `frozen`, `goals` |
 | die area goals: walker 26,400, slice 16,100, top 150,000 um2 | 26,157, 15,957 and 148,795 um2 | same | sign-off `goals` |
 | utilization 50% walker, 54% slice at the start | 52.1% and 59.8% placed | walker 52.2% | sign-off `placement` |
