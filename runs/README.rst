@@ -148,7 +148,51 @@ them is an estimate.
      - 0
      - 0
      - 1,844, 12,517 placed, 124 added (sign-off)
-
+   * - `release 1.0 <2026-12-21-release-1.0.rst>`__
+     - 5b2e373
+     - mre_walker
+     - whole sign-off, PASS
+     - +20.1 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,834, 12,402 placed (sign-off)
+   * - release 1.0
+     - 5b2e373
+     - mre_slice
+     - whole sign-off, PASS
+     - +21.8 / 0 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 3,268, 15,285 placed (sign-off)
+   * - release 1.0
+     - 5b2e373
+     - mre_top
+     - whole sign-off, OPEN on IR only
+     - +70.4 / 0 (sign-off)
+     - +8.5 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,495, 11,976 placed (sign-off)
+   * - release 1.0
+     - 5b2e373
+     - mre_walker_eco
+     - whole sign-off, PASS (figures recorded)
+     - +20.4 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,844, 12,517 placed, 124 added (sign-off)
+   * - release 1.0
+     - 5b2e373
+     - mre_top_eco
+     - whole sign-off, OPEN on IR only (figures recorded)
+     - +70.4 / 0 (sign-off)
+     - +8.5 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,495, 11,976 placed (sign-off)
 
 Records
 -------
