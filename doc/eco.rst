@@ -275,3 +275,18 @@ The top's layout is the base top's own DEF, which the sign-off command will
 not compare with itself. Its frozen check therefore compares the final
 netlist with the base top's netlist, and keeps the ports, every connection
 and the clock tree.
+
+Size limit
+----------
+
+The ECO stage counts the cells it adds and moves and stops with a failed
+check above 200. To see it fail, a scratch run listed every bit of
+``u_regs.cfg_rdata`` as changed, so that the whole read multiplexer was
+copied. The stage then reported::
+
+  eco: 716 cells added, 0 moved, 284 removed, 0 resized
+  eco: 716 cells added or moved, of 200 allowed
+  check: FAIL the ECO adds or moves 716 cells, over 200
+
+and exited with status 1. The sign-off configuration holds the same bound as
+a goal on ``cells_added + cells_moved``.
