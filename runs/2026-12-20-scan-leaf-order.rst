@@ -72,6 +72,11 @@ the hold buffers draw little: the workload's scan inputs switch only with
 the data. The engine's placed total falls from about 106,700 to about 85,700
 cells, and the specification's sizing section gives the new figures.
 
+Given the slice's netlist without the SLVT cell LEF, the counting script
+stops rather than leave cells out::
+
+  hold_buffers: FAILED: no LEF size for BUFx6f_ASAP7_75t_SL
+
 Not checked
 -----------
 
