@@ -74,15 +74,19 @@ node-loop slack                +395.4 ps (30 ps required)                    +39
 flat timing, func SS / FF      setup +56.5 ps, hold +8.7 ps (FF)             setup +56.5 ps, hold
                                                                              +8.7 ps (FF)
 flat timing, shift SS / FF     setup +932.5 ps, hold +8.7 ps (FF)            same
-four-state reset               no unknown control output, RTL and netlist    not run
+four-state reset               no unknown control output, RTL and netlist    no unknown output, netlist
 floorplan and scan targets     pass at all three levels                      not run
 SLVT share                     walker 18.7%, slice 2.3%, top 4.6%            not run
-IR drop, spread model          1.84% VDD, 1.62% VSS (2% limit)               not run
-top plus worst partition       2.54% VDD, 2.23% VSS (3% limit)               not run
+IR drop, spread model          1.84% VDD, 1.62% VSS (2% limit)               1.84% VDD, 1.62% VSS
+top plus worst partition       2.54% VDD, 2.23% VSS (3% limit)               2.54% VDD, 2.23% VSS
 =============================  ============================================  ==========================
 
-The four-state run, the floorplan check, the layout figures and the spread
-IR model were not run on the ECO revision, whose top layout and grid are the
-base ones. The reference-model match is the bench check of each sign-off
+The floorplan check and the layout figures were not run on the ECO
+revision, whose top layout and grid are the base ones. Its four-state
+netlist run and its spread IR model were run after the release run, on the
+release build, with ``make four-state-netlist BUILD=build/eco/levels`` and
+``make ir-partitions`` given the ECO runs (``IR_RUN`` and
+``IR_WALKER_RUN``); the ECO walker draws 47.59 mW against the base's
+47.57 mW. The reference-model match is the bench check of each sign-off
 run, on the RTL (``bench``) and on the final netlist (``gatesim``), with
 ``+hairpin`` for the ECO revision and without it for the base.
