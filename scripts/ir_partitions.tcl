@@ -46,6 +46,12 @@ set layer_ohms {V0 0.0 M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2
 # lossless bus across the partition and hides the drop along its pins.
 set tap_pitch_um [setting IR_TAP_PITCH 5.4]
 
+# Share of the top's cells, in percent, that may lack a power in the run's
+# file (2 by default). A layout from before routing, judged with a routed
+# run's powers, lacks its clock and repair buffers; IR_UNMATCHED raises the
+# share for such a run, and the log prints the count.
+set unmatched_pct [setting IR_UNMATCHED 2]
+
 proc fail {message} {
   puts "ir_partitions: $message"
   puts "ir_partitions: FAILED"
@@ -58,6 +64,9 @@ set start [clock seconds]
 puts "ir_partitions: top from $layout"
 if {![string is double -strict $limit_pct] || $limit_pct <= 0} {
   fail "IR_LIMIT is not a positive number: $limit_pct"
+}
+if {![string is double -strict $unmatched_pct] || $unmatched_pct < 0} {
+  fail "IR_UNMATCHED is not a share in percent: $unmatched_pct"
 }
 if {![string is double -strict $tap_pitch_um] || $tap_pitch_um <= 0} {
   fail "IR_TAP_PITCH is not a positive number: $tap_pitch_um"
@@ -252,7 +261,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "ir_partitions: %d top cells, %.3f mW, %d without a power" $cells [expr {$cell_total * 1e3}] $unmatched]
-if {$unmatched > 0.02 * $cells} {
+if {$unmatched > $unmatched_pct / 100.0 * $cells} {
   fail "$unmatched of $cells cells have no power in $cell_powers, which belongs to another netlist"
 }
 if {[llength $partitions] == 0} {

@@ -15,7 +15,8 @@ set pin_layers {M4 M5}
 # Layers and grid
 set signal_layers M2-M7
 set clock_layers M4-M7
-set power_grid [list top_grid {mre_slice M5 mre_walker M6}]
+source [file join [file dirname [info script]] grid.tcl]
+set power_grid [list top_grid_complete {mre_slice M5 mre_walker M6}]
 
 # Scan chains of the top's own flops
 # Chains below these belong to the partitions and are stitched inside them.
