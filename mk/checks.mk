@@ -74,6 +74,17 @@ run-picture: $(BUILD)/mre_top/6_final.odb
 	 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/mre_top/run_picture.log 2>&1 || \
 	 { tail -5 $(BUILD)/mre_top/run_picture.log; exit 1; }
 
+# picture of the top's grid, M6 to M9, over the walker's south-west corner,
+# from the grid stage's DEF (GRID_STAGE=6_final for the routed one)
+GRID_STAGE ?= 2_floorplan
+GRID_PICTURE ?= $(BUILD)/mre_top/grid_walker_corner_$(GRID_STAGE).png
+
+grid-picture: $(BUILD)/mre_top/$(GRID_STAGE).odb
+	@klayout -zz -r scripts/grid_picture.py -rd def=$(BUILD)/mre_top/$(GRID_STAGE).def -rd lyt=$(GDS_LYT) \
+	 -rd lefs="$(abspath $(call gds_lefs,mre_top))" -rd out=$(GRID_PICTURE) > $(BUILD)/mre_top/grid_picture.log 2>&1 || \
+	 { tail -5 $(BUILD)/mre_top/grid_picture.log; exit 1; }
+	@grep "^grid_picture:" $(BUILD)/mre_top/grid_picture.log
+
 # bump feed points of the top, from its routed DEF
 bump-sources: $(BUILD)/mre_top/6_final.def
 	@python3 scripts/bump_sources.py --def $(BUILD)/mre_top/6_final.def --out signoff/mre_top_power.toml

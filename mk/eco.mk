@@ -133,7 +133,26 @@ $(ECO_LEVELS)/.done:
 	@touch $@
 
 # Checks of the ECO revision
-eco-checks: eco-scan-shift eco-loop-slack eco-flat-timing
+eco-checks: eco-scan-shift eco-loop-slack eco-flat-timing eco-floorplan eco-figures
+
+# Floorplan check and layout figures (utilization, SLVT share, clock) of the
+# ECO walker, as the base levels have them in make signoff
+.PHONY: eco-floorplan eco-figures
+eco-floorplan: $(ECO_WALKER)/6_final.odb
+	@mkdir -p $(ECO_DIR)
+	@CHECK_LEVEL=mre_walker CHECK_LAYOUT=$(ECO_WALKER)/6_final.def \
+	 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(ECO_DIR)/floorplan.log 2>&1; \
+	 status=$$?; \
+	 grep "^check_floorplan: \(fail\|mre_walker\)" $(ECO_DIR)/floorplan.log; \
+	 test $$status -eq 0 && grep -q "^check_floorplan: mre_walker passed" $(ECO_DIR)/floorplan.log
+
+eco-figures: $(ECO_WALKER)/6_final.odb
+	@mkdir -p $(ECO_DIR)
+	@FIGURES_LEVEL=mre_walker FIGURES_LAYOUT=$(ECO_WALKER)/6_final.def FIGURES_SPEF=$(ECO_WALKER)/6_final.spef \
+	 openroad -no_init -no_splash -exit scripts/layout_figures.tcl > $(ECO_DIR)/figures.log 2>&1; \
+	 status=$$?; \
+	 grep "^layout_figures:" $(ECO_DIR)/figures.log; \
+	 test $$status -eq 0 && grep -q "^layout_figures: mre_walker passed" $(ECO_DIR)/figures.log
 
 eco-scan-shift: $(ECO_WALKER)/6_final.odb $(ECO_LEVELS)/.done
 	@rm -rf $(ECO_DIR)/scan
@@ -243,3 +262,5 @@ eco-own-checks: signoff-mre_walker_eco
 	@$(call record_to,$(SIGNOFF_DIR),eco-scan-shift,$(MAKE) --no-print-directory eco-scan-shift)
 	@$(call record_to,$(SIGNOFF_DIR),eco-loop-slack,$(MAKE) --no-print-directory eco-loop-slack)
 	@$(call record_to,$(SIGNOFF_DIR),eco-flat-timing,$(MAKE) --no-print-directory -j4 eco-flat-timing)
+	@$(call record_to,$(SIGNOFF_DIR),eco-floorplan-mre_walker,$(MAKE) --no-print-directory eco-floorplan)
+	@$(call record_to,$(SIGNOFF_DIR),eco-figures-mre_walker,$(MAKE) --no-print-directory eco-figures)
