@@ -285,32 +285,35 @@ model errs on the high side.
 
 ``make -j2 ir-partitions`` runs one session for each rail and writes the logs
 and voltage files under ``build/post/ir/``. ``IR_RUN`` names another sign-off
-run of the top.
+run of the top. ``IR_TAP_PITCH`` sets the spacing of the points along a pin;
+one longer than the pins leaves one point at each pin's centre, which is the
+sign-off command's model. ``IR_UNMATCHED`` sets the share of the top's cells,
+2% by default, that may lack a power, so that a placed layout can be judged
+with a routed run's powers.
 
-The latest run read the DEF whose MD5 sum begins with ``2d35d00d``, with the
-cell powers of the sign-off run of that DEF (4.73 mW in the top's cells), the
-walker at 47.56 mW and each slice at 24.17 mW. The walker's current was
-spread over 874 points on each rail and each slice's over 544.
+The latest run read the routed top with M8 over the walker (DEF MD5
+``2f070c39``, ``runs/2026-12-21-top-grid-walker.rst``), with the cell powers
+of a sign-off run of that DEF (4.54 mW in the top's cells), the walker at
+47.58 mW and each slice at 24.20 mW. The walker's current was spread over
+874 points on each rail and each slice's over 544.
 
-====  ==========  =====  ============================  ===============
-Rail  Worst drop  Share  Worst place (um)              Slice pins
-====  ==========  =====  ============================  ===============
-VDD   12.21 mV    1.74%  walker pin, (511.81, 146.70)  2.46 to 2.78 mV
-VSS   10.73 mV    1.53%  walker pin, (457.81, 151.71)  2.72 to 2.97 mV
-====  ==========  =====  ============================  ===============
+====  ==========  =====  ================================  =====================
+Rail  Worst drop  Share  Worst place (um)                  Partition pins, worst
+====  ==========  =====  ================================  =====================
+VDD   3.83 mV     0.55%  top clock buffer, (142.94, 78.57)  walker 3.61 mV
+VSS   5.39 mV     0.77%  top clock buffer, (424.76, 251.64) walker 4.58 mV
+====  ==========  =====  ================================  =====================
 
-On the latest layout (DEF ``1ed52ec3``), whose via stacks to the partitions'
-pins have fewer cuts, with the cell powers of its own sign-off run, the
-drop is 12.86 mV (1.84%) on VDD at a walker pin, (511.81, 146.70), and
-11.37 mV (1.62%) on VSS at (452.41, 151.71). Both rails pass, with less
-margin than before.
-
-Both rails pass. ``make -j2 ir-partitions`` took 128 s, each session about
-2 minutes, most of it spent building the solver's network. One session for
-both rails takes about 5 minutes.
+Both rails pass. Each session took about 4 minutes. On the same layout with
+``IR_TAP_PITCH=1000`` the script reads 2.51% on VDD and 3.49% on VSS, both at
+the walker's pins on their centre line (x = 438.912 um), against the sign-off
+command's 2.28% and 3.17% there. Release 1.0's layout, without M8 over the
+walker, read 1.84% and 1.62%, both at walker pins.
 
 The check was seen to fail three ways. With ``IR_LIMIT=1.0`` the ``VDD``
 session reported 1.74% over the limit and failed. A copy of the bump file
 without the ``VSS`` points failed before reading the layout, because ``VSS``
 had no feed point. The first sign-off run of the top, from an older DEF, left
-25539 of 205698 cells without a power, and the run failed.
+25539 of 205698 cells without a power, and the run failed. The placed top
+of release 1.1, read with the routed run's powers, left 584 of 17,622 cells
+without a power and failed; ``IR_UNMATCHED=5`` let it be judged.

@@ -7,7 +7,8 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Only faults that could be shown with a failing case
 were kept, and the architecture was fixed for each of them without easing any
 requirement. A second reading of the fixed architecture found R10 to R13, and the
-four-state simulation of the routed design found R14.
+four-state simulation of the routed design found R14, and the study of the
+top's IR drop found R15.
 Later work that changes the architecture is reviewed in the same way.
 
 A finding is high when it loses, repeats or corrupts a transfer or a table in
@@ -182,3 +183,19 @@ are given in
      - Each reset must be held for at least 20 ns, which the interface now
        states, so the bridge is idle before the core domain leaves reset.
      - ``make four-state-netlist`` with 20 ns resets
+   * - R15
+     - Found in the top's IR study of release 1.0. The grid tool cut the
+       top's M8 straps out over the walker, whose partition grid has via
+       stacks through M8, so the walker's 68 mA on each rail reached the
+       bumps only along the M9 straps above its pins, and an M9 strap that
+       no bump covers was fed through the walker's own M6 pins. The
+       project's drop check read 1.84% on VDD against the top's 2%, with
+       1.1 mV to spare.
+     - medium
+     - The top's grid script draws each cut M8 strap again across the
+       walker, narrowed to keep 1.0 um from the stacks' M8 pads, and joins
+       it to every M9 strap of its rail (Floorplan, Grid over the walker).
+       The partitions are unchanged.
+     - the floorplan stage's clearance check, ``make ir-partitions``, and
+       the ``ir``, ``grid`` and ``drc`` checks of the ``mre_top`` and
+       ``mre_top_eco`` sign-off (``runs/2026-12-21-top-grid-walker.rst``)

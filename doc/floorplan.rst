@@ -197,13 +197,9 @@ two pairs of walker pins, 0.12 um above each pair, and the stacks from M9
 reach every walker pin where an M9 strap of its rail crosses it. The grid
 script takes that offset from the walker's placed pins.
 
-Over the walker itself the routed grid has no M8. The grid tool clears the
-core grid's M8 over a partition grid whose via stacks pass M8, and the M9
-straps then carry the walker's current alone. Drawing the M8 pairs in the
-walker's own grid instead left every stack from M9 to the walker's pins out,
-because the pairs stand too close to the stacks' M8 pads, and the grid check
-then found the walker cut off from both supplies. The project's drop figure
-below is for the grid as built, without M8 over the walker.
+Over the walker the grid tool clears the core grid's M8, because the
+walker's partition grid has via stacks that pass M8. The grid script then
+draws those straps again across the walker (see Grid over the walker below).
 
 The layout rules allow no M6 wire taller than 0.64 um and no M7 wire wider
 than 0.64 um, so a via stack can't pass either layer on one pad as large as
@@ -218,6 +214,93 @@ a walker pin has 24 cuts on V6 and V7 and an array of 48 on V8. The kit's
 bar-shaped V6 cuts for 0.288 um M6 wires are left out of the walker's
 stacks, because the grid tool sets them 34 nm apart and the rules ask for
 45 nm.
+
+Grid over the walker
+~~~~~~~~~~~~~~~~~~~~
+
+The grid tool cuts the core grid's M8 straps out over a partition grid whose
+via stacks pass M8: over the walker they end 1.5 to 4.6 um beyond its
+edges. Release 1.0 was built so. The walker's M6 pins were then the only
+metal across it, and an M9 strap over the walker that no bump covers was fed
+from its neighbours only through those pins. The project's drop check read
+1.84% on VDD, with its worst point on the walker's lowest VDD pin, against
+the top's 2% (``runs/2026-12-20-top-ir-models.rst``).
+
+*Density.* The walker draws 68 mA on each rail over 26,157 um2, which is
+2.6 uA/um2, the most of any level (a slice draws 34.6 mA over 15,957 um2,
+2.2 uA/um2). It therefore needs at least the horizontal metal that the rest
+of the die has: one M8 strap of each rail in every 5.4 um row, joined to
+every M9 strap of its rail. The bumps of one rail stand 50 um apart in x
+(in alternate rows), so an M9 strap over the walker lies at most about 25 um
+from one that a bump covers. Even shares give each of the 47 VDD M9 straps
+over the walker 1.45 mA, so about 6.7 mA crosses those 25 um on each side
+of a fed strap. Shared by 20 VDD M8 straps of 1.034 um (0.39 ohm per um),
+that is 0.34 mA a strap at the fed end, falling to none, and about 1.6 mV
+(0.24%) along the strap. On the walker's 19 M6 pins alone (0.288 um,
+1.32 ohm per um), the same current costs about 5.8 mV. This is a
+hand estimate, and the solver's figures follow.
+
+*Structure chosen.* ``complete_m8_over_partitions`` in
+``flow/mre_top/grid.tcl`` runs after the grid tool. It finds the walker's M6
+supply pins and the M8 shapes of its via stacks by query, draws each cut
+strap again across the gap, and joins it to every M9 strap of its net that
+it crosses with a V8 array at the grid's cut pitch of 0.114 um. Each strap
+is narrowed where it must keep clear of the stacks' M8 pads. The pads of a
+pin pair stand 0.12 um below the pair's VSS strap and 0.41 um above the VDD
+strap of the pair below. Each strap keeps the edge that is farther from the
+pads, so it stays within the height of the strap that it continues, and the
+join adds no step to the outline.
+
+========  =========  =======  ===========================================
+Rail      Width um   Straps   V8 arrays to M9
+========  =========  =======  ===========================================
+VDD       1.034      19       893 of 9 x 14 cuts
+VDD       1.6        1        47 of 14 x 14 cuts (the northmost strap,
+                              with no pad above it)
+VSS       0.746      19       893 of 6 x 14 cuts
+========  =========  =======  ===========================================
+
+These design rules bound the structure:
+
+- The kit's deck asks 1.0 um between M8 edges where one of them is 1.0 um
+  long or more (M8.S.8). A pad is as long as the M9 strap is wide (1.6 um),
+  so each pad keeps 1.0 um from a strap. The technology LEF asks the same
+  between wires of 1.0 um or wider that run side by side for 1.8 um or
+  more. The sign-off command does not judge M8.S.8, because stock blocks
+  break it, but the grid keeps it anyway.
+- VDD and VSS straps keep their 1.0 um between them, as elsewhere.
+- M8 is at most 2.0 um wide, and the deck asks 20 nm of M8 beyond a V8 cut
+  on two opposite sides (V8.M8.EN.1). The arrays leave 39 to 68 nm.
+- The floorplan stage fails if any strap stands nearer than 1.0 um to a
+  pad. It was seen to fail with ``GRID_M8_CLEARANCE=0.3``, which draws the
+  straps 0.3 um from the pads: five pairs were reported (0.818 and 0.984 um)
+  and the stage stopped.
+
+*Structures rejected.*
+
+- M8 pairs of full width in the walker's own macro grid. The grid tool then
+  left out every stack from M9 to the walker's pins, because its spacing for
+  1.6 um straps keeps pads 1.0 um away, and the grid check found the walker
+  cut off from both supplies.
+- Stacks at every second M9 crossing, with M8 continuous between them. That
+  halves the stacks into the walker's pins (893 to about 447 a rail),
+  doubles each stack's current and the distance along a pin between entry
+  points to 10.8 um, and still needs narrowed M8 where the remaining stacks
+  pass. The chosen structure keeps every stack and gives M8 everywhere.
+- Vertical M7 straps of at most 0.64 um (the deck's limit for M7) across
+  the walker's pins, with M6 to M7, M7 to M8 and M8 to M9 vias and M8
+  unbroken across the walker. The M7 tracks are free: the routed top uses
+  only 4 of the 3,942 M7 tracks over the walker, for one net, since the
+  broadcast and register-bus routes run in the channels and the top's
+  region. But M8 can run unbroken only if the M9-to-M6 stacks give up their
+  M8 pads, so every entry into the walker would move to new M7-to-M6 stacks
+  with split cuts on V6, where the kit's bar cuts already break the V6
+  spacing. It adds a layer of vias for no gain over the chosen structure.
+
+The picture ``runs/mre_top_grid_walker_corner.png`` (``make grid-picture``)
+shows M6 to M9 and their vias over the walker's south-west corner at the
+grid stage: the full straps west of the walker, the narrowed ones over it,
+and the walker's pin pairs (green) with their stacks.
 
 Bumps
 ~~~~~
@@ -238,19 +321,38 @@ The drop is shared between the levels because it adds up: at most 2% of the
 supply in the top's grid and 1% in each partition's own grid, which is fed
 at its supply pins.
 
-The drop check of the top does not spread a partition's current over the
-partition. It gives each partition one node, joined with 1 mOhm to the
-centre of each of its supply pin shapes, and draws the partition's whole
+The sign-off command's drop check does not spread a partition's current
+over the partition. It gives each partition one node, joined with 1 mOhm to
+the centre of each of its supply pin shapes, and draws the partition's whole
 current there. The walker's pins are straps across its width, so its current
 enters the top's grid on one line down the middle of the walker, and each
-slice's on one line across its middle. In the real chip the current leaves
-each pin at every via from the partition's own M5 straps, 5.4 um apart.
-At 172 mW (the walker at 47.6 mW and each slice at 30 mW) the check reads
-6.6% on VDD, all of it on the line down the walker, whose 68 mA must spread
-16 um or more sideways through M8 and M9 to the nearest pads. With each pin
-shape cut into 5.4 um pieces, so that the current enters the grid where the
-partition's own straps join it, the same grid reads 0.4%. The earlier grid,
-with pairs every 21.6 um and each bump on one strap, read 10.2% and 1.5%.
+slice's on one line across its middle. In the chip the current leaves each
+pin at every via from the partition's own M5 straps, 5.4 um apart, and the
+project's check ``scripts/ir_partitions.tcl`` draws it so. At 148.8 mW the
+two read as follows on the routed top (the checks document and
+``runs/2026-12-21-top-grid-walker.rst`` give the runs).
+
+=====================================  ===============  ===============
+Model, grid                            VDD              VSS
+=====================================  ===============  ===============
+command, release 1.0 (no M8 over       7.16%            6.55%
+the walker)
+command, M8 over the walker            2.28%            3.17%
+script, one point at each pin's        2.51%            3.49%
+centre, M8 over the walker
+script, a point every 5.4 um,          1.84%            1.62%
+release 1.0
+script, a point every 5.4 um,          0.55%            0.77%
+M8 over the walker
+=====================================  ===============  ===============
+
+The top's share is 2%. The command's figure on the completed grid comes from
+its model of the partition's current, which the script reproduces with one
+point at each pin's centre: there the walker's 3.6 mA a pin runs along
+1 to 1.5 um of 0.288 um M6 to the nearest stack of its rail, and 68 mA
+crosses the M9 and M8 near the walker's centre line. The earlier grid, with
+pairs every 21.6 um and each bump on one strap, read 10.2% in the command
+and 1.5% with the pins cut into pieces.
 
 Scan
 ----

@@ -127,9 +127,10 @@ signoff-own: signoff-mre_top
 
 # Whole runs of the sign-off command
 # The partitions run side by side. A top waits for its partitions, because
-# its levels check needs their passing runs, and the tops run one at a time
-# for their memory. A level passes only on SIGNOFF PASS, so OPEN is listed as
-# failed.
+# its levels check needs their passing runs. The two tops (base and ECO) then
+# run side by side as well: together they held about 17 GB of the machine's
+# 47 GB at their peak. A level passes only on SIGNOFF PASS, so OPEN is listed
+# as failed.
 signoff-levels: signoff-mre_walker signoff-mre_slice signoff-mre_top
 
 signoff-mre_top: signoff-mre_walker signoff-mre_slice
