@@ -270,6 +270,9 @@ and ``build/signoff/mre_slice``. Each rail is fed at the bump points of
 exceeds 2.0% of 0.7 V (``IR_LIMIT`` sets another limit), and also on a
 missing input, an unparsed line or a solver error. It prints each rail's
 worst drop with its place, and the worst point on each partition's pins.
+It also reads each partition's own drop on the rail from the IR items of its
+run, adds the worst of them to the top's drop, and fails when the sum
+exceeds the specification's 3% (``IR_TOTAL_LIMIT`` sets another).
 
 The sign-off command's solver joins all of a partition's current in one node,
 which it ties to the centre of each supply pin shape. The walker's whole
@@ -304,7 +307,9 @@ VDD   3.83 mV     0.55%  top clock buffer, (142.94, 78.57)  walker 3.61 mV
 VSS   5.39 mV     0.77%  top clock buffer, (424.76, 251.64) walker 4.58 mV
 ====  ==========  =====  ================================  =====================
 
-Both rails pass. Each session took about 4 minutes. On the same layout with
+Both rails pass. With the slice's own drop (0.70% on VDD, 0.61% on VSS, the
+worst partition on both rails), the two levels reach 1.25% and 1.38%
+against 3%. Each session took about 4 minutes. On the same layout with
 ``IR_TAP_PITCH=1000`` the script reads 2.51% on VDD and 3.49% on VSS, both at
 the walker's pins on their centre line (x = 438.912 um), against the sign-off
 command's 2.28% and 3.17% there. Release 1.0's layout, without M8 over the
@@ -316,4 +321,6 @@ without the ``VSS`` points failed before reading the layout, because ``VSS``
 had no feed point. The first sign-off run of the top, from an older DEF, left
 25539 of 205698 cells without a power, and the run failed. The placed top
 of release 1.1, read with the routed run's powers, left 584 of 17,622 cells
-without a power and failed; ``IR_UNMATCHED=5`` let it be judged.
+without a power and failed; ``IR_UNMATCHED=5`` let it be judged. With
+``IR_TOTAL_LIMIT=1.0`` the VDD session reported 1.25% together, over the
+limit, and failed.

@@ -6,7 +6,9 @@
 # under build/signoff that read this DEF, or else whole-mre_top. IR_WALKER_RUN and
 # IR_SLICE_RUN are the partitions' runs, whose report.json gives each
 # partition's total. IR_BUMPS names the bump feed points, IR_LIMIT the largest
-# drop in percent of the supply (2.0 by default), IR_RAILS the rails to solve
+# drop in percent of the supply (2.0 by default), IR_TOTAL_LIMIT the largest
+# drop of the top and the worst partition's own drop (from that partition's
+# run) together (3.0 by default), IR_RAILS the rails to solve
 # and IR_OUT the folder for the voltage files. IR_TAP_PITCH is the spacing of
 # the terminal points along a partition pin in um (5.4 by default); a pitch
 # longer than the pin leaves one point at its centre. The LEFs are read as
@@ -21,6 +23,7 @@ set partition_runs [list \
   mre_slice [file normalize [setting IR_SLICE_RUN $project_root/build/signoff/mre_slice]]]
 set bumps_file [file normalize [setting IR_BUMPS $project_root/signoff/mre_top_power.toml]]
 set limit_pct [setting IR_LIMIT 2.0]
+set total_limit_pct [setting IR_TOTAL_LIMIT 3.0]
 set rails [setting IR_RAILS {VDD VSS}]
 set out_dir [file normalize [setting IR_OUT $project_root/build/post/ir]]
 set platform_dir [setting FLOW_PLATFORM [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
@@ -64,6 +67,9 @@ set start [clock seconds]
 puts "ir_partitions: top from $layout"
 if {![string is double -strict $limit_pct] || $limit_pct <= 0} {
   fail "IR_LIMIT is not a positive number: $limit_pct"
+}
+if {![string is double -strict $total_limit_pct] || $total_limit_pct <= 0} {
+  fail "IR_TOTAL_LIMIT is not a positive number: $total_limit_pct"
 }
 if {![string is double -strict $unmatched_pct] || $unmatched_pct < 0} {
   fail "IR_UNMATCHED is not a share in percent: $unmatched_pct"
@@ -144,6 +150,33 @@ foreach {name dir} $partition_runs {
   dict set partition_watts $name [expr {$mw * 1e-3}]
   set verdict [json_value $dir/report.json verdict]
   puts [format "ir_partitions: %s %.3f mW from %s (verdict %s)" $name $mw $dir/report.json $verdict]
+}
+
+# Read each partition's own drop on each rail, from its run's IR items
+# (text such as "0.70343 % (at most 1), ..."), for the drop of the two
+# levels together
+proc partition_drops {file} {
+  set code {
+import json, sys
+report = json.load(open(sys.argv[1]))
+for item in report["checks"]["ir"]["items"]:
+    print(item["name"], item["status"], item["text"].split(" %")[0])
+}
+  return [exec python3 -c $code $file]
+}
+set own_drops {}
+foreach {name dir} $partition_runs {
+  foreach line [split [partition_drops $dir/report.json] "\n"] {
+    if {![regexp {^drop/(\S+) (\S+) (\S+)$} $line -> rail status pct] || ![string is double -strict $pct]} {
+      fail "unparsed IR item in $dir/report.json: $line"
+    }
+    dict set own_drops $name $rail $pct
+  }
+  foreach rail $rails {
+    if {![dict exists $own_drops $name $rail]} {
+      fail "$dir/report.json gives no IR drop of $rail"
+    }
+  }
 }
 
 # Read the bump feed points
@@ -506,10 +539,27 @@ foreach rail $rails {
   if {$pct > $limit_pct} {
     set failed 1
   }
+  # The top's drop and the worst partition's own drop add up at a cell of
+  # that partition
+  set worst_own 0.0
+  set worst_name {}
+  dict for {name drops} $own_drops {
+    if {[dict get $drops $rail] > $worst_own} {
+      set worst_own [dict get $drops $rail]
+      set worst_name $name
+    }
+  }
+  set total [expr {$pct + $worst_own}]
+  set verdict [expr {$total > $total_limit_pct ? "over" : "within"}]
+  puts [format "ir_partitions: %s %.2f%% in the top and %.2f%% in %s, %.2f%% together, %s the limit of %.2f%%" \
+    $rail $pct $worst_own $worst_name $total $verdict $total_limit_pct]
+  if {$total > $total_limit_pct} {
+    set failed 1
+  }
 }
 puts "ir_partitions: took [expr {[clock seconds] - $start}] s"
 if {$failed} {
-  fail "the drop exceeds $limit_pct% of the supply"
+  fail "the drop exceeds $limit_pct% of the supply in the top, or $total_limit_pct% with a partition's own"
 }
 puts "ir_partitions: passed"
 
