@@ -75,8 +75,9 @@ Routing, timing and DRC
 The placement and the clock tree came out as in release 1.0 (the
 components of the placed and clock-tree DEFs are the same). The route stage
 differs a little, in its repairs: the sign-off run counts 11,998 placed cells
-against release 1.0's 11,976. Whether the grid or run-to-run variation of
-the router moved it was not established. The route stage's global route had no
+against release 1.0's 11,976. The release 1.1 run rebuilt this top from a
+fresh checkout with the same cell count, wire length and slack, so the flow
+repeats and the change follows from the grid. The route stage's global route had no
 overflow and the router left 0 violations, before and after fill; the final
 stage reports slow setup +72.8 ps, slow hold +29.4 ps, fast setup +216.4 ps
 and fast hold +8.6 ps. The flow's logs of release 1.0 were not kept, so the

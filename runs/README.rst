@@ -193,6 +193,92 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - 1,495, 11,976 placed (sign-off)
+   * - `top grid over the walker <2026-12-21-top-grid-walker.rst>`__
+     - 5e19da4
+     - mre_top
+     - grid stage: clearance check and supply trace pass; IR on the placed
+       top 0.51% VDD, 0.66% VSS (1.84%, 1.62% before)
+     - +15.0 / 0 (placement, as before)
+     - not timed
+     - not routed
+     - not routed
+     - as release 1.0
+   * - top grid over the walker
+     - 5e19da4
+     - mre_top
+     - whole sign-off, OPEN on IR only (2.28% VDD, 3.17% VSS in the command;
+       0.55%, 0.77% in ``make ir-partitions``)
+     - +70.8 / 0 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,497, 11,998 placed (sign-off)
+   * - top grid over the walker
+     - 5e19da4
+     - mre_walker_eco
+     - whole sign-off, PASS (the release 1.0 layout, run again for the ECO
+       top's levels check)
+     - +20.4 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,844, 12,517 placed, 124 added (sign-off)
+   * - top grid over the walker
+     - 5e19da4
+     - mre_top_eco
+     - whole sign-off stopped in drc; every other check passed but ir (2.28%,
+       3.17%, open)
+     - slack check passed; the figures were not kept
+     - slack check passed
+     - 0
+     - drc not finished
+     - as the base top
+   * - `release 1.1 <2026-12-21-release-1.1.rst>`__
+     - af2465a
+     - mre_walker
+     - whole sign-off, PASS
+     - +20.1 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,834, 12,402 placed (sign-off)
+   * - release 1.1
+     - af2465a
+     - mre_slice
+     - whole sign-off, PASS
+     - +21.8 / 0 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 3,268, 15,285 placed (sign-off)
+   * - release 1.1
+     - af2465a
+     - mre_top
+     - whole sign-off, OPEN on IR only (2.28% VDD, 3.17% VSS in the command;
+       0.55%, 0.77% in ``make ir-partitions``)
+     - +70.8 / 0 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,497, 11,998 placed (sign-off)
+   * - release 1.1
+     - af2465a
+     - mre_walker_eco
+     - whole sign-off, PASS
+     - +20.4 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,844, 12,517 placed, 124 added (sign-off)
+   * - release 1.1
+     - af2465a
+     - mre_top_eco
+     - whole sign-off, OPEN on IR only (2.28%, 3.17%)
+     - +70.8 / 0 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,497, 11,998 placed (sign-off)
 
 Records
 -------
@@ -206,3 +292,5 @@ Records
 - `Top IR drop: how the partitions' current enters <2026-12-20-top-ir-models.rst>`__
 - `Scan chains in clock-leaf order <2026-12-20-scan-leaf-order.rst>`__
 - `Release 1.0 <2026-12-21-release-1.0.rst>`__
+- `Top grid completed over the walker <2026-12-21-top-grid-walker.rst>`__
+- `Release 1.1 <2026-12-21-release-1.1.rst>`__

@@ -17,11 +17,11 @@ base walker's routed layout (`doc/eco.rst`).
 
 ![Top level after routing](runs/mre_top_final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5b2e373. Its figures are those of one `make signoff`
+Release 1.1 is commit af2465a. Its figures are those of one `make signoff`
 run from a fresh checkout of that commit with an empty build folder
-(`runs/2026-12-21-release-1.0.rst`), which built both revisions to GDS and
+(`runs/2026-12-21-release-1.1.rst`), which built both revisions to GDS and
 hand-off views and ran the sign-off command and the project's own checks on
 every level. Later commits add only records and documents.
 
@@ -29,19 +29,45 @@ every level. Later commits add only records and documents.
 |---|---|---|
 | `mre_walker` | SIGNOFF PASS | SIGNOFF PASS (`mre_walker_eco`) |
 | `mre_slice` | SIGNOFF PASS | same layout as the base |
-| `mre_top` | SIGNOFF OPEN: 29 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco`): 29 checks pass, IR drop open |
+| `mre_top` | SIGNOFF OPEN: 29 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco`): 30 checks pass, IR drop open |
 
 **The top is not signed off in either revision.** Its static IR drop item
 fails in the sign-off command and stands in `signoff/pending` with a reason
 that starts with `tool:`. The command draws each hardened partition's whole
 current at one node tied to the centre of each of its supply pin shapes, so
-the walker's 68 mA enters on one line down its middle and the command reads
-7.16% on VDD and 6.55% on VSS against the top's 2%. The project's own check
-`scripts/ir_partitions.tcl` gives each 5.4 um point of every partition pin
-its own share of the current and reads 1.84% on VDD and 1.62% on VSS
-(`runs/2026-12-20-top-ir-models.rst`). With the worst partition's own drop
-added, that is 2.54% on VDD and 2.23% on VSS against the specification's 3%.
-Every other check of the top passes.
+the walker's 68 mA enters on one line down its middle, and it reads 2.28% on
+VDD and 3.17% on VSS against the top's 2%. The project's own check
+`scripts/ir_partitions.tcl`, given the same centre points, reads 2.51% and
+3.49%; with a point every 5.4 um along each pin, where the partitions' own
+straps feed their pins, it reads 0.55% on VDD and 0.77% on VSS, and with the
+worst partition's own drop added 1.25% and 1.38% against the specification's
+3% (`runs/2026-12-21-top-grid-walker.rst`). Every other check of the top
+passes.
+
+### Changes since release 1.0
+
+- The top's power grid has M8 over the walker. The grid tool had cut the M8
+  straps out there, so the walker's current reached the bumps only along the
+  M9 straps above its pins. `flow/mre_top/grid.tcl` draws each strap again
+  across the walker, narrowed to keep 1.0 um from the via stacks' M8 pads,
+  and joins it to every M9 strap of its rail (`doc/floorplan.rst`, Grid over
+  the walker; review row R15). The sign-off command's drop fell from 7.16% and
+  6.55% to 2.28% and 3.17%, the project's from 1.84% and 1.62% to 0.55% and
+  0.77%. The partitions are unchanged, and the top's timing and DRC stay
+  closed.
+- The two `tool:` rows in `signoff/pending` give the figures on the
+  completed grid, and what part of the difference comes from the command's
+  model of a partition's current.
+- `scripts/ir_partitions.tcl` also judges the top's drop with the worst
+  partition's own drop against 3%.
+- `make signoff` runs the floorplan check and the layout figures on the ECO
+  walker too.
+- `make grid-picture` draws the grid over the walker's corner
+  (`runs/mre_top_grid_walker_corner.png`).
+
+Release 1.0 is commit 5b2e373, recorded in
+`runs/2026-12-21-release-1.0.rst`; `make signoff` in a checkout of that
+commit builds it.
 
 ## Targets and results
 
@@ -50,11 +76,11 @@ and power that rest on the typical-only SRAM views are estimates.
 
 | Target (specification) | Base revision | ECO revision | Source |
 |---|---|---|---|
-| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +20.1 ps walker, +21.8 ps slice, +70.4 ps top; flat across the levels +56.5 ps | setup +20.4 ps walker, +70.4 ps top; flat +56.5 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
-| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +8.4 ps slice, +8.5 ps top; flat +8.7 ps | +8.9 ps walker, +8.5 ps top; flat +8.7 ps | same |
+| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +20.1 ps walker, +21.8 ps slice, +70.8 ps top; flat across the levels +56.2 ps | setup +20.4 ps walker, +70.8 ps top; flat +57.2 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
+| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +8.4 ps slice, +8.4 ps top; flat +8.6 ps | +8.9 ps walker, +8.4 ps top; flat +8.6 ps | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met | met | same |
 | port budgets, port registers within 30 ps of their mean | met | met | top sign-off `sdc`, `clocks` |
-| SLVT at most 25% of cells | walker 18.7%, slice 2.3%, top 4.6% | not measured | `scripts/layout_figures.tcl` |
+| SLVT at most 25% of cells | walker 18.7%, slice 2.3%, top 4.6% | walker 18.6% | `scripts/layout_figures.tcl` |
 | walker 1 node per cycle | 1,000 nodes per 1,000 cycles | 1,000 | walker bench |
 | 128 copies in 16 cycles for 8 interfaces | 8,000 copies per 1,000 cycles, all splits | same | top bench `+test=workload` |
 | node-loop slack kept for the ECO, at least 30 ps | +395.4 ps after routing | +390.5 ps | `scripts/loop_slack.tcl` |
@@ -62,8 +88,8 @@ and power that rest on the typical-only SRAM views are estimates.
 | die area goals: walker 26,400, slice 16,100, top 150,000 um2 | 26,157, 15,957 and 148,795 um2 | same | sign-off `goals` |
 | utilization 50% walker, 54% slice at the start | 52.1% and 59.8% placed | walker 52.2% | sign-off `placement` |
 | outline about two to one, channels at most 12 um | 575.86 x 258.39 um (2.23 to 1), channels 10.8 um | same | top floorplan |
-| static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.33%, slice 0.70%; top 7.16% in the sign-off command, 1.84% in the project's check (open, above) | same | sign-off `ir`, `make ir-partitions` |
-| about 118,000 placed cells (plan) | 85,518 placed: walker 12,402, slices 4 x 15,285, top 11,976 | walker 12,517 | sign-off `placement` |
+| static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.33%, slice 0.70%; top 2.28% VDD and 3.17% VSS in the sign-off command (open, above), 0.55% and 0.77% in the project's check, 1.25% and 1.38% with the slice's own | walker 0.33%; top 2.28% and 3.17% in the command, 0.55% and 0.77% in the project's check | sign-off `ir`, `make ir-partitions` |
+| about 118,000 placed cells (plan) | 85,540 placed: walker 12,402, slices 4 x 15,285, top 11,998 | walker 12,517 | sign-off `placement` |
 | coverage and mutants | 100% lines and branches (walker, slice), mutants 30/30 and 20/20 at both partitions, 30/30 and 19/20 at the top | same on the ECO walker | sign-off `coverage`, `mutants` |
 | scan chains never mix clock domains | 23 chains shifted in simulation | walker chains shifted, chain 3 holds 634 | `make scan-shift`, `make eco-scan-shift` |
 
