@@ -115,20 +115,25 @@ budgets can differ by a few ps from the top's own runs.
 Latest results
 --------------
 
-The release 1.0 run (``make signoff`` on a fresh checkout of commit 5b2e373)
+The release 1.1 run (``make signoff`` on a fresh checkout of commit af2465a)
 ran every check on the final layouts of both revisions. Scan shift passed on
 every chain, the four-state runs on RTL and netlist found no unknown control
-output, and flat timing passed in both revisions. The ECO revision's runs
-read the ECO walker with the base slice and top.
+output, the floorplan checks and layout figures passed on every level and
+on the ECO walker, and flat timing passed in both revisions. The ECO
+revision's runs read the ECO walker with the base slice and top.
 
 =====  ======  ===============  ===============
 Mode   Corner  Base setup/hold  ECO setup/hold
 =====  ======  ===============  ===============
-func   slow    56.5 / 28.2 ps   56.5 / 28.1 ps
-func   fast    204.7 / 8.7 ps   205.3 / 8.7 ps
+func   slow    56.2 / 28.2 ps   57.2 / 28.1 ps
+func   fast    206.4 / 8.6 ps   206.4 / 8.6 ps
 shift  slow    932.5 / 28.2 ps  932.5 / 28.1 ps
-shift  fast    1052.9 / 8.7 ps  1052.9 / 8.7 ps
+shift  fast    1052.9 / 8.6 ps  1052.9 / 8.6 ps
 =====  ======  ===============  ===============
+
+Release 1.0 (commit 5b2e373) read func slow 56.5 / 28.2 ps and func fast
+204.7 / 8.7 ps in the base revision; the top's routing changed a little with
+its grid (``runs/2026-12-21-top-grid-walker.rst``).
 
 The rest of this section gives the first runs in detail.
 
