@@ -122,7 +122,8 @@ Commands
    ln -s /var/cache/kasungu-mre/release-build build     # an empty folder
    make signoff
 
-The excerpt was taken from ``build/signoff-all`` by printing each
+``runs/mre_top_final.png``, the README's picture, was drawn with ``make
+run-picture`` on the release build. The excerpt was taken from ``build/signoff-all`` by printing each
 ``signoff-LEVEL.log``'s status lines, failed items and verdict, then the
 ``.result`` file of each own check, then the IR script's worst-drop and
 sum lines.
