@@ -69,3 +69,24 @@ flat-timing-%:
 	 echo "flat-timing: $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	 test $$status -eq 0 && grep -q "^flat_timing: passed" $(POST_DIR)/flat/$*.log || \
 	 { grep "^flat_timing: \(setup\|hold\|FAIL\)" $(POST_DIR)/flat/$*.log; echo "flat-timing: $* FAILED"; exit 1; }
+
+# Hold of the top's partition paths
+# hold-paths-CORNER takes the worst hold paths of each partition interface
+# apart in the flat netlist at one corner. hold-buffers counts the top's hold
+# buffers by the path they serve, with the partition paths by pin; with
+# HOLD_POWER naming a sign-off run's power/instances.tsv of this layout, it
+# gives their power too.
+.PHONY: hold-paths hold-buffers
+hold-paths: hold-paths-slow hold-paths-fast
+
+hold-paths-%:
+	@mkdir -p $(POST_DIR)/hold
+	@FLAT_MODE=func FLAT_CORNER=$* FLAT_BUILD=$(BUILD) HOLD_TMP=$(POST_DIR)/hold \
+	 $(PNR_RUN) scripts/hold_paths.tcl > $(POST_DIR)/hold/$*.log 2>&1 || \
+	 { grep "^hold_paths:\|rror" $(POST_DIR)/hold/$*.log | tail -20; echo "hold-paths: $* FAILED"; exit 1; }
+	@grep "^hold_paths:" $(POST_DIR)/hold/$*.log | grep -v "clocks part"
+
+hold-buffers:
+	@python3 scripts/hold_buffers.py --by-pin --netlist $(BUILD)/mre_top/6_final.v --top mre_top \
+	 $(foreach lef,$(LEF_FILES) $(call block_lefs,mre_top),--lef $(lef)) $(foreach block,$(BLOCKS_mre_top),--block $(block)) \
+	 $(if $(HOLD_POWER),--power $(HOLD_POWER))

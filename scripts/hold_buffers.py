@@ -98,6 +98,7 @@ def classify(module, drivers, loads, holds, blocks):
         return None
 
     classes = {}
+    pins = {}
     for name, instance in holds.items():
         ends = sinks(instance.pins["Y"][0], {name})
         start = source(instance.pins["A"][0])
@@ -105,11 +106,17 @@ def classify(module, drivers, loads, holds, blocks):
             classes[name] = "port"
         elif start is not None and start[1].cell in blocks or any(end[1].cell in blocks for end in ends):
             classes[name] = "partition"
+            # Name the partition pin that the buffer serves
+            if start is not None and start[1].cell in blocks:
+                pins[name] = f"{start[1].name}/{start[2]} (out)"
+            else:
+                end = next(end for end in ends if end[0] == "cell" and end[1].cell in blocks)
+                pins[name] = f"{end[1].name}/{end[2]} (in)"
         elif ends and all(end[0] == "cell" and end[2] == "SI" for end in ends):
             classes[name] = "scan hop"
         else:
             classes[name] = "functional"
-    return classes
+    return classes, pins
 
 
 def read_power(path):
@@ -127,6 +134,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and partition LEFs")
     parser.add_argument("--block", action="append", default=[], help="a partition's cell name")
     parser.add_argument("--power", help="the sign-off run's power/instances.tsv of this layout")
+    parser.add_argument("--by-pin", action="store_true", help="also list the partition class by partition pin")
     args = parser.parse_args()
 
     # Read the netlist and the cell sizes
@@ -159,7 +167,7 @@ def main():
         say(f"FAILED: no LEF size for {', '.join(unknown)}")
         sys.exit(1)
     drivers, loads = index_nets(module, outputs_of)
-    classes = classify(module, drivers, loads, holds, set(args.block))
+    classes, pins = classify(module, drivers, loads, holds, set(args.block))
 
     # Sum count, area and power per class
     cells = [instance for instance in module.instances
@@ -182,6 +190,16 @@ def main():
             watts = sum(power[hold] for hold in members)
             line += f" {watts * 1e6:>9.1f} {100 * watts / total_power:>8.2f}"
         print(line)
+
+    # Partition class by partition pin, (out) for a pin that the partition
+    # drives and (in) for one that it reads
+    if args.by_pin:
+        counts = {}
+        for hold, pin in pins.items():
+            counts[pin] = counts.get(pin, 0) + 1
+        print(f"{'partition pin':<32} {'count':>6}")
+        for pin, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])):
+            print(f"{pin:<32} {count:>6}")
 
 
 if __name__ == "__main__":
