@@ -72,7 +72,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) \
+# TOP_CLOCK_BRANCHES = data or early builds a trial clock structure of the
+# top (flow/mre_top/clock_branches.tcl); empty builds the released one.
+TOP_CLOCK_BRANCHES ?=
+CLOCK_BRANCHES_mre_top = $(TOP_CLOCK_BRANCHES)
+
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_CLOCK_BRANCHES=$(CLOCK_BRANCHES_$(1)) \
            FLOW_SDC="$(SDC_$(1))" FLOW_BLOCKS="$(foreach block,$(BLOCKS_$(1)),$(block) $(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)"
 
 .PHONY: FORCE help synth-all ci-flow
@@ -113,7 +118,7 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.v: $(BUILD)/%/place.stamp
 
 # Clock trees, repair and detailed placement
 $(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	$(call content_stamp,$(BUILD)/$*/3_place.def $(SDC_$*) $(FLOW_LIB) flow/lib/4_cts.tcl flow/$*/clock.tcl $(call level_scripts,$*) $(call block_views,$*),)
+	$(call content_stamp,$(BUILD)/$*/3_place.def $(SDC_$*) $(FLOW_LIB) flow/lib/4_cts.tcl flow/$*/clock.tcl $(wildcard flow/$*/clock_*.tcl) $(call level_scripts,$*) $(call block_views,$*),$(CLOCK_BRANCHES_$*))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 	@echo "cts: $*"

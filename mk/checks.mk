@@ -95,7 +95,7 @@ bump-sources: $(BUILD)/mre_top/6_final.def
 SIGNOFF_DIR := build/signoff-all
 OPENROAD_SCRIPT := openroad -no_init -no_splash -exit
 
-.PHONY: signoff signoff-levels signoff-own own-checks
+.PHONY: signoff signoff-levels signoff-own own-checks clock-picture clock-trial
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR)
@@ -176,3 +176,26 @@ ir-partitions-%:
 	 grep '^ir_partitions:' $(BUILD)/post/ir/$*.log; \
 	 test $$status -eq 0 && grep -q '^ir_partitions: passed' $(BUILD)/post/ir/$*.log || \
 	 { echo "ir-partitions: $* FAILED"; exit 1; }
+
+# Picture of the top's clock tree, from the clock stage on
+CLOCK_STAGE ?= 6_final
+CLOCK_PICTURE ?= runs/mre_top_clock_tree.png
+clock-picture: $(BUILD)/mre_top/$(CLOCK_STAGE).odb
+	@klayout -zz -r scripts/clock_picture.py -rd def=$(BUILD)/mre_top/$(CLOCK_STAGE).def \
+	 -rd lefs="$(call block_lefs,mre_top)" -rd out=$(CLOCK_PICTURE) > $(BUILD)/mre_top/clock_picture.log 2>&1 || \
+	 { tail -5 $(BUILD)/mre_top/clock_picture.log; exit 1; }
+	@grep "^clock_picture:" $(BUILD)/mre_top/clock_picture.log
+
+# Clock stage trial of the top: setup and hold in both modes at both repair
+# corners on placement estimates, and the hold buffers by class that the
+# route stage's repair would add there
+clock-trial: $(BUILD)/mre_top/4_cts.odb
+	@mkdir -p $(BUILD)/mre_top/trial
+	@for mode in $(MODES); do \
+	  $(call flow_env,mre_top) FLOW_SDC=constraints/mre_top_$$mode.sdc TRIAL_MODE=$$mode TRIAL_OUT=$(BUILD)/mre_top/trial $(if $(TRIAL_PADDING),TRIAL_PADDING=$(TRIAL_PADDING)) \
+	   $(PNR_RUN) scripts/clock_trial.tcl > $(BUILD)/mre_top/trial/$$mode.log 2>&1 || \
+	   { grep "ERROR\|Error" $(BUILD)/mre_top/trial/$$mode.log | head; exit 1; }; \
+	  grep "^clock_trial:" $(BUILD)/mre_top/trial/$$mode.log; \
+	 done
+	@python3 scripts/hold_buffers.py --netlist $(BUILD)/mre_top/trial/clock_trial.v --top mre_top \
+	 $(foreach lef,$(LEF_FILES) $(call block_lefs,mre_top),--lef $(lef)) $(foreach block,$(BLOCKS_mre_top),--block $(block))

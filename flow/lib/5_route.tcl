@@ -50,10 +50,12 @@ detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bot
 extract_corners $build_dir/5_route.spef
 report_corner_slack detailed_route
 set routed_hold_margin [expr {$hold_on_estimates ? $hold_margin / 2.0 : $hold_margin}]
+set hold_repair_options {}
+run_hook hold_repair
 if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $routed_hold_margin
+  repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1

@@ -42,6 +42,10 @@ set hold_margin 5
 # flip-flops at the fast corner, against about 25 ps once the trunks are
 # extracted, so hold waits for the extracted wires.
 set hold_on_estimates 0
+# The repair pads only the ends under the margin. Padding ends that already
+# meet it took 2,604 buffers on the routed layout of release 1.1, where 338
+# bring every end to the margin (Doc: Clocking, Hold margins).
+set hold_padding margin_only
 
 # Routing
 set layer_adjustment 0.25
