@@ -283,7 +283,9 @@ The sign-off command's solver joins all of a partition's current in one node,
 which it ties to the centre of each supply pin shape. The walker's whole
 current then enters the top's grid on one line across the middle of its
 250 um M6 pins, and each slice's on one line across its M5 pins. That model
-reads 6.61% on ``VDD`` and 6.00% on ``VSS`` for this layout. In the chip, the
+read 7.16% on ``VDD`` and 6.55% on ``VSS`` on release 1.0's top, whose M8
+stopped short of the walker, and 2.28% and 3.17% on release 1.1's, with M8
+completed over it (``runs/2026-12-21-release-1.1.rst``). In the chip, the
 current leaves each pin at every via of the partition's own straps, which
 cross it every 5.4 um. The script therefore keeps each pin shape as a wire of
 the rail and takes the partition off the rail. It places a terminal cell every

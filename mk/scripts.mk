@@ -71,12 +71,13 @@ flat-timing-%:
 	 { grep "^flat_timing: \(setup\|hold\|FAIL\)" $(POST_DIR)/flat/$*.log; echo "flat-timing: $* FAILED"; exit 1; }
 
 # Hold of the top's partition paths
-# hold-paths-CORNER takes the worst hold paths of each partition interface
+# hold-ends lists the ends under the hold margin that the route stage found
+# before its last repair, by register group. hold-paths-CORNER takes the worst hold paths of each partition interface
 # apart in the flat netlist at one corner. hold-buffers counts the top's hold
 # buffers by the path they serve, with the partition paths by pin; with
 # HOLD_POWER naming a sign-off run's power/instances.tsv of this layout, it
 # gives their power too.
-.PHONY: hold-paths hold-buffers
+.PHONY: hold-paths hold-buffers hold-ends
 hold-paths: hold-paths-slow hold-paths-fast
 
 hold-paths-%:
@@ -90,3 +91,8 @@ hold-buffers:
 	@python3 scripts/hold_buffers.py --by-pin --netlist $(BUILD)/mre_top/6_final.v --top mre_top \
 	 $(foreach lef,$(LEF_FILES) $(call block_lefs,mre_top),--lef $(lef)) $(foreach block,$(BLOCKS_mre_top),--block $(block)) \
 	 $(if $(HOLD_POWER),--power $(HOLD_POWER))
+
+# Ends of the top under the hold margin before the route stage's last
+# repair, by register group, at each repair corner
+hold-ends:
+	@python3 scripts/hold_ends.py $(foreach corner,slow fast,$(BUILD)/mre_top/5_route_hold_ends_$(corner).rpt)

@@ -132,7 +132,7 @@ Commands
    signoff run build/ir-study/mre_top_whole.toml --only ir --out build/ir-study/whole-cmd
    signoff run build/ir-study/mre_top_cut.toml --only ir --out build/ir-study/cut-cmd
 
-   FLOW_PLATFORM=/opt/orfs/flow/platforms/asap7 \
+   FLOW_PLATFORM=$FLOW_HOME/platforms/asap7 \
    FLOW_BLOCKS="mre_walker build/ir-study/inputs/mre_walker.lef {} mre_slice build/ir-study/inputs/mre_slice.lef {}" \
    IR_LAYOUT=build/ir-study/inputs/6_final.def IR_RUN=build/ir-study/inputs/run-mre_top \
    IR_WALKER_RUN=build/ir-study/inputs/run-mre_walker IR_SLICE_RUN=build/ir-study/inputs/run-mre_slice \

@@ -184,7 +184,7 @@ Commands
 
    make floorplan-mre_top place-mre_top
    make grid-picture GRID_PICTURE=runs/mre_top_grid_walker_corner.png
-   FLOW_PLATFORM=/opt/orfs/flow/platforms/asap7 IR_UNMATCHED=5 \
+   FLOW_PLATFORM=$FLOW_HOME/platforms/asap7 IR_UNMATCHED=5 \
    IR_LAYOUT=build/mre_top/3_place.def IR_RUN=build/signoff/mre_top IR_RAILS=VDD IR_OUT=... \
    openroad -no_init -no_splash -threads 1 -exit scripts/ir_partitions.tcl
    make cts-mre_top route-mre_top final-mre_top gds bump-sources build/mre_top/modes.done

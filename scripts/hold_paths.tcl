@@ -43,6 +43,8 @@ proc parse_report {text} {
       set section capture
     } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+clock reconvergence pessimism} $line -> incr]} {
       lappend points [list crpr $incr 0 {}]
+    } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+clock uncertainty} $line -> incr]} {
+      lappend points [list uncertainty $incr 0 {}]
     } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+library hold time} $line -> incr]} {
       lappend points [list hold $incr 0 {}]
     } elseif {[regexp {^\s*([-0-9.]+)\s+slack} $line -> slack]} {
@@ -173,8 +175,16 @@ dict for {key value} $derated {
 }
 
 # Take each path apart
-puts [format "hold_paths: %-38s %-44s %-44s %7s %7s %7s %7s %8s %7s %7s %7s %6s %7s %7s %7s" \
-        group launch capture "launch" "part" "capt." "part" "common" "unsh.L" "unsh.C" "derate" "holds" "data" "no-hold" "slack"]
+# Times in ps. Launch and capture are the derated clock arrivals at the two
+# registers, own is the partition's share of them, skew is capture minus
+# launch without derates (after the pessimism removal), derate is what the 5% derates take from the slack
+# (clock and data paths, after the pessimism removal), margin is the clock
+# uncertainty plus the library hold time, data is the data path from the
+# launch clock pin without derates, and bare is that less the top's hold
+# buffers (their cells and the wires into them). Slack = data - skew -
+# margin - derate.
+puts [format "hold_paths: %-38s %7s %6s %7s %6s %6s %-24s %7s %7s %6s %6s %5s %6s %6s %6s" \
+        group launch own capture own skew "clocks part after" unsh.L unsh.C derate margin holds data bare slack]
 dict for {key value} $derated {
   lassign $value start_name end_name text
   set name [lindex [split $key /] 0]
@@ -195,6 +205,11 @@ dict for {key value} $derated {
   lassign [dict get $parts nominal] nominal_launch nominal_data nominal_capture nominal_extras
   set launch_arrival [arrival_at $launch_clock $start_clock]
   set capture_arrival [arrival_at $capture_clock $end_clock]
+  if {$launch_arrival eq "" || $capture_arrival eq ""} {
+    say "FAIL  no clock arrival read for $key"
+    incr failures_here
+    continue
+  }
   set launch_entry [partition_entry $launch_clock]
   set capture_entry [partition_entry $capture_clock]
   set launch_own [expr {$launch_entry eq "" ? "-" : [format %.1f [expr {$launch_arrival - $launch_entry}]]}]
@@ -202,12 +217,17 @@ dict for {key value} $derated {
   set common [common_pin $nominal_launch $nominal_capture]
   set unshared_launch [expr {[arrival_at $nominal_launch $start_clock] - [arrival_at $nominal_launch $common]}]
   set unshared_capture [expr {[arrival_at $nominal_capture $end_clock] - [arrival_at $nominal_capture $common]}]
+  # The early and late edges at the clock port differ a little, so even
+  # without derates the capture path's pessimism removal counts into skew
+  set nominal_crpr [expr {[dict exists $nominal_extras crpr] ? [dict get $nominal_extras crpr] : 0.0}]
+  set skew [expr {[arrival_at $nominal_capture $end_clock] - [arrival_at $nominal_launch $start_clock] + $nominal_crpr}]
   set slack [dict get $extras slack]
   set derate_cost [expr {[dict get $nominal_extras slack] - $slack}]
+  set margin [expr {[dict get $nominal_extras uncertainty] + [dict get $nominal_extras hold]}]
   # The top's own hold buffers on the data path
   set hold_delay 0.0
   set holds 0
-  foreach point $data {
+  foreach point $nominal_data {
     lassign $point pin incr
     if {[regexp {^hold\d+/(A|Y)$} $pin -> side]} {
       set hold_delay [expr {$hold_delay + $incr}]
@@ -216,13 +236,13 @@ dict for {key value} $derated {
       }
     }
   }
-  set data_delay [expr {[lindex [lindex $data end] 2] - $launch_arrival}]
-  set parted [expr {$common eq "" ? "-" : $common}]
-  say [format "%-38s %-44s %-44s %7.1f %7s %7.1f %7s %-8s %7.1f %7.1f %7.1f %6d %7.1f %7.1f %7.1f" \
-         $name $start_name $end_name $launch_arrival $launch_own $capture_arrival $capture_own \
-         [lindex [split $parted /] 0] $unshared_launch $unshared_capture $derate_cost $holds $data_delay \
+  set data_delay [expr {[lindex [lindex $nominal_data end] 2] - [arrival_at $nominal_launch $start_clock]}]
+  set parted [expr {$common eq "" ? "-" : [file dirname $common]}]
+  say [format "%-38s %7.1f %6s %7.1f %6s %6.1f %-24s %7.1f %7.1f %6.1f %6.1f %5d %6.1f %6.1f %6.1f" \
+         $name $launch_arrival $launch_own $capture_arrival $capture_own $skew $parted \
+         $unshared_launch $unshared_capture $derate_cost $margin $holds $data_delay \
          [expr {$data_delay - $hold_delay}] $slack]
-  say "  clocks part at $parted"
+  say "  $start_name -> $end_name"
 }
 if {$failures_here > 0 || $failures > 0} {
   say "FAILED"

@@ -52,6 +52,11 @@ report_corner_slack detailed_route
 set routed_hold_margin [expr {$hold_on_estimates ? $hold_margin / 2.0 : $hold_margin}]
 set hold_repair_options {}
 run_hook hold_repair
+# List the ends under the hold margin at each corner, before the repair
+foreach corner $repair_corners {
+  report_checks -path_delay min -corner $corner -slack_max $routed_hold_margin -group_path_count 100000 \
+    -endpoint_path_count 1 -format end -digits 1 > $build_dir/5_route_hold_ends_$corner.rpt
+}
 if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0

@@ -1,30 +1,4 @@
 # Top grid over the partitions whose supply pins are on M6
-#
-# pdngen builds the top's grid (top_grid in flow/lib/pdn.tcl) and then cuts
-# the core grid's M8 straps out over a partition grid whose via stacks pass
-# M8: over the walker, M8 ends about 4 um beyond each of its edges, and the
-# walker's own M6 pins are the only metal that runs across it. The bump
-# current that enters an M9 strap over the walker must then flow along that
-# strap to the walker's pins, and an M9 strap that no bump covers is fed only
-# through the walker's pins.
-#
-# complete_m8_over_partitions draws each cut M8 strap again across the
-# partition, narrowed to keep clear of the M8 pads of the via stacks from M9
-# to the partition's M6 pins, and joins it to every M9 strap of its net that
-# it crosses. The pins and the straps are found by query, so the structure
-# follows the partition's pin pitch and the grid's offsets.
-#
-# Design rules that bound it (technology LEF, M8, and the kit's deck):
-# - The stacks land on an M8 pad as long as the M9 strap is wide (1.6 um)
-#   and as tall as the pin (0.288 um). The deck asks 1.0 um between M8 edges
-#   where one of them is 1.0 um long or more (M8.S.8), so each pad keeps
-#   1.0 um from a strap. The technology LEF asks the same between wires of
-#   1.0 um or wider that run side by side for 1.8 um or more.
-# - VDD and VSS straps keep their 1.0 um between them, as elsewhere.
-# - Each narrowed strap lies within the height of the strap that it
-#   continues, so the join adds no step beyond the existing outline.
-# - M8 is at most 2.0 um wide, and the V8 arrays keep the grid's cut pitch
-#   of 0.114 um (cut 0.04 um) with at least 0.02 um of M8 beyond the cuts.
 
 # Spacing that the rules ask between a strap and a stack's M8 pad, um, and
 # the clearance that the straps are drawn with: the same, unless
