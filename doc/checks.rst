@@ -28,6 +28,10 @@ a miss, on a missing input and on a run that ends without a verdict.
    * - ``make flat-timing``
      - ``6_final.v`` and ``6_final.spef`` of every level, the SDC files
      - negative setup or hold slack, or a loaded net without parasitics
+   * - ``make hold-buffers``
+     - the top's ``6_final.v``, the cell and partition LEFs
+     - over 500 hold buffers on the top's partition paths, or over 4% of
+       its cell area in hold buffers
 
 ``make post-checks`` runs the first, second and fourth. The targets do not
 rebuild the layout, so you run the flow first. The simulator is called through
@@ -331,3 +335,33 @@ of release 1.1, read with the routed run's powers, left 584 of 17,622 cells
 without a power and failed; ``IR_UNMATCHED=5`` let it be judged. With
 ``IR_TOTAL_LIMIT=1.0`` the VDD session reported 1.25% together, over the
 limit, and failed.
+
+Hold buffers of the top
+-----------------------
+
+``scripts/hold_buffers.py`` counts the hold buffers of the top's routed
+netlist (instances named ``holdN``) by the path that each serves: a scan hop
+feeds scan inputs only, a port path starts or ends at a port, a partition
+path at a pin of a partition, and the rest are functional. It lists the
+partition class by partition pin, sums the area (and, given the sign-off
+run's ``power/instances.tsv``, the power) of each class, and fails above the
+top's budgets of release 1.2: 500 buffers on partition paths and 4% of the
+top's standard-cell area without fill and taps. It also fails on a netlist
+without the top module, a cell without a LEF size, or a hold buffer without
+a power in the given file. ``make signoff`` runs it with the top's sign-off
+run (``hold-buffers`` in ``build/signoff-all``).
+
+On release 1.2's layout it counts 308 hold buffers, 1.84% of 1,333.6 um2,
+104 of them on partition paths (``runs/2026-12-21-top-hold-recovery.rst``).
+With ``HOLD_PARTITION_BUDGET=100 HOLD_SHARE_BUDGET=1.0`` the same layout was
+reported over both budgets and the target failed.
+
+Two reports go with it. ``make hold-ends`` groups the ends that the route
+stage found under the hold margin before its last repair
+(``5_route_hold_ends_CORNER.rpt``) by register, and fails on a line that it
+can't read; a file with one stray line failed. ``make hold-paths`` takes the
+two worst hold paths of each partition interface apart in the flat netlist
+(``scripts/hold_paths.tcl``): clock arrivals, the partition's own insertion,
+where the clock paths part, skew, the derates' cost and the data path with
+and without the top's hold buffers. It fails when a group has no path or a
+report can't be read.

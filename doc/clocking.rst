@@ -99,38 +99,114 @@ at least 12 ps to spare.
 Balancing the top
 -----------------
 
-Each partition's timing view has a ``min_clock_tree_path`` and a
-``max_clock_tree_path`` arc on its ``clk_core`` pin, which give the
-partition's own insertion delay. The tree builder adds it to the arrival at
-the partition's clock pin, so the top's registers are delayed to match the
-partitions' flip-flops. The walker's tree is shorter than the slice's, so its
-clock pin is reached about 80 ps later than the slices' pins.
+The top builds one tree for each clock from its port. The partitions' clock
+pins are sinks of the ``clk_core`` tree, and each partition's timing view has
+a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on its
+``clk_core`` pin, which give the partition's own insertion delay with the
+derates. The tree builder adds that insertion to the arrival at the pin, so
+the top's registers are balanced to the partitions' flip-flops and not to
+their pins. The insertion target of the top's registers is therefore the
+arrival at a partition's pin plus that partition's own insertion, the same
+for every partition:
 
-===========================================  ===========  ===========
-Arrival (ps)                                 Slow         Fast
-===========================================  ===========  ===========
-slice clock pins, in the top                 244 to 268   157 to 182
-slice flip-flops, own insertion              311          191
-walker clock pin, in the top                 342          220
-walker flip-flops, own insertion             190          116
-top flip-flops, mean                         538          345
-===========================================  ===========  ===========
+=============================================  ===========  ===========
+Arrival (ps), release 1.2 layout               Slow         Fast
+=============================================  ===========  ===========
+slice clock pins, in the top                   254 to 282   168 to 193
+slice flip-flops, own insertion (mean)         315          194
+slice flip-flops, so                           569 to 597   362 to 387
+walker clock pin, in the top                   367          236
+walker flip-flops, own insertion (mean)        190          116
+walker flip-flops, so                          557          352
+top flip-flops                                 540 to 570   348 to 367
+top flip-flops, mean                           557          359
+=============================================  ===========  ===========
 
-The mean of the top's registers matches the arrival at the slice pins plus
-the early end of the slice's clock tree path (about 280 ps), not the slice's
-mean insertion, so the top's registers are clocked 15 to 40 ps before the
-slices' flip-flops at the slow corner. The 5% derates also count on every
-stage of the clock paths that the top and a partition do not share. These
-share only the first part of the trunk, and most of each path of over 500 ps
-lies after the split, so a hold check between them can lose up to about
-50 ps to the derates. The hold repair pads the lane registers, the broadcast
-and return pipelines and the register bus for this, and those paths take
-most of the top's hold buffers.
+The walker's tree is shorter than the slice's, so the trunk reaches the
+walker's pin about 85 ps (slow) and 55 ps (fast) after the slices' pins. On
+average the top's registers sit 3 to 40 ps before the slices' flip-flops and
+within 10 ps of the walker's.
 
 The partitions' views are written from the routed layouts, one corner in
 each session, from constraints without ``set_driving_cell``. With several
 corners loaded, every view would take the slow corner's clock to output,
 which hides hold misses at the top.
+
+Hold across the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-paths`` takes the worst hold paths of each partition interface
+apart in the flat netlist (``scripts/hold_paths.tcl``). On release 1.1's
+layout (``runs/2026-12-21-top-hold-recovery.rst``) the top and a partition
+share the top's trunk up to its third to ninth level, so 130 to 270 ps of
+each clock path is not shared at the fast corner (220 to 420 ps at the slow
+one), and the 5% derates take 18 to 37 ps (29 to 60 ps) from each of these
+hold checks. The nominal skew between the two registers is -26 to +38 ps
+(-27 to +50 ps), -7 to +11 ps on the lane paths, and the clock uncertainty
+and library hold time take 11 to 14 ps. The data paths cover all of it:
+without the top's hold buffers the sampled lane paths would keep 3 to 44 ps
+of hold slack in the flat netlist at the fast corner, the other sampled paths
+25 ps or more, and every sampled path 45 ps or more at the slow corner. In
+the top's own timing, where each partition is its timing view, 92 lane ends
+came within 2 to 5 ps of hold before the repair and none missed; the ends
+that missed were input port paths (the port ready capture and the descriptor
+pin slice).
+
+The hold buffers of release 1.1 therefore came from the repair, not from the
+clock: it pads by default also the ends that already meet its margin. The
+route stage now pads only the ends under the margin (`Hold margins`_).
+
+Structures judged
+~~~~~~~~~~~~~~~~~
+
+A branch for each partition was built and judged against the single tree
+(``TOP_CLOCK_BRANCHES``, ``flow/mre_top/clock_branches.tcl``). Each of the
+top's registers that exchanges data with a partition joins the branch of the
+partition whose pin it lies nearest to: the lane, port ready and broadcast
+registers and the return registers of a slice join that slice's branch, and
+the descriptor and release pin slices and the walker's register-bus
+registers join the walker's. A branch starts at a buffer beside the
+partition's clock pin, which drives the pin and a tree of the branch's
+registers balanced to the partition's view, and the trunk balances the five
+branch buffers by the time behind them. The two clock paths of a boundary
+path then part at the branch buffer, after about 200 ps at the fast corner
+instead of 100 to 150 ps.
+
+=================================  ==============  ==============  ===============
+Figure                             Single tree     Branches        Branches, early
+=================================  ==============  ==============  ===============
+top registers' mean after a slice  275 to 303 /    288 to 298 /    271 to 290 /
+pin, slow / fast (ps)              166 to 191      201 to 207      187 to 203
+clock stage trial: hold buffers,   1,402 / 719     1,587 / 1,215   1,685 / 1,172
+default padding / margin only
+ends under the 5 ps hold margin    269             719             722
+after routing, either corner
+hold buffers, routed               308             871             844
+on partition paths                 104             448             188
+share of cell area                 1.84%           4.59%           4.22%
+setup / hold, routed (ps)          +72.8 / +5.2    +60.7 / +5.2    +58.3 / +5.2
+port registers about their mean,   17.1 / 11.7     19.2 / 30.6     36.2 / 34.4
+slow / fast (ps, limit 30)
+=================================  ==============  ==============  ===============
+
+All three routed with the route stage's repair padding only the ends under
+the margin. "Branches, early" also asks the registers that a partition's
+outputs reach for a clock 20 ps before the rest of their branch, which the
+tree builder builds as skew (an option that ``tools/hooks/clock_tree.tcl``
+adds). The figures are from ``runs/2026-12-21-top-hold-recovery.rst``.
+
+Both branch structures lose. The branch's tree from the slice's clock pin,
+on the slice's north edge, to the lane registers along the die's south edge
+runs 130 um or more of wire, whose delay does not scale with the corner,
+while the slice's own tree is mostly cells: the branch's registers come
+17 to 27 ps before the slice's flip-flops at the slow corner and 7 to 13 ps
+after them at the fast one, so about 400 lane ends fall under the margin at
+the fast corner. A shared path longer by about 60 ps saves at most
+0.1 x 60 = 6 ps of derate, less than that mismatch. Asking the registers that a partition's outputs
+reach for 20 ps more lead moves the mean of the port registers, and their
+spread then breaks the 30 ps of the sign-off clocks check. The released
+single tree stays, with its registers balanced to the partitions' views as
+above.
 
 Hold margins
 ------------
@@ -142,7 +218,14 @@ stage extracts the routed wires and runs one more round of repair if setup
 slack is negative or hold slack is under half the margin, and the router then
 mends the touched nets.
 
-The top repairs hold to 5 ps, and only on the extracted wires. Estimated
+The top repairs hold to 5 ps, and only on the extracted wires, and it pads
+only the ends under that margin (``hold_padding`` in
+``flow/mre_top/setup.tcl``). The router's repair otherwise also pads ends that
+already meet the margin, which on release 1.1's routed top turned 269 ends
+under the margin into 2,604 hold buffers, most of them on lane paths that
+met the margin already; padding only the ends under it takes 291 on the same
+layout. The margin, the constraints, the uncertainties and the derates are
+unchanged, and the routed top keeps +5.2 ps of hold at the fast corner. Estimated
 before routing, its long clock trunks put its registers about 20 ps later
 against the partitions' flip-flops than the extracted wires do. With hold
 repaired on the estimates, one lane path kept 82 ps of hold slack after
@@ -175,8 +258,12 @@ slice       5,348 of 5,746, 10.0%         12 of 684, 1.5%
 top         71 of 3,459, 15.7%            3 of 2,599, 12.5%
 ==========  ===========================  ===========================
 
-The top's remaining hold buffers are on partition paths (2,216), for the
-reason given under `Balancing the top`_.
+Those are the figures of the first layouts with each stitching. In release
+1.1 the top had 2,621 hold buffers (12.5% of its cell area), 2,240 of them
+on partition paths, nearly all between a slice's lane pins and the lane
+registers. With the repair padding only the ends under the margin, release
+1.2's top has 308 (1.8%), 104 of them on partition paths, and the partitions
+keep theirs (``make hold-buffers``, ``runs/2026-12-21-top-hold-recovery.rst``).
 
 Scan enable
 -----------

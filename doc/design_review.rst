@@ -7,8 +7,8 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Only faults that could be shown with a failing case
 were kept, and the architecture was fixed for each of them without easing any
 requirement. A second reading of the fixed architecture found R10 to R13, and the
-four-state simulation of the routed design found R14, and the study of the
-top's IR drop found R15.
+four-state simulation of the routed design found R14, the study of the
+top's IR drop found R15, and the top's hold-buffer count found R16.
 Later work that changes the architecture is reviewed in the same way.
 
 A finding is high when it loses, repeats or corrupts a transfer or a table in
@@ -199,3 +199,21 @@ are given in
      - the floorplan stage's clearance check, ``make ir-partitions``, and
        the ``ir``, ``grid`` and ``drc`` checks of the ``mre_top`` and
        ``mre_top_eco`` sign-off (``runs/2026-12-21-top-grid-walker.rst``)
+   * - R16
+     - Found in the top's hold-buffer count of release 1.1. The top carried
+       2,621 hold buffers, 12.5% of its standard-cell area, and 2,240 of
+       them sat on partition paths, 2,089 between a slice's lane pins and
+       the lane registers, where the partitions need 1.5% (slice) and 2.0%
+       (walker). Taken apart in the flat netlist, those lane paths would
+       keep 3 to 44 ps of hold slack at the fast corner without any buffer:
+       the router's hold repair padded ends that already met its margin.
+     - medium
+     - The route stage's repair pads only the ends under the top's 5 ps
+       margin; margins, constraints, uncertainties and derates unchanged.
+       A branch of the top's tree for each partition was judged and
+       rejected (Clocking, Structures judged). Release 1.2's top has 308
+       hold buffers, 1.8% of its area, 104 on partition paths.
+     - ``make hold-paths``, ``make hold-ends``, ``make hold-buffers`` and
+       ``make clock-trial``; the ``slack``, ``corners`` and ``clocks``
+       checks of the ``mre_top`` and ``mre_top_eco`` sign-off and
+       ``make flat-timing`` (``runs/2026-12-21-top-hold-recovery.rst``)

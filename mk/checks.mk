@@ -156,6 +156,7 @@ own-checks:
 	done
 	@$(call record_to,$(SIGNOFF_DIR),loop-walker,LOOP_LAYOUT=build/mre_walker/6_final.def LOOP_SPEF=build/mre_walker/6_final.spef $(OPENROAD_SCRIPT) scripts/loop_slack.tcl)
 	@$(call record_to,$(SIGNOFF_DIR),ir-partitions,$(MAKE) --no-print-directory -j2 ir-partitions)
+	@$(call record_to,$(SIGNOFF_DIR),hold-buffers,$(MAKE) --no-print-directory hold-buffers HOLD_POWER=build/signoff/mre_top/power/instances.tsv)
 
 # Static IR drop of the top with each partition's current spread along its
 # supply pins, one session per rail; make -j2 ir-partitions runs them side by

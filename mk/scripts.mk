@@ -74,7 +74,9 @@ flat-timing-%:
 # hold-ends lists the ends under the hold margin that the route stage found
 # before its last repair, by register group. hold-paths-CORNER takes the worst hold paths of each partition interface
 # apart in the flat netlist at one corner. hold-buffers counts the top's hold
-# buffers by the path they serve, with the partition paths by pin; with
+# buffers by the path they serve, with the partition paths by pin, and fails
+# above the top's budgets of release 1.2: 500 on partition paths
+# (HOLD_PARTITION_BUDGET) and 4% of its cell area (HOLD_SHARE_BUDGET). With
 # HOLD_POWER naming a sign-off run's power/instances.tsv of this layout, it
 # gives their power too.
 .PHONY: hold-paths hold-buffers hold-ends
@@ -87,10 +89,12 @@ hold-paths-%:
 	 { grep "^hold_paths:\|rror" $(POST_DIR)/hold/$*.log | tail -20; echo "hold-paths: $* FAILED"; exit 1; }
 	@grep "^hold_paths:" $(POST_DIR)/hold/$*.log | grep -v "clocks part"
 
+HOLD_PARTITION_BUDGET ?= 500
+HOLD_SHARE_BUDGET ?= 4.0
 hold-buffers:
 	@python3 scripts/hold_buffers.py --by-pin --netlist $(BUILD)/mre_top/6_final.v --top mre_top \
 	 $(foreach lef,$(LEF_FILES) $(call block_lefs,mre_top),--lef $(lef)) $(foreach block,$(BLOCKS_mre_top),--block $(block)) \
-	 $(if $(HOLD_POWER),--power $(HOLD_POWER))
+	 $(if $(HOLD_POWER),--power $(HOLD_POWER)) --max-partition $(HOLD_PARTITION_BUDGET) --max-share $(HOLD_SHARE_BUDGET)
 
 # Ends of the top under the hold margin before the route stage's last
 # repair, by register group, at each repair corner

@@ -76,7 +76,8 @@ def read_def(path):
     for block in re.split(r"\n\s*- ", section)[1:]:
         head = block.split(None, 1)
         name = head[0].replace("\\", "")
-        if not (name == "clk_core" or name.endswith("clk_core") or "clk_core" in name):
+        # Every clock net but those of clk_fabric
+        if not (name == "clk_core" or "+ USE CLOCK" in block) or "clk_fabric" in name:
             continue
         connections = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
         nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in connections]

@@ -135,6 +135,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="a partition's cell name")
     parser.add_argument("--power", help="the sign-off run's power/instances.tsv of this layout")
     parser.add_argument("--by-pin", action="store_true", help="also list the partition class by partition pin")
+    parser.add_argument("--max-partition", type=int, help="fail above this many hold buffers on partition paths")
+    parser.add_argument("--max-share", type=float, help="fail above this share, in percent, of hold buffers in the cell area")
     args = parser.parse_args()
 
     # Read the netlist and the cell sizes
@@ -200,6 +202,24 @@ def main():
         print(f"{'partition pin':<32} {'count':>6}")
         for pin, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])):
             print(f"{pin:<32} {count:>6}")
+
+    # Budgets
+    failures = 0
+    partition_count = sum(1 for kind in classes.values() if kind == "partition")
+    share = 100 * sum(widths[holds[hold].cell] * ROW_HEIGHT_UM for hold in holds) / total_area
+    if args.max_partition is not None:
+        verdict = "over" if partition_count > args.max_partition else "within"
+        failures += partition_count > args.max_partition
+        say(f"{partition_count} hold buffers on partition paths, {verdict} the budget of {args.max_partition}")
+    if args.max_share is not None:
+        verdict = "over" if share > args.max_share else "within"
+        failures += share > args.max_share
+        say(f"hold buffers take {share:.2f}% of the cell area, {verdict} the budget of {args.max_share:.2f}%")
+    if failures:
+        say("FAILED")
+        sys.exit(1)
+    if args.max_partition is not None or args.max_share is not None:
+        say("passed")
 
 
 if __name__ == "__main__":
