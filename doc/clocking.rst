@@ -225,7 +225,10 @@ already meet the margin, which on release 1.1's routed top turned 269 ends
 under the margin into 2,604 hold buffers, most of them on lane paths that
 met the margin already; padding only the ends under it takes 291 on the same
 layout. The margin, the constraints, the uncertainties and the derates are
-unchanged, and the routed top keeps +5.2 ps of hold at the fast corner. Estimated
+unchanged. The routed top keeps +5.2 ps of hold at the fast corner in the
+flow's own timing and +2.7 ps in sign-off, on the input path from
+``desc_data[0]`` into the descriptor pin slice, against +8.4 ps in release
+1.1. Estimated
 before routing, its long clock trunks put its registers about 20 ps later
 against the partitions' flip-flops than the extracted wires do. With hold
 repaired on the estimates, one lane path kept 82 ps of hold slack after

@@ -174,6 +174,12 @@ slice 2's count pins (1). The functional class sits mostly before the
 port-ready capture registers (129) and the descriptor pin slice (29), on the
 input port paths behind their port buffers.
 
+``make hold-paths`` on this layout: the sampled lane paths keep 5.1 to
+22.1 ps of hold slack at the fast corner and 32.5 to 55.0 ps at the slow one
+in the flat netlist, none of them behind a hold buffer; the skew and the
+derates' cost are those of release 1.1 to within 1 ps, since the tree is
+unchanged.
+
 Targets: at most 500 hold buffers on partition paths (104) and at most 4%
 of the top's standard-cell area (1.84%) are met.
 

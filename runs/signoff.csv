@@ -21,16 +21,16 @@ mre_top,bench_cycles,15098
 mre_top,bench_descriptors_per_1000_cycles,1000
 mre_top,bench_traffic_end_ns,17629
 mre_top,bench_traffic_start_ns,9830
-mre_top,cell_area_um2,1495.18
+mre_top,cell_area_um2,1333.6
 mre_top,core_area_um2,148795
 mre_top,die_area_um2,148795
 mre_top,excepted_endpoints,340
 mre_top,exceptions,18
-mre_top,hold_slack_ns,0.008457
+mre_top,hold_slack_ns,0.00275
 mre_top,max_delays_ns,3.676
 mre_top,period_ns,1.176
-mre_top,power_mw,148.919
-mre_top,setup_slack_ns,0.070426
+mre_top,power_mw,148.842
+mre_top,setup_slack_ns,0.091449
 mre_top,synth_cells,4719
 mre_top,timed_endpoints,11688
 mre_top,wire_length_um,167689
@@ -39,16 +39,16 @@ mre_top_eco,bench_cycles,15098
 mre_top_eco,bench_descriptors_per_1000_cycles,1000
 mre_top_eco,bench_traffic_end_ns,17629
 mre_top_eco,bench_traffic_start_ns,9830
-mre_top_eco,cell_area_um2,1495.18
+mre_top_eco,cell_area_um2,1333.6
 mre_top_eco,core_area_um2,148795
 mre_top_eco,die_area_um2,148795
 mre_top_eco,excepted_endpoints,340
 mre_top_eco,exceptions,18
-mre_top_eco,hold_slack_ns,0.008457
+mre_top_eco,hold_slack_ns,0.00275
 mre_top_eco,max_delays_ns,3.676
 mre_top_eco,period_ns,1.176
-mre_top_eco,power_mw,148.933
-mre_top_eco,setup_slack_ns,0.070426
+mre_top_eco,power_mw,148.855
+mre_top_eco,setup_slack_ns,0.091449
 mre_top_eco,synth_cells,4719
 mre_top_eco,timed_endpoints,11688
 mre_top_eco,wire_length_um,167689
