@@ -311,12 +311,12 @@ of a sign-off run of that DEF (4.54 mW in the top's cells), the walker at
 47.58 mW and each slice at 24.20 mW. The walker's current was spread over
 874 points on each rail and each slice's over 544.
 
-====  ==========  =====  ================================  =====================
-Rail  Worst drop  Share  Worst place (um)                  Partition pins, worst
-====  ==========  =====  ================================  =====================
-VDD   3.83 mV     0.55%  top clock buffer, (142.94, 78.57)  walker 3.61 mV
-VSS   5.39 mV     0.77%  top clock buffer, (424.76, 251.64) walker 4.58 mV
-====  ==========  =====  ================================  =====================
+====  ==========  =====  ==================================  =====================
+Rail  Worst drop  Share  Worst place (um)                    Partition pins, worst
+====  ==========  =====  ==================================  =====================
+VDD   3.83 mV     0.55%  top clock buffer, (142.94, 78.57)   walker 3.61 mV
+VSS   5.39 mV     0.77%  top clock buffer, (424.76, 251.64)  walker 4.58 mV
+====  ==========  =====  ==================================  =====================
 
 Both rails pass. With the slice's own drop (0.70% on VDD, 0.61% on VSS, the
 worst partition on both rails), the two levels reach 1.25% and 1.38%

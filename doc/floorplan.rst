@@ -75,16 +75,16 @@ stands at the north edge between the pairs, under the broadcast pins. The
 south third of the core, below the banks, holds the two lane queues and the
 departure logic above the lane and ready pins.
 
-=====================================  ===========================
-Slice pins                             Edge
-=====================================  ===========================
-``bcast_*``, ``credit_*``, ``count_*``,  north
+=========================================  ===========================
+Slice pins                                 Edge
+=========================================  ===========================
+``bcast_*``, ``credit_*``, ``count_*``,      north
 ``cfg_*``, ``clk_core``, ``rst_n``,
 ``slice_id``, ``scan_*``
-``lane_valid[0]``, ``lane_data[95:0]``   south, west 43%
-``rdy_port[15:0]``                       south, middle 13%
-``lane_valid[1]``, ``lane_data[191:96]`` south, east 43%
-=====================================  ===========================
+``lane_valid[0]``, ``lane_data[95:0]``       south, west 43%
+``rdy_port[15:0]``                           south, middle 13%
+``lane_valid[1]``, ``lane_data[191:96]``     south, east 43%
+=========================================  ===========================
 
 Top
 ---

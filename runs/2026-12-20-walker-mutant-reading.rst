@@ -28,12 +28,12 @@ check for each: heads and nodes written and read back in every bank with
 both polarities, writes to the offsets one address bit away from each
 register, and a reset in the grant cycle of a head write.
 
-====================  ======  =====
-Mutants caught        Before  After
-====================  ======  =====
-All modules (of 30)   26      30
-Control logic (of 20) 20      20
-====================  ======  =====
+======================  ======  =====
+Mutants caught          Before  After
+======================  ======  =====
+All modules (of 30)     26      30
+Control logic (of 20)   20      20
+======================  ======  =====
 
 A weakness found here and left open: the reference model drops a table
 write that is granted in a reset cycle, while the RTL completes it. The

@@ -14,20 +14,20 @@ rows removed the second run, recorded with ``--record``, ended::
   PASS  drc          3 of 3 items passed
   SIGNOFF PASS mre_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-=============================  =========================
-Figure                         Value
-=============================  =========================
-setup slack, worst mode/corner +19.7 ps (func, SS)
-hold slack, worst              +8.9 ps (FF)
-node-loop slack (own script)   +380 ps after routing
-clock insertion, skew          188 ps, 19.6 ps
-port registers from the mean   9.9 ps
-placed cells, utilization      12,809, 52.2%
-power on the workload          47.6 mW, of which macros 43.0 mW (estimate)
-static IR drop                 0.33% (2.3 mV), limit 1%
-router violations              0
-walk nodes per 1000 cycles     1,000
-=============================  =========================
+===============================  =========================
+Figure                           Value
+===============================  =========================
+setup slack, worst mode/corner   +19.7 ps (func, SS)
+hold slack, worst                +8.9 ps (FF)
+node-loop slack (own script)     +380 ps after routing
+clock insertion, skew            188 ps, 19.6 ps
+port registers from the mean     9.9 ps
+placed cells, utilization        12,809, 52.2%
+power on the workload            47.6 mW, of which macros 43.0 mW (estimate)
+static IR drop                   0.33% (2.3 mV), limit 1%
+router violations                0
+walk nodes per 1000 cycles       1,000
+===============================  =========================
 
 The power and IR figures rest on the typical-only SRAM views and the
 specification's macro powers, so they are estimates. The workload of the

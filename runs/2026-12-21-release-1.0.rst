@@ -38,19 +38,19 @@ the project's own 1.84% and 1.62% (below), for the reason given in
 Figures
 -------
 
-==============================  ==============  ==============  ==============  ==============
-Figure                          Walker          Slice           Top             ECO walker
-==============================  ==============  ==============  ==============  ==============
-setup slack, worst              +20.1 ps        +21.8 ps        +70.4 ps        +20.4 ps
-hold slack, worst (FF)          +8.9 ps         +8.4 ps         +8.5 ps         +8.9 ps
-placed cells                    12,402          15,285          11,976          12,517
-utilization (sign-off)          52.1%           59.8%           61.7%           52.2%
-power on the workload           47.57 mW        24.20 mW        148.92 mW       47.59 mW
-static IR drop                  0.33%           0.70%           7.16% (open)    0.33%
-die area (goal)                 26,157 (26,400) 15,957 (16,100) 148,795         26,157
-                                                                (150,000)
-mutants, all and control        100%, 100%      100%, 100%      100%, 95%       100%, 100%
-==============================  ==============  ==============  ==============  ==============
+==============================  ================  ================  ================  ==============
+Figure                          Walker            Slice             Top               ECO walker
+==============================  ================  ================  ================  ==============
+setup slack, worst              +20.1 ps          +21.8 ps          +70.4 ps          +20.4 ps
+hold slack, worst (FF)          +8.9 ps           +8.4 ps           +8.5 ps           +8.9 ps
+placed cells                    12,402            15,285            11,976            12,517
+utilization (sign-off)          52.1%             59.8%             61.7%             52.2%
+power on the workload           47.57 mW          24.20 mW          148.92 mW         47.59 mW
+static IR drop                  0.33%             0.70%             7.16% (open)      0.33%
+die area (goal)                 26,157 (26,400)   15,957 (16,100)   148,795           26,157
+                                                                    (150,000)
+mutants, all and control        100%, 100%        100%, 100%        100%, 95%         100%, 100%
+==============================  ================  ================  ================  ==============
 
 The ECO top has the same figures as the base top but for its power
 (148.93 mW). Its frozen check found the ports, netlist and clock tree of the
@@ -68,8 +68,8 @@ Project's own checks
 =============================  ============================================  ==========================
 Check                          Base revision                                 ECO revision
 =============================  ============================================  ==========================
-scan shift (``make             23 chains pass                                walker chains pass,
-scan-shift``)                                                                chain 3 with 634 flops
+``make scan-shift``            23 chains pass                                walker chains pass,
+                                                                             chain 3 with 634 flops
 node-loop slack                +395.4 ps (30 ps required)                    +390.5 ps
 flat timing, func SS / FF      setup +56.5 ps, hold +8.7 ps (FF)             setup +56.5 ps, hold
                                                                              +8.7 ps (FF)

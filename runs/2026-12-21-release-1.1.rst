@@ -54,21 +54,21 @@ Release 1.0 read 7.16% and 6.55% there.
 Figures
 -------
 
-==============================  ==============  ==============  ==============  ==============
-Figure                          Walker          Slice           Top             ECO walker
-==============================  ==============  ==============  ==============  ==============
-setup slack, worst              +20.1 ps        +21.8 ps        +70.8 ps        +20.4 ps
-hold slack, worst (FF)          +8.9 ps         +8.4 ps         +8.4 ps         +8.9 ps
-placed cells                    12,402          15,285          11,998          12,517
-utilization (sign-off)          52.1%           59.8%           61.7%           52.2%
-power on the workload           47.57 mW        24.20 mW        148.92 mW       47.59 mW
-static IR drop (command)        0.33%           0.70%           2.28% VDD,      0.33%
-                                                                3.17% VSS
-                                                                (open)
-die area (goal)                 26,157 (26,400) 15,957 (16,100) 148,795         26,157
-                                                                (150,000)
-mutants, all and control        100%, 100%      100%, 100%      100%, 95%       100%, 100%
-==============================  ==============  ==============  ==============  ==============
+==============================  ================  ================  ================  ==============
+Figure                          Walker            Slice             Top               ECO walker
+==============================  ================  ================  ================  ==============
+setup slack, worst              +20.1 ps          +21.8 ps          +70.8 ps          +20.4 ps
+hold slack, worst (FF)          +8.9 ps           +8.4 ps           +8.4 ps           +8.9 ps
+placed cells                    12,402            15,285            11,998            12,517
+utilization (sign-off)          52.1%             59.8%             61.7%             52.2%
+power on the workload           47.57 mW          24.20 mW          148.92 mW         47.59 mW
+static IR drop (command)        0.33%             0.70%             2.28% VDD,        0.33%
+                                                                    3.17% VSS
+                                                                    (open)
+die area (goal)                 26,157 (26,400)   15,957 (16,100)   148,795           26,157
+                                                                    (150,000)
+mutants, all and control        100%, 100%        100%, 100%        100%, 95%         100%, 100%
+==============================  ================  ================  ================  ==============
 
 The ECO top has the same figures as the base top but for its power
 (148.94 mW) and IR (2.28% and 3.17%). The top's wire length is 167,723 um
@@ -83,8 +83,7 @@ Project's own checks
 =============================  ============================================  ==========================
 Check                          Base revision                                 ECO revision
 =============================  ============================================  ==========================
-scan shift (``make             23 chains pass                                walker chains pass
-scan-shift``)
+``make scan-shift``            23 chains pass                                walker chains pass
 node-loop slack                +395.4 ps (30 ps required)                    +390.5 ps
 flat timing, func SS / FF      setup +56.2 ps, hold +8.6 ps (FF)             setup +57.2 ps, hold
                                                                              +8.6 ps (FF)

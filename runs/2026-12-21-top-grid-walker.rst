@@ -127,8 +127,8 @@ sign-off command                                   2.28%         3.17%         `
                                                    (15.9 mV)     (22.2 mV)     195.30)
 script, one point at each pin's centre             2.51%         3.49%         walker pins at x = 438.912
 (``IR_TAP_PITCH=1000``)                            (17.55 mV)    (24.41 mV)
-script, a point every 5.4 um (``make               0.55%         0.77%         top clock buffers at (142.94,
-ir-partitions``)                                   (3.83 mV)     (5.39 mV)     78.57) and (424.76, 251.64)
+script, a point every 5.4 um                       0.55%         0.77%         top clock buffers at (142.94,
+(``make ir-partitions``)                           (3.83 mV)     (5.39 mV)     78.57) and (424.76, 251.64)
 =================================================  ============  ============  ================================
 
 The script's 5.4 um model puts the worst point on the walker's pins at

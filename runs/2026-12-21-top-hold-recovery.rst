@@ -15,15 +15,15 @@ Before: release 1.1
 ``make hold-buffers`` on release 1.1's routed top (11,998 cells,
 1,496.6 um2 without fill and taps):
 
-==========  =====  ========  ======
-Class       Count  um2       Share
-==========  =====  ========  ======
-scan hop        3      0.2   0.01%
-functional    349     27.6   1.84%
-partition   2,240    157.1  10.50%
-port           29      2.7   0.18%
-all         2,621    187.6  12.54%
-==========  =====  ========  ======
+============  =======  =========  ========
+Class         Count    um2        Share
+============  =======  =========  ========
+scan hop      3        0.2        0.01%
+functional    349      27.6       1.84%
+partition     2,240    157.1      10.50%
+port          29       2.7        0.18%
+all           2,621    187.6      12.54%
+============  =======  =========  ========
 
 By partition pin: the lane pins of slices 0 to 3 took 577, 589, 576 and 347,
 the walker's broadcast pins 45, the register-bus read data of the walker,
@@ -159,15 +159,15 @@ Routed (``make route-mre_top final-mre_top``): global route without
 overflow, 0 router violations, 9,685 cells, 1,333.6 um2 without fill and taps.
 ``make hold-buffers``:
 
-==========  =====  ========  ======
-Class       Count  um2       Share
-==========  =====  ========  ======
-scan hop        1      0.1   0.01%
-functional    192     17.2   1.29%
-partition     104      6.2   0.47%
-port           11      1.1   0.08%
-all           308     24.6   1.84%
-==========  =====  ========  ======
+============  =======  =========  ========
+Class         Count    um2        Share
+============  =======  =========  ========
+scan hop      1        0.1        0.01%
+functional    192      17.2       1.29%
+partition     104      6.2        0.47%
+port          11       1.1        0.08%
+all           308      24.6       1.84%
+============  =======  =========  ========
 
 The partition buffers are on slice 2's lane pins (91), slice 1's (12) and
 slice 2's count pins (1). The functional class sits mostly before the

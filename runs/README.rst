@@ -279,6 +279,51 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - 1,497, 11,998 placed (sign-off)
+   * - `top hold recovery <2026-12-21-top-hold-recovery.rst>`__
+     - d55f7da, ``TOP_CLOCK_BRANCHES=data``
+     - mre_top
+     - GDS; branch of the clock for each partition, judged and rejected:
+       871 hold buffers, 448 on partition paths, 4.59% of the area; port
+       registers 30.6 ps about their mean at the fast corner
+     - +60.7 / 0
+     - +5.2
+     - 0
+     - 0
+     - 1,445, 10,459 placed
+   * - top hold recovery
+     - d55f7da, ``TOP_CLOCK_BRANCHES=early``
+     - mre_top
+     - GDS; branches with registers after a partition 20 ps early, rejected:
+       844 hold buffers, 188 on partition paths, 4.22%; port registers
+       36.2 ps about their mean
+     - +58.3 / 0
+     - +5.2
+     - 0
+     - 0
+     - 1,461, 10,456 placed
+   * - top hold recovery
+     - d55f7da
+     - mre_top
+     - GDS; released tree, repair padding only ends under the margin, kept:
+       308 hold buffers, 104 on partition paths, 1.84%
+     - +72.8 / 0
+     - +5.2
+     - 0
+     - 0
+     - 1,334, 9,685 placed
+   * - top hold recovery
+     - d55f7da
+     - mre_top
+     - whole sign-off of the kept layout without the partitions' runs
+       beside it: every check passed but ``levels`` (no partition run) and
+       ``record`` (cell area and power, before the record was renewed); the
+       command's ir read 0.34% there, with the partitions at 0 W, and 2.28%
+       and 3.17% with their runs (``--only power,ir``)
+     - +91.4 / 0 (sign-off)
+     - +2.7 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,334, 9,685 placed (sign-off)
 
 Records
 -------
@@ -294,3 +339,4 @@ Records
 - `Release 1.0 <2026-12-21-release-1.0.rst>`__
 - `Top grid completed over the walker <2026-12-21-top-grid-walker.rst>`__
 - `Release 1.1 <2026-12-21-release-1.1.rst>`__
+- `Top hold buffers: cause, structures judged, recovery <2026-12-21-top-hold-recovery.rst>`__
