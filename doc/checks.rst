@@ -119,25 +119,31 @@ budgets can differ by a few ps from the top's own runs.
 Latest results
 --------------
 
-The release 1.1 run (``make signoff`` on a fresh checkout of commit af2465a)
-ran every check on the final layouts of both revisions. Scan shift passed on
-every chain, the four-state runs on RTL and netlist found no unknown control
-output, the floorplan checks and layout figures passed on every level and
-on the ECO walker, and flat timing passed in both revisions. The ECO
-revision's runs read the ECO walker with the base slice and top.
+The release 1.2 run (``make signoff`` on a fresh checkout of commit 8a7596f,
+``runs/2026-12-21-release-1.2.rst``) ran every check on the final layouts of
+both revisions. Scan shift passed on every chain, the four-state runs on RTL
+and netlist found no unknown control output, the floorplan checks and layout
+figures passed on every level and on the ECO walker, flat timing passed in
+both revisions, and the top's hold buffers stayed within their budgets. The
+ECO revision's runs read the ECO walker with the base slice and top.
 
 =====  ======  ===============  ===============
 Mode   Corner  Base setup/hold  ECO setup/hold
 =====  ======  ===============  ===============
-func   slow    56.2 / 28.2 ps   57.2 / 28.1 ps
-func   fast    206.4 / 8.6 ps   206.4 / 8.6 ps
-shift  slow    932.5 / 28.2 ps  932.5 / 28.1 ps
-shift  fast    1052.9 / 8.6 ps  1052.9 / 8.6 ps
+func   slow    77.9 / 26.5 ps   78.8 / 26.5 ps
+func   fast    216.0 / 5.1 ps   216.8 / 5.1 ps
+shift  slow    932.7 / 26.5 ps  932.7 / 26.5 ps
+shift  fast    1053.0 / 4.3 ps  1053.0 / 4.4 ps
 =====  ======  ===============  ===============
 
-Release 1.0 (commit 5b2e373) read func slow 56.5 / 28.2 ps and func fast
-204.7 / 8.7 ps in the base revision; the top's routing changed a little with
-its grid (``runs/2026-12-21-top-grid-walker.rst``).
+Release 1.1 (commit af2465a) read func slow 56.2 / 28.2 ps and func fast
+206.4 / 8.6 ps in the base revision, and shift fast hold 8.6 ps; release 1.2
+pads only the top's hold ends under its margin
+(``runs/2026-12-21-top-hold-recovery.rst``). In both releases the worst
+setup path at the slow corner is an input path from ``port_ready`` into the
+port-ready capture registers (bit 19 in release 1.1, bit 30 in 1.2), each
+behind three hold buffers. Release 1.0 (commit 5b2e373) read func slow
+56.5 / 28.2 ps and func fast 204.7 / 8.7 ps.
 
 The rest of this section gives the first runs in detail.
 
@@ -305,22 +311,24 @@ sign-off command's model. ``IR_UNMATCHED`` sets the share of the top's cells,
 2% by default, that may lack a power, so that a placed layout can be judged
 with a routed run's powers.
 
-The latest run read the routed top with M8 over the walker (DEF MD5
-``2f070c39``, ``runs/2026-12-21-top-grid-walker.rst``), with the cell powers
-of a sign-off run of that DEF (4.54 mW in the top's cells), the walker at
-47.58 mW and each slice at 24.20 mW. The walker's current was spread over
-874 points on each rail and each slice's over 544.
+The latest run, in the release 1.2 run, read the routed top of release 1.2
+(DEF MD5 ``f26afec2``), with the cell powers of its sign-off run (4.46 mW in
+the top's cells), the walker at 47.58 mW and each slice at 24.20 mW. The
+walker's current was spread over 874 points on each rail and each slice's
+over 544.
 
 ====  ==========  =====  ==================================  =====================
 Rail  Worst drop  Share  Worst place (um)                    Partition pins, worst
 ====  ==========  =====  ==================================  =====================
 VDD   3.83 mV     0.55%  top clock buffer, (142.94, 78.57)   walker 3.61 mV
-VSS   5.39 mV     0.77%  top clock buffer, (424.76, 251.64)  walker 4.58 mV
+VSS   5.38 mV     0.77%  top clock buffer, (424.76, 251.64)  walker 4.58 mV
 ====  ==========  =====  ==================================  =====================
 
 Both rails pass. With the slice's own drop (0.70% on VDD, 0.61% on VSS, the
 worst partition on both rails), the two levels reach 1.25% and 1.38%
-against 3%. Each session took about 4 minutes. On the same layout with
+against 3%. Each session took about 3 minutes. Release 1.1's top, with its
+2,313 more hold buffers, read the same to within 0.01 mV. On release 1.1's
+layout with
 ``IR_TAP_PITCH=1000`` the script reads 2.51% on VDD and 3.49% on VSS, both at
 the walker's pins on their centre line (x = 438.912 um), against the sign-off
 command's 2.28% and 3.17% there. Release 1.0's layout, without M8 over the

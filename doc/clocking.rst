@@ -65,7 +65,8 @@ parasitics at the slow and fast corners. Insertion delay is the mean arrival
 at the flip-flops midway between early and late, skew is the spread of those
 arrivals, and the port register spread is the largest distance of a register
 on a port path from that mean. The figures move a little with each synthesis,
-and ``make final-LEVEL`` prints them again in its ``clock:`` lines.
+and ``make final-LEVEL`` prints them again in its ``clock:`` lines; the top's
+rows are those of release 1.2's final stage.
 
 ============  =========  ===========  ==========  ==========  ==================
 Level         Corner     Registers    Insertion   Skew        Port registers
@@ -74,8 +75,8 @@ mre_walker    slow       2,526        190 ps      20 ps       within 10 ps
 mre_walker    fast       2,526        116 ps      12 ps       within 7 ps
 mre_slice     slow       5,932        311 ps      25 ps       within 13 ps
 mre_slice     fast       5,932        191 ps      17 ps       within 6 ps
-mre_top       slow       1,983        538 ps      28 ps       within 17 ps
-mre_top       fast       1,983        345 ps      21 ps       within 12 ps
+mre_top       slow       1,983        557 ps      30 ps       within 17 ps
+mre_top       fast       1,983        359 ps      20 ps       within 12 ps
 ============  =========  ===========  ==========  ==========  ==================
 
 ``clk_fabric`` in the top reaches its 108 registers at 107 ps (slow) and 64 ps

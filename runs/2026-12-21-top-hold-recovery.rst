@@ -155,6 +155,28 @@ purple, pin slices blue, register bus cyan).
 Chosen: release tree, margin-only padding
 -----------------------------------------
 
+At the clock stage (``make clock-trial``, placement estimates, both modes):
+
+=====  ======  ===============  ===============  =========================
+Mode   Corner  Setup WNS (ps)   Hold WNS (ps)    Hold WNS after the trial
+                                                 repair (ps)
+=====  ======  ===============  ===============  =========================
+func   slow    -45.8            -71.8            +30.1
+func   fast    +160.0           -53.4            +5.4
+shift  slow    +908.4           -71.8            not repaired in the trial
+shift  fast    +1,039.7         -53.4            not repaired in the trial
+=====  ======  ===============  ===============  =========================
+
+The tree is release 1.1's, and these figures lie within 2 ps of its clock
+stage's own report (-47.4 ps setup and -71.8 ps hold at the slow corner);
+the setup miss at the slow corner on the estimates is repaired on the
+global routes (+21.5 ps there in release 1.1, +72.8 ps after routing). The
+trial repair added 719 hold buffers (359 on partition paths, 4.72% of the
+area) padding only ends under the margin, against 1,402 (672, 7.77%) with
+the router's default padding, so the clock stage showed the recovery before
+routing. Its counts run high against the routed ones because the estimates
+put the top's registers later against the partitions.
+
 Routed (``make route-mre_top final-mre_top``): global route without
 overflow, 0 router violations, 9,685 cells, 1,333.6 um2 without fill and taps.
 ``make hold-buffers``:
@@ -182,6 +204,25 @@ unchanged.
 
 Targets: at most 500 hold buffers on partition paths (104) and at most 4%
 of the top's standard-cell area (1.84%) are met.
+
+Sign-off
+--------
+
+The kept layout is release 1.2's top (``6_final.def`` MD5 ``f26afec2``, the
+same in the release run). Its sign-off, with the ECO top built on it, is in
+``runs/2026-12-21-release-1.2.rst``, which also gives the top before and
+after: 2,621 to 308 hold buffers (2,240 to 104 on partition paths, 12.54% to
+1.84% of the cell area, 85.8 to 7.6 uW), 11,998 to 9,685 placed cells,
+1,496.6 to 1,333.6 um2, the top's own cells 4.54 to 4.46 mW and the top with
+its partitions 148.92 to 148.84 mW on the workload, setup at SS +70.8 to
++91.4 ps, hold at FF +8.4 to +2.7 ps (on the ``desc_data[0]`` input path),
+flat timing func +56.2 to +77.9 ps setup and +8.6 to +5.1 ps hold, shift
+hold +8.6 to +4.3 ps, the port registers 18.0 ps about their mean in both,
+no routing overflow and no DRC violation beyond the stock rules. Both tops
+passed every check but the IR item on its ``tool:`` row, whose figures did
+not move (2.28% and 3.17%). Before the release, ``runs/signoff.csv`` was
+renewed for the tops with the command's record option, because the cell
+area had moved by more than its 2%.
 
 Commands
 --------

@@ -324,6 +324,53 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - 1,334, 9,685 placed (sign-off)
+   * - `release 1.2 <2026-12-21-release-1.2.rst>`__
+     - 8a7596f
+     - mre_walker
+     - whole sign-off, PASS (layout identical to release 1.1)
+     - +20.1 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,834, 12,402 placed (sign-off)
+   * - release 1.2
+     - 8a7596f
+     - mre_slice
+     - whole sign-off, PASS (layout identical to release 1.1)
+     - +21.8 / 0 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 3,268, 15,285 placed (sign-off)
+   * - release 1.2
+     - 8a7596f
+     - mre_top
+     - whole sign-off, OPEN on IR only (2.28% VDD, 3.17% VSS in the command;
+       0.55%, 0.77% in ``make ir-partitions``); 308 hold buffers, 104 on
+       partition paths
+     - +91.4 / 0 (sign-off)
+     - +2.7 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,334, 9,685 placed (sign-off)
+   * - release 1.2
+     - 8a7596f
+     - mre_walker_eco
+     - whole sign-off, PASS (layout identical to release 1.1)
+     - +20.4 / 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,844, 12,517 placed, 124 added (sign-off)
+   * - release 1.2
+     - 8a7596f
+     - mre_top_eco
+     - whole sign-off, OPEN on IR only (2.28%, 3.17%)
+     - +91.4 / 0 (sign-off)
+     - +2.7 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,334, 9,685 placed (sign-off)
 
 Records
 -------
@@ -340,3 +387,4 @@ Records
 - `Top grid completed over the walker <2026-12-21-top-grid-walker.rst>`__
 - `Release 1.1 <2026-12-21-release-1.1.rst>`__
 - `Top hold buffers: cause, structures judged, recovery <2026-12-21-top-hold-recovery.rst>`__
+- `Release 1.2 <2026-12-21-release-1.2.rst>`__

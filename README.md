@@ -17,13 +17,14 @@ base walker's routed layout (`doc/eco.rst`).
 
 ![Top level after routing](runs/mre_top_final.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit af2465a. Its figures are those of one `make signoff`
+Release 1.2 is commit 8a7596f. Its figures are those of one `make signoff`
 run from a fresh checkout of that commit with an empty build folder
-(`runs/2026-12-21-release-1.1.rst`), which built both revisions to GDS and
-hand-off views and ran the sign-off command and the project's own checks on
-every level. Later commits add only records and documents.
+(`runs/2026-12-21-release-1.2.rst`, 95 minutes), which built both revisions
+to GDS and hand-off views and ran the sign-off command and the project's 18
+own checks, all passing, on every level. Later commits add only records and
+documents.
 
 | Level | Base revision | ECO revision |
 |---|---|---|
@@ -36,38 +37,50 @@ fails in the sign-off command and stands in `signoff/pending` with a reason
 that starts with `tool:`. The command draws each hardened partition's whole
 current at one node tied to the centre of each of its supply pin shapes, so
 the walker's 68 mA enters on one line down its middle, and it reads 2.28% on
-VDD and 3.17% on VSS against the top's 2%. The project's own check
-`scripts/ir_partitions.tcl`, given the same centre points, reads 2.51% and
-3.49%; with a point every 5.4 um along each pin, where the partitions' own
-straps feed their pins, it reads 0.55% on VDD and 0.77% on VSS, and with the
-worst partition's own drop added 1.25% and 1.38% against the specification's
-3% (`runs/2026-12-21-top-grid-walker.rst`). Every other check of the top
-passes.
+VDD and 3.17% on VSS against the top's 2%, as in release 1.1. The project's
+own check `scripts/ir_partitions.tcl`, given the same centre points, reads
+2.51% and 3.49%; with a point every 5.4 um along each pin, where the
+partitions' own straps feed their pins, it reads 0.55% on VDD and 0.77% on
+VSS, and with the worst partition's own drop added 1.25% and 1.38% against
+the specification's 3% (`runs/2026-12-21-top-grid-walker.rst`, and again
+in the release run). Every other check of the top passes.
 
-### Changes since release 1.0
+### Changes since release 1.1
 
-- The top's power grid has M8 over the walker. The grid tool had cut the M8
-  straps out there, so the walker's current reached the bumps only along the
-  M9 straps above its pins. `flow/mre_top/grid.tcl` draws each strap again
-  across the walker, narrowed to keep 1.0 um from the via stacks' M8 pads,
-  and joins it to every M9 strap of its rail (`doc/floorplan.rst`, Grid over
-  the walker; review row R15). The sign-off command's drop fell from 7.16% and
-  6.55% to 2.28% and 3.17%, the project's from 1.84% and 1.62% to 0.55% and
-  0.77%. The partitions are unchanged, and the top's timing and DRC stay
-  closed.
-- The two `tool:` rows in `signoff/pending` give the figures on the
-  completed grid, and what part of the difference comes from the command's
-  model of a partition's current.
-- `scripts/ir_partitions.tcl` also judges the top's drop with the worst
-  partition's own drop against 3%.
-- `make signoff` runs the floorplan check and the layout figures on the ECO
-  walker too.
-- `make grid-picture` draws the grid over the walker's corner
-  (`runs/mre_top_grid_walker_corner.png`).
+- The top's hold buffers fell from 2,621 (12.5% of its standard-cell area)
+  to 308 (1.8%), and those on partition paths from 2,240 to 104. The route
+  stage's hold repair now pads only the ends under the top's 5 ps margin;
+  the router had also padded ends that already met it, which turned 269
+  ends under the margin into 2,604 buffers. The margins, constraints,
+  uncertainties, derates and port budgets are as released, and the
+  partitions' layouts and views are byte for byte those of release 1.1. The
+  top has 9,685 placed cells (11,998), 1,333.6 um2 of standard cells
+  (1,496.6), its own cells draw 4.46 mW on the workload (4.54), and its
+  setup slack rose to +91.4 ps; its hold slack at the fast corner is +2.7 ps
+  (+8.4), on the `desc_data[0]` input path.
+- The cause was measured before the change (`make hold-paths`,
+  `runs/2026-12-21-top-hold-recovery.rst`): across each partition boundary
+  the 5% derates on the unshared clock paths take 18 to 37 ps at the fast
+  corner and the skew -26 to +38 ps, and the data paths cover both. A branch
+  of the top's clock for each partition, with and without early registers,
+  was built and judged: it needed 871 and 844 hold buffers and put the port
+  registers 31 to 36 ps from their mean. The released single tree stays
+  (`doc/clocking.rst`, Balancing the top and Structures judged; review row
+  R16).
+- `make hold-buffers` joins the project's own checks in `make signoff` and
+  fails over 500 hold buffers on the top's partition paths or over 4% of its
+  cell area. `make hold-ends`, `make hold-paths`, `make clock-trial` and
+  `make clock-picture` (`runs/mre_top_clock_tree.png`) report the top's hold
+  ends, boundary paths, clock stage and tree; `TOP_CLOCK_BRANCHES` builds the
+  judged branch structures again.
+- `runs/signoff.csv` holds the new top's figures, written by the sign-off
+  command's record option. The documents and records read without a
+  warning, and the run records give the platform as
+  `$FLOW_HOME/platforms/asap7`.
 
-Release 1.0 is commit 5b2e373, recorded in
-`runs/2026-12-21-release-1.0.rst`; `make signoff` in a checkout of that
-commit builds it.
+Release 1.1 is commit af2465a (`runs/2026-12-21-release-1.1.rst`) and
+release 1.0 commit 5b2e373 (`runs/2026-12-21-release-1.0.rst`); `make
+signoff` in a checkout of either commit builds it.
 
 ## Targets and results
 
@@ -76,11 +89,11 @@ and power that rest on the typical-only SRAM views are estimates.
 
 | Target (specification) | Base revision | ECO revision | Source |
 |---|---|---|---|
-| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +20.1 ps walker, +21.8 ps slice, +70.8 ps top; flat across the levels +56.2 ps | setup +20.4 ps walker, +70.8 ps top; flat +57.2 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
-| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +8.4 ps slice, +8.4 ps top; flat +8.6 ps | +8.9 ps walker, +8.4 ps top; flat +8.6 ps | same |
+| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +20.1 ps walker, +21.8 ps slice, +91.4 ps top; flat across the levels +77.9 ps | setup +20.4 ps walker, +91.4 ps top; flat +78.8 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
+| hold, 8 ps uncertainty, every mode and corner | +8.9 ps walker, +8.4 ps slice, +2.7 ps top; flat +4.3 ps | +8.9 ps walker, +2.7 ps top; flat +4.4 ps | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met | met | same |
 | port budgets, port registers within 30 ps of their mean | met | met | top sign-off `sdc`, `clocks` |
-| SLVT at most 25% of cells | walker 18.7%, slice 2.3%, top 4.6% | walker 18.6% | `scripts/layout_figures.tcl` |
+| SLVT at most 25% of cells | walker 18.7%, slice 2.3%, top 5.7% | walker 18.6% | `scripts/layout_figures.tcl` |
 | walker 1 node per cycle | 1,000 nodes per 1,000 cycles | 1,000 | walker bench |
 | 128 copies in 16 cycles for 8 interfaces | 8,000 copies per 1,000 cycles, all splits | same | top bench `+test=workload` |
 | node-loop slack kept for the ECO, at least 30 ps | +395.4 ps after routing | +390.5 ps | `scripts/loop_slack.tcl` |
@@ -89,7 +102,7 @@ and power that rest on the typical-only SRAM views are estimates.
 | utilization 50% walker, 54% slice at the start | 52.1% and 59.8% placed | walker 52.2% | sign-off `placement` |
 | outline about two to one, channels at most 12 um | 575.86 x 258.39 um (2.23 to 1), channels 10.8 um | same | top floorplan |
 | static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.33%, slice 0.70%; top 2.28% VDD and 3.17% VSS in the sign-off command (open, above), 0.55% and 0.77% in the project's check, 1.25% and 1.38% with the slice's own | walker 0.33%; top 2.28% and 3.17% in the command, 0.55% and 0.77% in the project's check | sign-off `ir`, `make ir-partitions` |
-| about 118,000 placed cells (plan) | 85,540 placed: walker 12,402, slices 4 x 15,285, top 11,998 | walker 12,517 | sign-off `placement` |
+| about 118,000 placed cells (plan) | 83,227 placed: walker 12,402, slices 4 x 15,285, top 9,685 | walker 12,517 | sign-off `placement` |
 | coverage and mutants | 100% lines and branches (walker, slice), mutants 30/30 and 20/20 at both partitions, 30/30 and 19/20 at the top | same on the ECO walker | sign-off `coverage`, `mutants` |
 | scan chains never mix clock domains | 23 chains shifted in simulation | walker chains shifted, chain 3 holds 634 | `make scan-shift`, `make eco-scan-shift` |
 
@@ -119,6 +132,8 @@ checks of every level, and ends with a line `N passed, N failed`.
 | `make eco-mre_walker`, `make eco-mre_top` | the ECO revision from the base walker's routed database and `eco/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode, in `build/handoff/base` and `build/handoff/eco` |
 | `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on every level and the project's own checks |
+| `make hold-buffers`, `make hold-ends`, `make hold-paths` | the top's hold buffers by class against their budgets, its ends under the hold margin before the last repair, and its partition hold paths taken apart |
+| `make clock-trial`, `make clock-picture` | the top's clock stage timed in both modes with the hold buffers that repair would add, and a picture of its tree |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that a
 fresh checkout starts empty.
