@@ -161,3 +161,39 @@ run-picture`` on the release build. The excerpt was taken from
 ``build/signoff-all`` by printing each ``signoff-LEVEL.log``'s status lines,
 failed items and verdict, then the ``.result`` file of each own check, then
 the IR script's worst-drop and sum lines and the hold-buffer count.
+
+Run again on a new machine
+--------------------------
+
+The release was built and signed off once more, from a fresh clone of
+commit 2de9f53 (release 1.2's sources; the commits after 8a7596f change
+only records and documents) with ``build/`` linked to an empty folder, on a
+new 15-core machine whose sign-off command is version 1.6d. The run started
+at 12:57:03 and ended at 15:35:41, 159 minutes of wall time, with the same
+jobs as above; the tops' DRC took most of it (5,724 and 5,786 s of the
+tops' 5,731 and 5,793 s, against 3,529 and 3,514 s for the whole top runs
+before). ``make signoff`` again ended with "21 passed, 2 failed".
+
+Every level's ``6_final.def`` has the MD5 given above (walker ``149f332e``,
+slice ``c5a2652b``, ECO walker ``415ded59``, both tops ``f26afec2``), and
+every verdict and figure read from the five ``report.json`` files equals the
+tables above: the partitions and the ECO walker SIGNOFF PASS, both tops
+SIGNOFF OPEN on ``ir`` alone with 29 and 30 checks passed, the same slack at
+every corner in both modes, cells, utilization and power. The IR item was
+tried again with this version of the command and reads as before, 2.2759%
+on VDD and 3.17% on VSS at (438.912, 195.297) (ECO top 2.2766% and
+3.1709%), so the ``tool:`` rows stand unchanged. The own checks passed with
+the same figures (IR spread model 0.55% and 0.77%, 308 hold buffers, 104 on
+partition paths, 1.84% of the area).
+
+The partitions' timing views are written one corner to a session
+(``flow/lib/views.tcl``), so the fast view keeps the fast corner's
+clock-to-output: the slice's ``cfg_ack`` rises 238 ps after the clock in
+``mre_slice_fast.lib`` (first table entry), 294 ps in the typical view and
+392 ps in the slow one.
+
+::
+
+   git clone <repository> release && cd release
+   ln -s /var/cache/kasungu-mre/rel13-build build     # an empty folder
+   make signoff

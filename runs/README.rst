@@ -371,6 +371,17 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - 1,334, 9,685 placed (sign-off)
+   * - release 1.2, again
+     - 2de9f53
+     - all five configurations
+     - whole ``make signoff`` on a new machine with the sign-off command at
+       1.6d: same layouts (MD5), verdicts and figures as the row above; IR
+       tried again, 2.28% and 3.17%
+     - as above
+     - as above
+     - 0
+     - 0, deck: none beyond stock
+     - as above
 
 Records
 -------

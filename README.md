@@ -24,7 +24,10 @@ run from a fresh checkout of that commit with an empty build folder
 (`runs/2026-12-21-release-1.2.rst`, 95 minutes), which built both revisions
 to GDS and hand-off views and ran the sign-off command and the project's 18
 own checks, all passing, on every level. Later commits add only records and
-documents.
+documents. The same sources (commit 2de9f53) were built and signed off again
+on a new machine with the sign-off command at version 1.6d: the layouts are
+byte for byte the same, and every verdict and figure, the IR item included,
+is unchanged (same record, Run again on a new machine).
 
 | Level | Base revision | ECO revision |
 |---|---|---|
