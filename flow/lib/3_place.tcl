@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] procs.tcl]
 source $flow_root/flow/lib/checks.tcl
 source $flow_root/flow/lib/scan.tcl
+source $flow_root/flow/lib/spares.tcl
 source $flow_root/flow/$level/setup.tcl
 
 load_stage 2_floorplan
@@ -13,6 +14,9 @@ puts "place: global placement done"
 
 # Scan chains by location
 write_scan_report [stitch_scan_chains $scan_plan] $build_dir/3_place_scan.rpt
+
+# Spare groups
+insert_spares $spare_pitch $spare_reach $spare_node_patterns $spare_node_groups
 
 # Buffer the ports
 # Every port that switches must meet a buffer, not logic. Ports under case

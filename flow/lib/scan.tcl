@@ -111,7 +111,7 @@ proc clock_root {iterm} {
 proc scan_flops_by_clock {} {
   set domains {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set root [clock_root [$inst findITerm CLK]]
@@ -346,7 +346,7 @@ proc remove_dead_buffers {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]

@@ -23,6 +23,12 @@ for {set chain 0} {$chain < [package_value SLICE_CHAINS]} {incr chain} {
 
 # Placement
 set place_density 0.66
+
+# Spares
+set spare_pitch 30
+set spare_reach 34
+set spare_node_patterns {}
+set spare_node_groups 0
 set key_paths {}
 
 # Clock tree and repair

@@ -24,6 +24,14 @@ for {set chain 0} {$chain < [package_value WALKER_CHAINS]} {incr chain} {
 # Placement
 set place_density 0.62
 
+# Spares
+# A group every 36 um keeps each register within 40 um of one, and six more
+# follow the node registers, where the node-read path takes late changes.
+set spare_pitch 36
+set spare_reach 40
+set spare_node_patterns {u_loop.node_data* u_loop.node_context* u_loop.read_bank*}
+set spare_node_groups 6
+
 # Paths reported on their own
 # The node loop runs from a node bank's read data to the next bank's address
 # and enable in one cycle.
