@@ -1,7 +1,7 @@
 # Hairpin ECO of the walker
 
 ECO_PATCH := eco/mre_walker_hairpin.patch
-ECO_REGISTERS := eco/mre_walker_registers.txt
+ECO_GATES := eco/mre_walker_hairpin_gates.txt
 ECO_DIR := $(BUILD)/eco
 ECO_RTL := $(ECO_DIR)/rtl
 ECO_WALKER := $(BUILD)/mre_walker_eco
@@ -42,12 +42,6 @@ $(ECO_WALKER)/1_synth.v: $(ECO_WALKER)/synth.stamp
 	 $(SYNTH_RUN) > $(ECO_WALKER)/1_synth.log 2>&1 || { tail -30 $(ECO_WALKER)/1_synth.log; exit 1; }
 	@grep -h "^cells\|^area\|worst slack" $(ECO_WALKER)/1_synth.log
 
-# Cones of the changed registers, from the patched netlist
-eco_lefs = $(LEF_FILES) $(foreach macro,$(MACROS_mre_walker),$(PLATFORM_DIR)/lef/$(macro).lef)
-
-$(ECO_WALKER)/eco_cones.tcl: $(ECO_WALKER)/1_synth.v $(ECO_REGISTERS) scripts/eco_cones.py
-	@python3 scripts/eco_cones.py --netlist $< --registers $(ECO_REGISTERS) --lef $(eco_lefs) --out $@
-
 # ECO on the base walker's routed layout
 # The base layout is taken as it stands, so that the ECO never rebuilds it,
 # and copied, so that the ECO and its frozen check read the same start. A
@@ -55,9 +49,9 @@ $(ECO_WALKER)/eco_cones.tcl: $(ECO_WALKER)/1_synth.v $(ECO_REGISTERS) scripts/ec
 ECO_START := $(ECO_WALKER)/base
 ECO_START_FILES := 6_final.odb 6_final.def 6_final.spef 3_place_scan.rpt 4_cts_scan.rpt
 eco_env = FLOW_LEVEL=mre_walker FLOW_BUILD=$(ECO_WALKER) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_SDC="$(SDC_mre_walker)" \
-          FLOW_BLOCKS="" ECO_BASE=$(ECO_START) ECO_CONES=$(ECO_WALKER)/eco_cones.tcl
+          FLOW_BLOCKS="" ECO_BASE=$(ECO_START) ECO_GATES=$(ECO_GATES)
 
-$(ECO_WALKER)/eco.stamp: $(ECO_WALKER)/eco_cones.tcl FORCE
+$(ECO_WALKER)/eco.stamp: $(ECO_GATES) FORCE
 	@for file in $(filter-out 4_cts_scan.rpt,$(ECO_START_FILES)) 6_final.time; do \
 	  test -f $(ECO_BASE)/$$file || { echo "eco: no $(ECO_BASE)/$$file, build the base walker first"; exit 1; }; \
 	done
@@ -70,7 +64,7 @@ $(ECO_WALKER)/eco.stamp: $(ECO_WALKER)/eco_cones.tcl FORCE
 	    rm -f $(ECO_START)/$$file; \
 	  fi; \
 	done
-	$(call content_stamp,$(ECO_WALKER)/eco_cones.tcl $(wildcard $(addprefix $(ECO_BASE)/,$(ECO_START_FILES))) $(SDC_mre_walker) $(FLOW_LIB) flow/lib/eco.tcl $(call level_scripts,mre_walker),)
+	$(call content_stamp,$(ECO_GATES) $(wildcard $(addprefix $(ECO_BASE)/,$(ECO_START_FILES))) $(SDC_mre_walker) $(FLOW_LIB) flow/lib/eco.tcl $(call level_scripts,mre_walker),)
 
 $(ECO_WALKER)/6_final.odb: $(ECO_WALKER)/eco.stamp
 	@echo "eco: mre_walker from $(ECO_BASE)/6_final.odb"
@@ -143,7 +137,7 @@ eco-floorplan: $(ECO_WALKER)/6_final.odb
 	@CHECK_LEVEL=mre_walker CHECK_LAYOUT=$(ECO_WALKER)/6_final.def \
 	 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(ECO_DIR)/floorplan.log 2>&1; \
 	 status=$$?; \
-	 grep "^check_floorplan: \(fail\|mre_walker\)" $(ECO_DIR)/floorplan.log; \
+	 grep "^check_floorplan: \(FAIL\|note  spare\|mre_walker\)" $(ECO_DIR)/floorplan.log; \
 	 test $$status -eq 0 && grep -q "^check_floorplan: mre_walker passed" $(ECO_DIR)/floorplan.log
 
 eco-figures: $(ECO_WALKER)/6_final.odb

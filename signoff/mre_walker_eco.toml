@@ -1,7 +1,5 @@
 # Kasungu-MRE walker partition with the hairpin ECO
-# The ECO writes the frozen check's exceptions beside its layout: the gates
-# of the old cones that it removed and the registers that it added.
-include = ["signoff/mre_walker.limits.toml", "build/mre_walker_eco/frozen.toml"]
+include = ["signoff/mre_walker.limits.toml"]
 design = "designs/mre_walker_eco.json"
 
 [files]
@@ -64,16 +62,27 @@ load_ff = 5.0
 workload = "test=sustain"
 
 # What the ECO keeps of the base layout
+# The rule is made of the base walker's spare cells, so every cell, fill and
+# tap keeps its master and place, and only metal and vias change.
 [frozen]
 start = "build/mre_walker_eco/base/6_final.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO removes the gates of the old fan-in cones that drive nothing any more, and its new registers join the clock leaves of their neighbours"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement", "base_layers"]
+reason = "a metal-only change: the rule's gates and flops are spares of the base layout, rewired from their tie cells, and the new flops are spares that the clock tree already reaches"
 
 # Size of the ECO, as the specification's ECO provisions bound it
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 200
+
+# No cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -1,4 +1,4 @@
-# Functional ECO on a routed level
+# Metal-only ECO on a routed level
 
 source [file join [file dirname [info script]] procs.tcl]
 source $flow_root/flow/lib/checks.tcl
@@ -23,8 +23,6 @@ foreach {name arguments} $key_paths {
   set path [find_timing_paths -path_delay max {*}[expand_pin_arguments $arguments]]
   puts [format "base: %s slack %.1f ps" $name [get_property [lindex $path 0] slack]]
 }
-source $::env(ECO_CONES)
-puts "eco: [llength $eco_registers] registers, [llength $eco_cells] gates, [llength $eco_boundary] boundary nets"
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -35,13 +33,46 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Read the gates of the change
+proc read_gates {path} {
+  set gates {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    set pins {}
+    foreach field [lrange $fields 2 end] {
+      if {![regexp {^([A-Z0-9]+)=(.+)$} $field -> pin net]} {
+        error "eco: cannot read '$field' in '$line'"
+      }
+      lappend pins $pin $net
+    }
+    if {[lindex $fields 0] eq "flop"} {
+      lappend gates [list flop flop [lindex $fields 1] $pins]
+    } else {
+      lappend gates [list gate [lindex $fields 1] [lindex $pins 1] $pins]
+    }
+  }
+  close $file
+  return $gates
+}
+set gates [read_gates $::env(ECO_GATES)]
+puts "eco: [llength $gates] gates and flops in $::env(ECO_GATES)"
+
 # Registers go by their RTL names, without escapes or synthesis suffixes
 proc register_name {name} {
   return [lindex [split [string map {\\ ""} $name] \$] 0]
 }
 
-proc layout_name {name} {
-  return [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+set layout_registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] && ![string match spare_* [$inst getName]]} {
+    dict set layout_registers [register_name [$inst getName]] $inst
+  }
 }
 
 proc net_loads {net} {
@@ -67,9 +98,259 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [instance_center [$iterm getInst]] x y
+  }
+  return [list $x $y]
+}
+
+# Find the pin behind a reference of the gate list
+proc reference_pin {reference} {
+  global block layout_registers
+  if {[regexp {^reg:(.+)/([A-Z]+)$} $reference -> name pin]} {
+    if {![dict exists $layout_registers $name]} {
+      error "eco: register $name is not in the layout"
+    }
+    set iterm [[dict get $layout_registers $name] findITerm $pin]
+  } elseif {[regexp {^macro:(.+)/([a-z_]+\[[0-9]+\])$} $reference -> name pin]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: macro $name is not in the layout"
+    }
+    set iterm [$inst findITerm $pin]
+  } else {
+    return NULL
+  }
+  if {$iterm eq "NULL"} {
+    error "eco: no pin for $reference"
+  }
+  return $iterm
+}
+
+# Resolve the base nets that the change reads
+# A register's D net is taken before the change moves the pin, so the gate
+# that reads it sees the base logic.
+set nets {}
+set touched_nets {}
+foreach gate $gates {
+  foreach {pin reference} [lindex $gate 3] {
+    if {[dict exists $nets $reference]} {
+      continue
+    }
+    if {[string match net:* $reference]} {
+      set net [$block findNet [string range $reference 4 end]]
+      if {$net eq "NULL"} {
+        error "eco: no net [string range $reference 4 end] in the base layout"
+      }
+      dict set nets $reference $net
+    } elseif {[string match port:* $reference]} {
+      set bterm [$block findBTerm [string range $reference 5 end]]
+      if {$bterm eq "NULL"} {
+        error "eco: no port [string range $reference 5 end]"
+      }
+      set net [$bterm getNet]
+      set loads [net_loads $net]
+      if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [output_net [[lindex $loads 0] getInst]]
+      }
+      dict set nets $reference $net
+    } elseif {[set iterm [reference_pin $reference]] ne "NULL"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9]+} [string range $reference 6 end] _]"]
+        $iterm connect $net
+      }
+      dict set nets $reference $net
+    }
+  }
+}
+
+# Nets of the change itself
+foreach gate $gates {
+  foreach {pin reference} [lindex $gate 3] {
+    if {![dict exists $nets $reference]} {
+      dict set nets $reference [odb::dbNet_create $block "eco_$reference"]
+    }
+  }
+}
+dict for {reference net} $nets {
+  dict set touched_nets [$net getName] 1
+}
+
+# Spares still free, by master
+proc free_spares {} {
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} {
+      continue
+    }
+    if {[output_net $inst] eq "NULL"} {
+      dict lappend free [[$inst getMaster] getName] $inst
+    }
+  }
+  return $free
+}
+set free [free_spares]
+
+# Find where each gate wants to be
+# A gate settles at the mean of the fixed pins it joins and of the gates it
+# shares a net with. A base net pulls through its driver only.
+proc net_anchor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_point $iterm]
+    }
+  }
+  return ""
+}
+
+set anchors {}
+set links {}
+foreach gate $gates {
+  set key [lindex $gate 2]
+  dict set anchors $key {}
+  dict set links $key {}
+  foreach {pin reference} [lindex $gate 3] {
+    if {[set iterm [reference_pin $reference]] ne "NULL"} {
+      dict lappend anchors $key [pin_point $iterm]
+    } elseif {[string match net:* $reference] || [string match port:* $reference]} {
+      dict lappend anchors $key [net_anchor [dict get $nets $reference]]
+    } else {
+      foreach other $gates {
+        if {[lindex $other 2] ne $key && [lsearch -exact [lindex $other 3] $reference] >= 0} {
+          dict lappend links $key [lindex $other 2]
+        }
+      }
+    }
+  }
+}
+set positions {}
+foreach gate $gates {
+  set key [lindex $gate 2]
+  set points [dict get $anchors $key]
+  if {[llength $points] == 0} {
+    set points [list [instance_center [lindex [dict get $free [lindex [dict keys $free] 0]] 0]]]
+  }
+  dict set positions $key [lindex $points 0]
+}
+for {set round 0} {$round < 50} {incr round} {
+  foreach gate $gates {
+    set key [lindex $gate 2]
+    set points [dict get $anchors $key]
+    foreach other [dict get $links $key] {
+      lappend points [dict get $positions $other]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    dict set positions $key [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+}
+
+# Take the nearest free spare of each gate's cell
+# Flops take any drive of the scan flop.
+proc take_spare {kind point} {
+  global free
+  set best ""
+  set best_distance 0
+  foreach master [dict keys $free] {
+    if {$kind eq "flop" ? ![string match SDFH* $master] : $master ne "${kind}_ASAP7_75t_L"} {
+      continue
+    }
+    foreach inst [dict get $free $master] {
+      lassign [instance_center $inst] x y
+      set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+        set best_master $master
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare for $kind"
+  }
+  set remaining [lsearch -all -inline -not -exact [dict get $free $best_master] $best]
+  dict set free $best_master $remaining
+  return [list $best $best_distance]
+}
+
+set used {}
+foreach gate $gates {
+  lassign $gate kind cell key pins
+  lassign [take_spare $cell [dict get $positions $key]] inst distance
+  dict set used $key $inst
+  puts [format "eco: %-28s on %-24s %5.1f um from its place" $key [$inst getName] [microns [expr {round($distance)}]]]
+}
+
+# Rewire each spare from its tie cell to the change's nets
+proc release_pin {iterm} {
+  global touched_nets
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+    dict set touched_nets [$net getName] 1
+    $iterm disconnect
+  }
+}
+
+foreach gate $gates {
+  lassign $gate kind cell key pins
+  set inst [dict get $used $key]
+  $inst setDoNotTouch 0
+  foreach {pin reference} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: [$inst getName] has no pin $pin"
+    }
+    release_pin $iterm
+    if {[$iterm isOutputSignal] && [regexp {^reg:(.+)/D$} $reference -> register]} {
+      set data [[dict get $layout_registers $register] findITerm D]
+      release_pin $data
+      set net [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9]+} $register _]_d"]
+      $iterm connect $net
+      $data connect $net
+      dict set touched_nets [$net getName] 1
+    } else {
+      $iterm connect [dict get $nets $reference]
+    }
+  }
+}
+
+# Trace a scan chain back from its output
+proc trace_chain {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  set flops {}
+  for {set step 0} {$step < 100000} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] [lreverse $flops]]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      error "eco: the chain to $port is cut at [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "eco: the chain to $port passes through [$inst getName]"
+    }
+    if {$net eq "NULL"} {
+      error "eco: the chain to $port is cut at [$inst getName]"
+    }
+  }
+  error "eco: the chain to $port does not end"
 }
 
 # Ends of a net reached through repeaters
@@ -129,324 +410,91 @@ proc link_name {link} {
   return "[[$link getInst] getName]/[[$link getMTerm] getName]"
 }
 
-# Index the layout's registers by name
-set layout_registers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-    dict set layout_registers [register_name [$inst getName]] $inst
+# Link the new flops into the chains
+# Each follows the chained flop that shares its clock leaf and lies nearest,
+# so the shift hop sees no skew, and takes that flop's scan enable net.
+proc chain_flops {} {
+  global base_build
+  set file [open $base_build/4_cts_scan.rpt]
+  set lines [lrange [split [string trim [read $file]] "\n"] 1 end]
+  close $file
+  set members {}
+  foreach line $lines {
+    set index [lindex $line 0]
+    foreach inst [lindex [trace_chain "scan_out\[$index\]"] 1] {
+      dict lappend members [[[$inst findITerm CLK] getNet] getName] [list $inst $index]
+    }
   }
+  return $members
 }
 
-# Remove the fill, so that new cells find room
-remove_fillers
-global_route -start_incremental
-set touched_nets {}
-
-# Add the new registers beside their neighbours
-# A new flop takes the scan twin of its synthesized cell, the clock leaf and
-# the scan enable net of its neighbour, and follows the neighbour in its
-# chain. The chain's hold buffers stay on the link after the new flop.
-set new_registers {}
-foreach entry $eco_registers {
-  lassign $entry register instance master data_net neighbour
-  if {[dict exists $layout_registers $register]} {
+set new_flops {}
+foreach gate $gates {
+  lassign $gate kind cell key pins
+  if {$kind ne "flop"} {
     continue
   }
-  if {$neighbour eq "" || ![dict exists $layout_registers $neighbour]} {
-    error "eco: register $register is new and has no neighbour in the layout"
+  set flop [dict get $used $key]
+  set leaf [[$flop findITerm CLK] getNet]
+  lassign [instance_center $flop] x y
+  set beside ""
+  set members [chain_flops]
+  if {[dict exists $members [$leaf getName]]} {
+    foreach member [dict get $members [$leaf getName]] {
+      lassign $member inst index
+      lassign [instance_center $inst] mx my
+      set distance [expr {hypot($mx - $x, $my - $y)}]
+      if {$beside eq "" || $distance < $best} {
+        set beside $inst
+        set chain $index
+        set best $distance
+      }
+    }
   }
-  set beside [dict get $layout_registers $neighbour]
-  set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $master]] [string map {[ \\[ ] \\]} $instance]]
-  foreach pin {CLK SE} {
-    set net [[$beside findITerm $pin] getNet]
-    [$flop findITerm $pin] connect $net
-    dict set touched_nets [$net getName] 1
+  if {$beside eq ""} {
+    error "eco: no chained flop on [$leaf getName], the leaf of [$flop getName]"
   }
-  set output [odb::dbNet_create $block "[layout_name $register]_eco_q"]
-  [$flop findITerm QN] connect $output
-  $flop setOrient [$beside getOrient]
-  $flop setLocation {*}[$beside getLocation]
-  $flop setPlacementStatus PLACED
-
+  set scan_enable [[$beside findITerm SE] getNet]
+  release_pin [$flop findITerm SE]
+  [$flop findITerm SE] connect $scan_enable
+  dict set touched_nets [$scan_enable getName] 1
   set start [[$beside findITerm QN] getNet]
   set link [scan_link $start]
   if {$link eq ""} {
-    error "eco: $neighbour has no scan successor"
+    error "eco: [$beside getName] has no scan successor"
   }
+  set output [[$flop findITerm QN] getNet]
   dict set touched_nets [[$link getNet] getName] 1
   $link disconnect
   $link connect $output
+  release_pin [$flop findITerm SI]
   [$flop findITerm SI] connect $start
   dict set touched_nets [$start getName] 1
-  puts "eco: added $instance beside $neighbour on [[[$flop findITerm CLK] getNet] getName], ahead of [link_name $link] in its chain"
-  dict set layout_registers $register $flop
-  dict set new_registers $register $flop
+  puts [format "eco: %s (%s) joins chain %d after %s, %.1f um away on %s, ahead of %s" [$flop getName] $key $chain \
+    [$beside getName] [microns [expr {round($best)}]] [$leaf getName] [link_name $link]]
+  dict set new_flops $key $flop
 }
 
-# Find the layout net of a boundary net of the cones
-# A port's buffer takes the port's only load, so new gates join its output.
-proc boundary_net {kind name pin} {
-  global block layout_registers
-  switch $kind {
-    register {
-      if {![dict exists $layout_registers $name]} {
-        error "eco: register $name is not in the layout"
-      }
-      set iterm [[dict get $layout_registers $name] findITerm $pin]
-    }
-    macro {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "eco: macro $name is not in the layout"
-      }
-      set iterm [$inst findITerm $pin]
-    }
-    port {
-      set net [[$block findBTerm $name] getNet]
-      set loads [net_loads $net]
-      if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        return [output_net [[lindex $loads 0] getInst]]
-      }
-      return $net
-    }
-    default {
-      error "eco: boundary of unknown kind $kind"
-    }
-  }
-  if {$iterm eq "NULL"} {
-    error "eco: $name has no pin $pin"
-  }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[layout_name $name]_eco_[layout_name $pin]"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-proc cone_net {name} {
-  global block cone_nets
-  if {![dict exists $cone_nets $name]} {
-    set net_name "eco_net_[layout_name $name]"
-    if {[$block findNet $net_name] ne "NULL"} {
-      error "eco: net $net_name exists already"
-    }
-    dict set cone_nets $name [odb::dbNet_create $block $net_name]
-  }
-  return [dict get $cone_nets $name]
-}
-
-# Join the cones' boundary to the layout
-set cone_nets {}
-foreach entry $eco_boundary {
-  lassign $entry net kind name pin
-  set layout_net [boundary_net $kind $name $pin]
-  dict set cone_nets $net $layout_net
-  dict set touched_nets [$layout_net getName] 1
-}
-
-# Copy the gates of the cones
-set new_gates {}
-foreach entry $eco_cells {
-  lassign $entry name master pins
-  set lib_master [$db findMaster $master]
-  if {$lib_master eq "NULL"} {
-    error "eco: no master $master"
-  }
-  set inst [odb::dbInst_create $block $lib_master "eco_[layout_name $name]"]
-  if {$inst eq "NULL"} {
-    error "eco: could not create eco_[layout_name $name]"
-  }
-  foreach {pin net} $pins {
-    [$inst findITerm $pin] connect [cone_net $net]
-  }
-  lappend new_gates $inst
-}
-puts "eco: copied [llength $new_gates] gates"
-
-# Rewire the registers to their new cones
-set old_nets {}
-foreach entry $eco_registers {
-  lassign $entry register instance master data_net neighbour
-  set inst [dict get $layout_registers $register]
-  set data_pin [$inst findITerm D]
-  set old [$data_pin getNet]
-  if {$old ne "NULL"} {
-    $data_pin disconnect
-    lappend old_nets [$old getName]
-  }
-  set net [cone_net $data_net]
-  $data_pin connect $net
-  dict set touched_nets [$net getName] 1
-}
-
-# Sweep the old gates that drive nothing now
-proc has_loads {net} {
-  return [expr {[llength [$net getBTerms]] > 0 || [llength [net_loads $net]] > 0}]
-}
-
-set removed_cells {}
-set pending $old_nets
-while {[llength $pending] > 0} {
-  set pending [lassign $pending name]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  dict set touched_nets $name 1
-  if {[has_loads $net]} {
-    continue
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    }
-  }
-  foreach inst $drivers {
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-      continue
-    }
-    set live 0
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      set other [$iterm getNet]
-      if {$other eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$iterm isOutputSignal]} {
-        if {[$other getName] ne $name && [has_loads $other]} {
-          set live 1
-        }
-      } else {
-        lappend inputs [$other getName]
-      }
-    }
-    if {$live} {
-      continue
-    }
-    lappend removed_cells [$inst getName]
-    odb::dbInst_destroy $inst
-    lappend pending {*}$inputs
-  }
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-}
-puts "eco: swept [llength $removed_cells] gates of the old cones"
-
-# Place the new gates near the pins they join
-# Each gate settles at the mean of its fixed pins and of the gates it joins.
-# A boundary net pulls only through its driver, because its other loads can
-# lie anywhere on the die.
-proc pin_point {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [inst_center [$iterm getInst]] x y
-  }
-  return [list $x $y]
-}
-
-set gate_set {}
-foreach inst $new_gates {
-  dict set gate_set [$inst getName] 1
-}
-set anchors {}
-set links {}
-foreach inst $new_gates {
-  set name [$inst getName]
-  dict set anchors $name {}
-  dict set links $name {}
+# Check that no used spare keeps an input on its tie cell
+dict for {key inst} $used {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {$other eq $iterm} {
-        continue
-      }
-      set other_name [[$other getInst] getName]
-      if {[dict exists $gate_set $other_name]} {
-        dict lappend links $name $other_name
-      } elseif {[$other isOutputSignal] || [$iterm isOutputSignal]} {
-        dict lappend anchors $name [pin_point $other]
-      }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_tie_net [[$iterm getNet] getName]]} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is still on its tie cell"
     }
   }
 }
 
-set positions {}
-set core [$block getCoreArea]
-set middle [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
-foreach inst $new_gates {
-  dict set positions [$inst getName] $middle
-}
-for {set round 0} {$round < 50} {incr round} {
-  foreach inst $new_gates {
-    set name [$inst getName]
-    set points [dict get $anchors $name]
-    foreach other [dict get $links $name] {
-      lappend points [dict get $positions $other]
-    }
-    if {[llength $points] == 0} {
-      continue
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $points {
-      set sum_x [expr {$sum_x + [lindex $point 0]}]
-      set sum_y [expr {$sum_y + [lindex $point 1]}]
-    }
-    dict set positions $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-  }
-}
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-foreach inst $new_gates {
-  lassign [dict get $positions [$inst getName]] x y
-  set master [$inst getMaster]
-  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], round($x - [$master getWidth] / 2.0)))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], round($y - [$master getHeight] / 2.0)))}]
-  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# Legalize the new cells alone
-# Every other placed cell is locked for the legalizer and placed again after
-# it, so that nothing of the base layout moves.
-proc legalize_new_cells {} {
-  global block base_cells
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base_cells $name]
-        && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-legalize_new_cells
-
-# Route the nets whose pins changed
+# Route the changed nets again
+# Their old wires are taken up and the router joins the new pins, with every
+# cell and the fill in place.
+set base_wire {}
 proc reroute_touched {} {
-  global block touched_nets signal_layers build_dir
+  global block touched_nets signal_layers build_dir base_wire
   set rerouted 0
   foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set base_wire $name [[$net getWire] getLength]
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
@@ -456,130 +504,24 @@ proc reroute_touched {} {
   detailed_route -output_drc $build_dir/6_final_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
   puts "eco: [dict size $touched_nets] nets changed, $rerouted of them with wires taken up and routed again"
 }
+global_route -start_incremental
 reroute_touched
-
-# Time the new paths
-proc sta_pin {iterm} {
-  return [sta::db_to_sta_pin $iterm]
-}
-
-set eco_ends {}
-foreach entry $eco_registers {
-  set inst [dict get $layout_registers [lindex $entry 0]]
-  lappend eco_ends [sta_pin [$inst findITerm D]]
-}
-dict for {register flop} $new_registers {
-  lappend eco_ends [sta_pin [$flop findITerm SI]]
-  foreach end [net_ends [[$flop findITerm QN] getNet]] {
-    if {[is_scan_end $end] && ![string match *BTerm* $end]} {
-      lappend eco_ends [sta_pin $end]
-    }
-  }
-}
-
-proc report_eco_slack {stage} {
-  global repair_corners eco_ends
-  foreach corner $repair_corners {
-    foreach {kind delay} {setup max hold min} {
-      set paths [find_timing_paths -to $eco_ends -path_delay $delay -corner $corner -group_path_count 1]
-      if {[llength $paths] == 0} {
-        check_fail "no $kind path reaches the ECO's registers at the $corner corner"
-        continue
-      }
-      puts [format "%s: %s %s WNS %.1f ps at the ECO's registers" $stage $corner $kind [get_property [lindex $paths 0] slack]]
-    }
-  }
-}
-
-extract_corners $build_dir/eco_routed.spef
-report_corner_slack eco_route
-report_eco_slack eco_route
-
-# Repair the new paths where they miss
-# Hold is padded in front of each ECO end that is short of the margin, and
-# setup is repaired only where it fails, so that the base paths keep their
-# cells.
-proc eco_end_slack {pin delay} {
-  global repair_corners
-  set worst 1e30
-  foreach corner $repair_corners {
-    set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1]
-    if {[llength $paths] > 0} {
-      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
-    }
-  }
-  return $worst
-}
-
-# Nets of the cells that a repair added or resized
-proc mark_changed_cells {} {
-  global block base_cells touched_nets
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_cells $name] && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-        dict set touched_nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-
-set hold_cell HB1xp67_ASAP7_75t_L
-for {set round 1} {$round <= 3} {incr round} {
-  set short {}
-  set late 0
-  foreach pin $eco_ends {
-    if {[eco_end_slack $pin min] < $hold_margin} {
-      lappend short $pin
-    }
-    if {[eco_end_slack $pin max] < 0} {
-      incr late
-    }
-  }
-  if {[llength $short] == 0 && $late == 0} {
-    break
-  }
-  puts "eco: repair round $round, [llength $short] ends under $hold_margin ps of hold, $late ends missing setup"
-  set touched_nets {}
-  global_route -start_incremental
-  foreach pin $short {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict set touched_nets [[$iterm getNet] getName] 1
-    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
-    dict set touched_nets [[$iterm getNet] getName] 1
-  }
-  if {$late > 0} {
-    repair_timing -setup -setup_margin 0 -skip_cell_moves
-    mark_changed_cells
-  }
-  legalize_new_cells
-  reroute_touched
-  extract_corners $build_dir/eco_routed.spef
-  report_corner_slack eco_repair
-  report_eco_slack eco_repair
-}
-
-# Fill the rows and route over them again
-set fill_cells {}
-foreach tag {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build_dir/6_final_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 set violations [router_violations $build_dir/6_final_drc.rpt]
-puts "final: $violations router violations after fill"
+puts "final: $violations router violations"
 if {$violations > 0} {
-  check_fail "the filled layout has $violations router violations, listed in 6_final_drc.rpt"
+  check_fail "the router left $violations violations, listed in 6_final_drc.rpt"
 }
-check_antennas
+
+# Check antennas
+# A diode would be a new cell, so a violation fails the ECO.
+set antenna_report $build_dir/6_final_antenna.rpt
+check_antennas -report_file $antenna_report
+set antenna_nets [regexp -all -line {^\s*Net:} [read [set file [open $antenna_report]]]]
+close $file
+puts "final: $antenna_nets nets break the antenna rule"
+if {$antenna_nets > 0} {
+  check_fail "$antenna_nets nets break the antenna rule, listed in 6_final_antenna.rpt"
+}
 
 # Save the database before extraction
 check_supplies
@@ -587,10 +529,62 @@ save_stage 6_final
 write_verilog $build_dir/6_final.v
 puts "final: wrote 6_final.odb, .def and .v"
 
+# Wire of each changed net
+set wire_report [open $build_dir/6_final_eco_wires.rpt w]
+puts $wire_report "net base_um final_um added_um"
+set total_base 0.0
+set total_final 0.0
+foreach name [lsort [dict keys $touched_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set base [microns [expr {[dict exists $base_wire $name] ? [dict get $base_wire $name] : 0}]]
+  set final [microns [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]]
+  set total_base [expr {$total_base + $base}]
+  set total_final [expr {$total_final + $final}]
+  puts $wire_report [format "%s %.1f %.1f %.1f" $name $base $final [expr {$final - $base}]]
+}
+close $wire_report
+puts [format "eco: %d changed nets had %.1f um of wire and have %.1f um, %.1f um added (6_final_eco_wires.rpt)" \
+  [dict size $touched_nets] $total_base $total_final [expr {$total_final - $total_base}]]
+
 # Extract and time each corner
 extract_corners $build_dir/6_final.spef
 report_corner_slack final
-report_eco_slack final
+
+set eco_ends {}
+foreach gate $gates {
+  lassign $gate kind cell key pins
+  set inst [dict get $used $key]
+  if {$kind eq "flop"} {
+    lappend eco_ends [sta::db_to_sta_pin [$inst findITerm D]] [sta::db_to_sta_pin [$inst findITerm SI]]
+    foreach end [net_ends [[$inst findITerm QN] getNet]] {
+      if {[is_scan_end $end] && ![string match *BTerm* $end]} {
+        lappend eco_ends [sta::db_to_sta_pin $end]
+      }
+    }
+  }
+  foreach {pin reference} $pins {
+    if {[regexp {^reg:(.+)/D$} $reference -> register] && [[$inst findITerm $pin] isOutputSignal]} {
+      lappend eco_ends [sta::db_to_sta_pin [[dict get $layout_registers $register] findITerm D]]
+    }
+  }
+}
+foreach corner $repair_corners {
+  foreach {kind delay limit} [list setup max 0 hold min $hold_margin] {
+    set paths [find_timing_paths -to $eco_ends -path_delay $delay -corner $corner -group_path_count 1]
+    if {[llength $paths] == 0} {
+      check_fail "no $kind path reaches the ECO's ends at the $corner corner"
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "final: %s %s WNS %.1f ps at the ECO's ends" $corner $kind $slack]
+    if {$slack < $limit} {
+      check_fail [format "%s slack at the ECO's ends is %.1f ps at the %s corner, under %.1f" $kind $slack $corner $limit]
+    }
+  }
+}
 foreach clock $tree_clocks {
   foreach corner $repair_corners {
     report_tree $clock $corner
@@ -611,47 +605,18 @@ foreach {name arguments} $key_paths {
   report_checks -path_delay max {*}[expand_pin_arguments $arguments] -digits 1 > $build_dir/6_final_$name.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_final_limits.rpt
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "final: $limit_misses pins over their slew or capacitance limit (6_final_limits.rpt)"
+if {$limit_misses > 0} {
+  check_fail "$limit_misses pins are over their slew or capacitance limit, listed in 6_final_limits.rpt"
+}
 report_design_area
 report_vt_share
 report_cell_count
 write_sdc $build_dir/6_final.sdc
 
-# Trace the scan chains back from their outputs
-proc trace_chain {port} {
-  global block
-  set net [[$block findBTerm $port] getNet]
-  set flops {}
-  for {set step 0} {$step < 100000} {incr step} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] [lreverse $flops]]
-      }
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      error "eco: the chain to $port is cut at [$net getName]"
-    }
-    set inst [$driver getInst]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend flops [$inst getName]
-      set net [[$inst findITerm SI] getNet]
-    } elseif {[is_repeater $inst]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      error "eco: the chain to $port passes through [$inst getName]"
-    }
-    if {$net eq "NULL"} {
-      error "eco: the chain to $port is cut at [$inst getName]"
-    }
-  }
-  error "eco: the chain to $port does not end"
-}
-
-# The base's latest stitching is that of the clock tree stage, where it ran
+# Write the chains as they stand
 set base_report $base_build/4_cts_scan.rpt
-if {![file exists $base_report]} {
-  set base_report $base_build/3_place_scan.rpt
-}
 set file [open $base_report]
 set base_chains [lrange [split [string trim [read $file]] "\n"] 1 end]
 close $file
@@ -663,29 +628,37 @@ foreach line $base_chains {
     check_fail "scan chain $index starts at $start"
   }
   set length [llength $flops]
-  lappend chains $index $root $length [lindex $flops 0] [lindex $flops end]
+  lappend chains $index $root $length [[lindex $flops 0] getName] [[lindex $flops end] getName]
   puts "scan: chain $index on $root has $length flops, [expr {$length - $count}] more than the base"
 }
 write_scan_report $chains $build_dir/6_final_scan.rpt
 
-# Count the changes against the base
-# Fill and taps have no signal pins and are left out, as sign-off leaves
-# them out.
-proc has_signal_pins {master} {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      return 1
+# Spares used and left
+set by_master {}
+dict for {key inst} $used {
+  dict incr by_master [[$inst getMaster] getName]
+}
+dict for {master count} $by_master {
+  puts [format "eco: used %2d %s" $count $master]
+}
+set left_node {}
+dict for {master insts} [free_spares] {
+  foreach inst $insts {
+    if {[string match spare_n* [$inst getName]]} {
+      dict incr left_node $master
     }
   }
-  return 0
+}
+dict for {master count} $left_node {
+  puts [format "eco: left %2d %s in the node groups" $count $master]
 }
 
+# Count the changes against the base
+# A metal-only change adds, moves, removes and resizes nothing. Fill and taps
+# count too.
 set counts {added 0 moved 0 removed 0 resized 0}
 set present {}
 foreach inst [$block getInsts] {
-  if {![has_signal_pins [$inst getMaster]]} {
-    continue
-  }
   set name [$inst getName]
   dict set present $name 1
   if {![dict exists $base_cells $name]} {
@@ -700,31 +673,16 @@ foreach inst [$block getInsts] {
     dict incr counts moved
   }
 }
-set removed {}
 dict for {name record} $base_cells {
-  if {![dict exists $present $name] && [has_signal_pins [$db findMaster [lindex $record 0]]]} {
-    lappend removed $name
+  if {![dict exists $present $name]} {
+    dict incr counts removed
   }
 }
-dict set counts removed [llength $removed]
-set cell_budget 200
-set changed [expr {[dict get $counts added] + [dict get $counts moved]}]
-puts [format "eco: %d cells added, %d moved, %d removed, %d resized" \
-  [dict get $counts added] [dict get $counts moved] [dict get $counts removed] [dict get $counts resized]]
-puts "eco: $changed cells added or moved, of $cell_budget allowed"
-if {$changed > $cell_budget} {
-  check_fail "the ECO adds or moves $changed cells, over $cell_budget"
+puts [format "eco: %d cells added, %d moved, %d removed, %d resized, %d spares used" \
+  [dict get $counts added] [dict get $counts moved] [dict get $counts removed] [dict get $counts resized] [dict size $used]]
+dict for {kind count} $counts {
+  if {$count > 0} {
+    check_fail "the ECO has $count cells $kind, and a metal-only change has none"
+  }
 }
-
-# List the removed cells and the new registers for the frozen check
-set file [open $build_dir/frozen.toml w]
-puts $file "# Exceptions to the frozen base layout, written by the ECO\n"
-puts $file "\[frozen\]"
-puts $file "except = \["
-foreach name [lsort [concat $removed [lmap inst [dict values $new_registers] {$inst getName}]]] {
-  puts $file "  \"[string map {\\ ""} $name]\","
-}
-puts $file "\]"
-close $file
-puts "eco: wrote the frozen exceptions to $build_dir/frozen.toml"
 finish_checks eco

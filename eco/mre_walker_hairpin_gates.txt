@@ -1,0 +1,72 @@
+# Hairpin rule on the base walker's nets
+#
+# Each line is a gate or a flop of the rule, mapped onto a spare of the base
+# layout. A pin's net is one of:
+#   reg:NAME/PIN    the net at a pin of the register of that RTL name
+#   macro:INST/PIN  the net at a pin of a macro
+#   net:NAME        a net of the base netlist
+#   port:NAME       the net of an input port, behind its buffer
+#   NAME            a net of the rule
+# An output given as reg:NAME/D takes over that register's D pin, and the
+# net that drove the pin before stays as reg:NAME/D on the input side.
+#
+# Base nets (from the synthesized walker):
+#   _04044_ _04045_ _04040_ _04041_ _04042_ _04047_ _04049_ _04048_
+#       read_bank[0] to [7], true
+#   _04619_  rst_n & node_valid
+#   _05506_  ~node_good, the base drop cause
+#   _04613_  register write to ERROR
+#   _04260_  request_address is ERROR
+#   _04274_  register read answered this cycle, with rst_n
+
+# Hairpin bit of the node, picked from the read data by the registered bank
+gate AOI22x1  Y=hairpin_read_01_n  A1=macro:u_loop.g_bank[0].u_bank.u_macro/rd_out[51]  A2=net:_04044_  B1=macro:u_loop.g_bank[1].u_bank.u_macro/rd_out[51]  B2=net:_04045_
+gate AOI22x1  Y=hairpin_read_23_n  A1=macro:u_loop.g_bank[2].u_bank.u_macro/rd_out[51]  A2=net:_04040_  B1=macro:u_loop.g_bank[3].u_bank.u_macro/rd_out[51]  B2=net:_04041_
+gate AOI22x1  Y=hairpin_read_45_n  A1=macro:u_loop.g_bank[4].u_bank.u_macro/rd_out[51]  A2=net:_04042_  B1=macro:u_loop.g_bank[5].u_bank.u_macro/rd_out[51]  B2=net:_04047_
+gate AOI22x1  Y=hairpin_read_67_n  A1=macro:u_loop.g_bank[6].u_bank.u_macro/rd_out[51]  A2=net:_04049_  B1=macro:u_loop.g_bank[7].u_bank.u_macro/rd_out[51]  B2=net:_04048_
+gate NAND2x1  Y=hairpin_read_low   A=hairpin_read_01_n  B=hairpin_read_23_n
+gate NAND2x1  Y=hairpin_read_high  A=hairpin_read_45_n  B=hairpin_read_67_n
+gate NOR2x1   Y=hairpin_read_n     A=hairpin_read_low   B=hairpin_read_high
+flop u_loop.node_data[51]  D=hairpin_read_n  QN=hairpin_bit
+
+# L3 interface against the ingress interface
+# Both registers give QN, so each XOR sees the true difference.
+gate XOR2x2   Y=interface_differs_0   A=reg:u_loop.node_data[39]/QN  B=reg:u_loop.node_context[40]/QN
+gate XOR2x2   Y=interface_differs_1   A=reg:u_loop.node_data[40]/QN  B=reg:u_loop.node_context[41]/QN
+gate XOR2x2   Y=interface_differs_2   A=reg:u_loop.node_data[41]/QN  B=reg:u_loop.node_context[42]/QN
+gate XOR2x2   Y=interface_differs_3   A=reg:u_loop.node_data[42]/QN  B=reg:u_loop.node_context[43]/QN
+gate XOR2x2   Y=interface_differs_4   A=reg:u_loop.node_data[43]/QN  B=reg:u_loop.node_context[44]/QN
+gate XOR2x2   Y=interface_differs_5   A=reg:u_loop.node_data[44]/QN  B=reg:u_loop.node_context[45]/QN
+gate XOR2x2   Y=interface_differs_6   A=reg:u_loop.node_data[45]/QN  B=reg:u_loop.node_context[46]/QN
+gate XOR2x2   Y=interface_differs_7   A=reg:u_loop.node_data[46]/QN  B=reg:u_loop.node_context[47]/QN
+gate XOR2x2   Y=interface_differs_8   A=reg:u_loop.node_data[47]/QN  B=reg:u_loop.node_context[48]/QN
+gate XOR2x2   Y=interface_differs_9   A=reg:u_loop.node_data[48]/QN  B=reg:u_loop.node_context[49]/QN
+gate XOR2x2   Y=interface_differs_10  A=reg:u_loop.node_data[49]/QN  B=reg:u_loop.node_context[50]/QN
+gate XOR2x2   Y=interface_differs_11  A=reg:u_loop.node_data[50]/QN  B=reg:u_loop.node_context[51]/QN
+gate NOR3x1   Y=interface_same_0      A=interface_differs_0  B=interface_differs_1   C=interface_differs_2
+gate NOR3x1   Y=interface_same_1      A=interface_differs_3  B=interface_differs_4   C=interface_differs_5
+gate NOR3x1   Y=interface_same_2      A=interface_differs_6  B=interface_differs_7   C=interface_differs_8
+gate NOR3x1   Y=interface_same_3      A=interface_differs_9  B=interface_differs_10  C=interface_differs_11
+gate NAND2x1  Y=interface_differs_low   A=interface_same_0  B=interface_same_1
+gate NAND2x1  Y=interface_differs_high  A=interface_same_2  B=interface_same_3
+gate NOR3x1   Y=hairpin_match  A=interface_differs_low  B=interface_differs_high  C=hairpin_bit
+
+# Drop bit of the broadcast register
+gate NAND2x1  Y=hairpin_drop_n  A=net:_04619_  B=hairpin_match
+gate INVx1    Y=drop_base_n     A=reg:u_loop.bcast_data[30]/D
+gate NAND2x1  Y=reg:u_loop.bcast_data[30]/D  A=drop_base_n  B=hairpin_drop_n
+
+# ERROR bit 3, set by a hairpin drop and cleared by a write of 1
+# The true write_data[3] net also drives the banks' write data, and a long
+# branch from it broke the slew limit, so the rule inverts the flop's own QN.
+gate INVx1    Y=write_data_3     A=reg:u_regs.write_data[3]/QN
+gate NAND2x1  Y=error_clear_3_n  A=net:_04613_  B=write_data_3
+gate NAND3x1  Y=error_keep_3_n   A=port:rst_n  B=error_bit_3  C=error_clear_3_n
+gate OAI21x1  Y=error_next_3     A1=hairpin_drop_n  A2=net:_05506_  B=error_keep_3_n
+gate INVx1    Y=error_next_3_n   A=error_next_3
+flop u_regs.error_bits[3]  D=error_next_3_n  QN=error_bit_3
+
+# ERROR read value, bit 3
+gate NAND3x1  Y=error_read_3_n  A=net:_04274_  B=net:_04260_  C=error_bit_3
+gate INVx1    Y=rdata_base_3_n  A=reg:u_regs.cfg_rdata[3]/D
+gate NAND2x1  Y=reg:u_regs.cfg_rdata[3]/D  A=rdata_base_3_n  B=error_read_3_n
