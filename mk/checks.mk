@@ -200,3 +200,19 @@ clock-trial: $(BUILD)/mre_top/4_cts.odb
 	 done
 	@python3 scripts/hold_buffers.py --netlist $(BUILD)/mre_top/trial/clock_trial.v --top mre_top \
 	 $(foreach lef,$(LEF_FILES) $(call block_lefs,mre_top),--lef $(lef)) $(foreach block,$(BLOCKS_mre_top),--block $(block))
+
+# Pictures of the spare cells
+# The walker is drawn from the ECO revision, so its used spares show.
+SPARES_PICTURES := $(BUILD)/spares
+spares_lefs = $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(call block_lefs,$(1))
+
+.PHONY: spares-picture
+spares-picture: $(BUILD)/mre_walker_eco/6_final.def $(BUILD)/mre_slice/6_final.def $(BUILD)/mre_top/6_final.def
+	@mkdir -p $(SPARES_PICTURES)
+	@for pair in mre_walker:$(BUILD)/mre_walker_eco mre_slice:$(BUILD)/mre_slice mre_top:$(BUILD)/mre_top; do \
+	  level=$${pair%%:*}; folder=$${pair#*:}; \
+	  case $$level in mre_walker) lefs="$(call spares_lefs,mre_walker)";; mre_slice) lefs="$(call spares_lefs,mre_slice)";; *) lefs="$(call spares_lefs,mre_top)";; esac; \
+	  klayout -zz -r scripts/spares_picture.py -rd def=$$folder/6_final.def -rd lefs="$$lefs" \
+	    -rd out=$(SPARES_PICTURES)/$${level}_spares.png > $(SPARES_PICTURES)/$$level.log 2>&1 || { tail -5 $(SPARES_PICTURES)/$$level.log; exit 1; }; \
+	  grep "^spares_picture:" $(SPARES_PICTURES)/$$level.log; \
+	done

@@ -87,7 +87,8 @@ proc is_filler {inst} {
 
 # Check the utilization
 # The core is sized from the synthesized cells and macros at the planned
-# utilization, and placement only adds scan twins and buffers. A figure
+# utilization, and placement only adds scan twins, buffers and spare cells,
+# which are counted here because they take up rows. A figure
 # under the plan means a core larger than planned, and one more than 15
 # points over it means a design that has outgrown its floorplan.
 set planned [dict get $target utilization]
@@ -418,7 +419,7 @@ if {$planned_chains == $expected} {
 if {[llength $scan_flops] == 0} {
   report_note "no scan flops yet, so the chains are not traced"
 } else {
-  set on_chains 0
+  set chained {}
   dict for {clock chains} [dict get $target chains] {
     foreach chain $chains {
       set loads [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
@@ -431,6 +432,7 @@ if {[llength $scan_flops] == 0} {
         if {[llength $flops] == 1 && [llength $ports] == 0} {
           set last [lindex $flops 0 1]
           incr length
+          dict set chained [$last getName] 1
           set root [clock_port [$last findITerm CLK]]
           if {$root ne $clock} {
             lappend faults "[$last getName] is clocked by '$root'"
@@ -450,7 +452,6 @@ if {[llength $scan_flops] == 0} {
       if {$last ne "" && [string match *first_stage* [$last getName]]} {
         lappend faults "it ends on the synchronizer stage [$last getName]"
       }
-      incr on_chains $length
       if {[llength $faults] == 0 && $length > 0} {
         report_pass "chain $chain: $length flops on $clock"
       } else {
@@ -458,11 +459,35 @@ if {[llength $scan_flops] == 0} {
       }
     }
   }
-  if {$on_chains == [llength $scan_flops]} {
-    report_pass "every one of [llength $scan_flops] scan flops is on a chain"
-  } else {
-    report_fail "$on_chains of [llength $scan_flops] scan flops are on chains"
+
+  # Sort the scan flops into logic and spares
+  # An unused spare flop holds D, SI and SE on its tie net and is on no
+  # chain. The ECO stitches a used one into a chain, so either is allowed.
+  set logic_flops 0
+  set unchained {}
+  set spares_on 0
+  set spares_off 0
+  foreach inst $scan_flops {
+    set on_chain [dict exists $chained [$inst getName]]
+    if {[string match spare_* [$inst getName]]} {
+      if {$on_chain} {
+        incr spares_on
+      } else {
+        incr spares_off
+      }
+      continue
+    }
+    incr logic_flops
+    if {!$on_chain} {
+      lappend unchained [$inst getName]
+    }
   }
+  if {[llength $unchained] == 0} {
+    report_pass "every one of $logic_flops scan flops other than spares is on a chain"
+  } else {
+    report_fail "[llength $unchained] of $logic_flops scan flops other than spares are on no chain, such as [lindex $unchained 0]"
+  }
+  report_note "spare flops: $spares_on on chains, $spares_off off chains"
 }
 
 # Check that the partitions' chains reach their ports

@@ -30,6 +30,7 @@ GROUPS = (
     ("return registers", r"^(credit_|count_)", "#911eb4"),
     ("descriptor and release pin slices", r"^u_(desc|rel)_slice\.", "#4363d8"),
     ("register bus and bridge", r"^u_cfg_master\.", "#42d4f4"),
+    ("spare flops", r"^spare_", "#f032e6"),
     ("other registers", r".", "#808000"),
 )
 TRUNK = "#a0a0a0"

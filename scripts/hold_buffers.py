@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import parse_netlist, port_bits  # noqa: E402
 
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"(^|/)spare_")
 ROW_HEIGHT_UM = 0.27
 NO_FUNCTION = re.compile(r"^(DECAP|FILLER|TAPCELL)\w*_ASAP7_75t_\w+$")
 CLASSES = ("scan hop", "functional", "partition", "port")
@@ -172,17 +173,26 @@ def main():
     classes, pins = classify(module, drivers, loads, holds, set(args.block))
 
     # Sum count, area and power per class
-    cells = [instance for instance in module.instances
-             if not NO_FUNCTION.match(instance.cell) and instance.cell not in args.block]
+    # Spare cells stay out of the totals, so that the share is of the logic.
+    placed = [instance for instance in module.instances
+              if not NO_FUNCTION.match(instance.cell) and instance.cell not in args.block]
+    cells = [instance for instance in placed if not SPARE_NAME.search(instance.name)]
+    spares = [instance for instance in placed if SPARE_NAME.search(instance.name)]
     total_area = sum(widths[instance.cell] * ROW_HEIGHT_UM for instance in cells)
+    spare_area = sum(widths[instance.cell] * ROW_HEIGHT_UM for instance in spares)
     power = read_power(args.power) if args.power else None
     if power is not None:
         missing = [name for name in holds if name not in power]
         if missing:
             say(f"FAILED: {len(missing)} hold buffers have no power in {args.power}, such as {missing[0]}")
             sys.exit(1)
-        total_power = sum(power.values())
-    say(f"{len(cells)} standard cells other than fill and taps, {total_area:.1f} um2, {len(holds)} hold buffers")
+        total_power = sum(watts for name, watts in power.items() if not SPARE_NAME.search(name))
+        spare_power = sum(watts for name, watts in power.items() if SPARE_NAME.search(name))
+    say(f"{len(cells)} standard cells other than fill, taps and spares, {total_area:.1f} um2, {len(holds)} hold buffers")
+    spare_line = f"{len(spares)} spare cells, {spare_area:.1f} um2"
+    if power is not None:
+        spare_line += f", {spare_power * 1e6:.1f} uW"
+    say(f"{spare_line}, left out of the shares")
     print(f"{'class':<12} {'count':>6} {'area um2':>9} {'area %':>7} {'power uW':>9} {'power %':>8}")
     for name in CLASSES + ("all",):
         members = [hold for hold, kind in classes.items() if name in ("all", kind)]

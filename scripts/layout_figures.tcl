@@ -32,10 +32,13 @@ read_def $layout
 set block [ord::get_db_block]
 
 # Count the cells by flavour
-# Taps, fillers, end caps and decaps are left out of the count.
+# Taps, fillers, end caps and decaps are left out of the count. Spare cells
+# are counted apart but still take their place in the utilization.
 set cells 0
 set slvt 0
 set used 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
@@ -47,6 +50,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + double([$box getDX]) * [$box getDY]}]
+    continue
+  }
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
@@ -60,6 +68,17 @@ report_figure slvt_share [expr {100.0 * $share}] %
 if {$share > $slvt_limit} {
   report_fail [format "SLVT is %.1f%% of the cells, at most %.0f%%" [expr {100.0 * $share}] [expr {100.0 * $slvt_limit}]]
 }
+
+# Sum the spares' area and leakage
+# The leakage is the slow corner's, from the libraries read above.
+set dbu_per_um [$block getDbUnitsPerMicron]
+set spare_leakage 0.0
+foreach cell [get_cells -quiet spare_*] {
+  set spare_leakage [expr {$spare_leakage + [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]}]
+}
+report_figure spare_cells $spare_cells ""
+report_figure spare_area [expr {$spare_area / $dbu_per_um / $dbu_per_um}] um2
+report_figure spare_leakage [expr {$spare_leakage * 1e6}] uW
 
 # Read the constraints
 # The tree counts as built once no register or macro clock pin hangs on a

@@ -266,7 +266,7 @@ proc report_vt_share {} {
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> tag]} {
@@ -346,14 +346,21 @@ proc router_violations {report} {
 }
 
 # Cells by kind, without fillers and taps
+# Spare cells are counted on their own line.
 proc report_cell_count {} {
-  set counts {logic 0 sequential 0 buffer 0 fill 0 macro 0}
+  set counts {logic 0 sequential 0 buffer 0 fill 0 macro 0 spare 0}
   set area 0.0
+  set spare_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock]} {
       dict incr counts macro
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spare
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
       continue
     }
     if {[string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} {
@@ -372,6 +379,7 @@ proc report_cell_count {} {
   set cells [expr {[dict get $counts logic] + [dict get $counts sequential] + [dict get $counts buffer]}]
   puts [format "flow: %d cells (%d sequential, %d buffers and inverters), %.1f um2, %d macros, %d fill and taps" \
     $cells [dict get $counts sequential] [dict get $counts buffer] $area [dict get $counts macro] [dict get $counts fill]]
+  puts [format "flow: %d spare cells, %.1f um2" [dict get $counts spare] $spare_area]
 }
 
 # Extract the routed wires and time every corner with them

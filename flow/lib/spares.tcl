@@ -51,6 +51,17 @@ proc spare_flop_kind {registers} {
   return [list $master $clock]
 }
 
+# Add one spare flop on a tie net and a clock port's net
+proc insert_spare_flop {name master clock tie_net} {
+  set block [ord::get_db_block]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach pin {D SI SE} {
+    [$flop findITerm $pin] connect $tie_net
+  }
+  [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
+  return $flop
+}
+
 # Place one group as a row of cells about a point
 # Every input is held by the group's own tie cell and every output stays
 # open. The flop hangs on its clock port's net, so the tree takes it as a
@@ -73,12 +84,7 @@ proc insert_spare_group {name x y gates flop_master clock} {
       lappend cells $inst
     }
   }
-  set flop [odb::dbInst_create $block [$db findMaster $flop_master] ${name}_flop]
-  foreach pin {D SI SE} {
-    [$flop findITerm $pin] connect $tie_net
-  }
-  [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
-  lappend cells $flop
+  lappend cells [insert_spare_flop ${name}_flop $flop_master $clock $tie_net]
 
   # Lay the row out centred on the point, at a row's height
   set width 0
@@ -138,6 +144,36 @@ proc insert_spares {pitch reach {node_patterns {}} {node_groups 0}} {
     incr index
   }
   set regular [llength $groups]
+
+  # Give every clock a spare flop
+  # A clock whose registers are outnumbered in every square gets one more
+  # flop in the group nearest the centre of its registers.
+  set covered {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_r*_flop [$inst getName]]} {
+      dict set covered [clock_root [$inst findITerm CLK]] 1
+    }
+  }
+  set by_clock {}
+  foreach inst $registers {
+    dict lappend by_clock [clock_root [$inst findITerm CLK]] $inst
+  }
+  dict for {clock members} $by_clock {
+    if {[dict exists $covered $clock] || [llength $groups] == 0} {
+      continue
+    }
+    lassign [spare_center $members] x y
+    set nearest [lindex [lsort -real -index 0 [lmap group $groups {
+      list [expr {hypot($x - [lindex $group 1], $y - [lindex $group 2])}] {*}$group
+    }]] 0]
+    lassign $nearest distance name gx gy
+    set master [lindex [spare_flop_kind $members] 0]
+    set flop [insert_spare_flop ${name}_flop_$clock $master $clock [$block findNet ${name}_tie_net]]
+    $flop setLocation $gx [expr {[$core yMin] + ($gy - [$core yMin]) / [dbu 0.27] * [dbu 0.27]}]
+    $flop setPlacementStatus PLACED
+    incr cells
+    puts "spares: $clock has its spare flop in $name"
+  }
 
   # Node set
   # The named registers are cut into runs along their longer side, and a
