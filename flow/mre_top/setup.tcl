@@ -33,8 +33,8 @@ for {set chain 0} {$chain < [package_value TOP_FABRIC_CHAINS]} {incr chain} {
 set place_density 0.55
 
 # Spares
-set spare_pitch 60
-set spare_reach 70
+set spare_pitch 80
+set spare_reach 90
 set spare_node_patterns {}
 set spare_node_groups 0
 set key_paths {}
