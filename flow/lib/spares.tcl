@@ -168,7 +168,10 @@ proc insert_spares {pitch reach {node_patterns {}} {node_groups 0}} {
     }]] 0]
     lassign $nearest distance name gx gy
     set master [lindex [spare_flop_kind $members] 0]
-    set flop [insert_spare_flop ${name}_flop_$clock $master $clock [$block findNet ${name}_tie_net]]
+    set tie_net [$block findNet ${name}_tie_net]
+    $tie_net setDoNotTouch 0
+    set flop [insert_spare_flop ${name}_flop_$clock $master $clock $tie_net]
+    $tie_net setDoNotTouch 1
     $flop setLocation $gx [expr {[$core yMin] + ($gy - [$core yMin]) / [dbu 0.27] * [dbu 0.27]}]
     $flop setPlacementStatus PLACED
     incr cells
