@@ -398,6 +398,10 @@ routing stage, and its congestion report is in
 routes at both corners, and hold too in the partitions. After detailed
 routing the stage extracts the wires and repairs again where slack is short,
 and the top repairs its hold only there, as the clocking document explains.
+The wires are extracted from the stage's DEF by OpenROAD with the kit's via
+resistances, as the sign-off command extracts them, and the constraints are
+read again on the extracted wires, so that the port budgets count from the
+same register as in sign-off (``runs/2026-12-21-top-hold-port-path.rst``).
 The stage fails if the router leaves a violation.
 
 The final stage fills every gap in the rows, with decap cells first and

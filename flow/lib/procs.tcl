@@ -383,11 +383,39 @@ proc report_cell_count {} {
 }
 
 # Extract the routed wires and time every corner with them
-# The kit has one set of extraction rules, which every corner reads.
+# OpenROAD extracts the stage's DEF with the kit's via resistances, as
+# sign-off does. The router's own extraction read 9.6% more capacitance on
+# the same rules, which gave the top's desc_data[0] hold path 5.4 ps more
+# slack than sign-off. The kit has one set of extraction rules, which every
+# corner reads.
 proc extract_corners {spef} {
-  global platform_dir repair_corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  global flow_root platform_dir repair_corners tech_lef macro_masters block_views sdc_files
+  set stem [file rootname $spef]
+  write_def ${stem}_extract.def
+  set lefs [concat [list $tech_lef] [cell_lefs]]
+  foreach master $macro_masters {
+    lappend lefs $platform_dir/lef/$master.lef
+  }
+  foreach {lef lib} $block_views {
+    lappend lefs $lef
+  }
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) ${stem}_extract.def
+  set ::env(EXTRACT_RULES) $platform_dir/rcx_patterns.rules
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit $flow_root/flow/lib/extract.tcl >& ${stem}_extract.log
+  puts "flow: extracted $spef"
+  foreach corner $repair_corners {
+    read_spef -corner $corner $spef
+  }
+
+  # Read the constraints again on the extracted wires
+  # The port budgets count from the register nearest the mean clock arrival
+  # when the constraints are read, and sign-off reads them on extracted
+  # wires. Read before extraction, the top's took a register 1.9 ps after
+  # that mean. The parasitics are read once more, as sign-off reads them,
+  # because a load set after them is timed wrongly until they are read again.
+  read_constraints $sdc_files
   foreach corner $repair_corners {
     read_spef -corner $corner $spef
   }
