@@ -211,8 +211,8 @@ spares-picture: $(BUILD)/mre_walker_eco/6_final.def $(BUILD)/mre_slice/6_final.d
 	@mkdir -p $(SPARES_PICTURES)
 	@for pair in mre_walker:$(BUILD)/mre_walker_eco mre_slice:$(BUILD)/mre_slice mre_top:$(BUILD)/mre_top; do \
 	  level=$${pair%%:*}; folder=$${pair#*:}; \
-	  case $$level in mre_walker) lefs="$(call spares_lefs,mre_walker)";; mre_slice) lefs="$(call spares_lefs,mre_slice)";; *) lefs="$(call spares_lefs,mre_top)";; esac; \
-	  klayout -zz -r scripts/spares_picture.py -rd def=$$folder/6_final.def -rd lefs="$$lefs" \
+	  case $$level in mre_walker) lefs="$(call spares_lefs,mre_walker)"; width=1600;; mre_slice) lefs="$(call spares_lefs,mre_slice)"; width=800;; *) lefs="$(call spares_lefs,mre_top)"; width=1000;; esac; \
+	  klayout -zz -r scripts/spares_picture.py -rd def=$$folder/6_final.def -rd lefs="$$lefs" -rd width=$$width \
 	    -rd out=$(SPARES_PICTURES)/$${level}_spares.png > $(SPARES_PICTURES)/$$level.log 2>&1 || { tail -5 $(SPARES_PICTURES)/$$level.log; exit 1; }; \
 	  grep "^spares_picture:" $(SPARES_PICTURES)/$$level.log; \
 	done

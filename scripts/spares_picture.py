@@ -4,6 +4,7 @@
 #   def   a routed level's DEF
 #   lefs  LEFs of its macros or partitions, separated by spaces, for outlines
 #   out   the PNG
+#   width the picture's width in pixels (1600 if not given)
 # Registers are grey dots, macros grey outlines. Spare cells of the regular
 # groups are blue, those of the node groups red, and a spare whose output
 # drives a net (one that an ECO uses) is green.
@@ -15,6 +16,7 @@ import pya
 
 names = ("def", "lefs", "out")
 args = {name: globals().get(name, "") for name in names}
+picture_width = int(globals().get("width", "") or 1600)
 for name in names:
     if not args[name]:
         print(f"spares_picture: no value for {name}")
@@ -118,9 +120,8 @@ for colour in (REGISTER, MACRO, REGULAR, NODE, USED):
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-width = 1600
-height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
-view.save_image(args["out"], width, height)
+picture_height = int(picture_width * (die[3] - die[1]) / (die[2] - die[0]))
+view.save_image(args["out"], picture_width, picture_height)
 print(f"spares_picture: {counts['registers']} registers (grey), {counts['regular']} spares of regular groups (blue), "
       f"{counts['node']} of node groups (red), {counts['used']} used (green)")
 print(f"spares_picture: wrote {args['out']}")
