@@ -354,7 +354,7 @@ path at a pin of a partition, and the rest are functional. It lists the
 partition class by partition pin, sums the area (and, given the sign-off
 run's ``power/instances.tsv``, the power) of each class, and fails above the
 top's budgets of release 1.2: 500 buffers on partition paths and 4% of the
-top's standard-cell area without fill and taps. It also fails on a netlist
+top's standard-cell area without fill, taps and spare cells. It also fails on a netlist
 without the top module, a cell without a LEF size, or a hold buffer without
 a power in the given file. ``make signoff`` runs it with the top's sign-off
 run (``hold-buffers`` in ``build/signoff-all``).

@@ -250,8 +250,8 @@ The table gives the hold buffers of each final layout by the path they
 serve, as ``scripts/hold_buffers.py`` counts them. A scan hop is a buffer
 whose loads are scan inputs only, a port path starts or ends at a port of
 the level, and a partition path at the top starts or ends at a pin of a
-partition. The share is of the level's standard-cell area without fill and
-taps.
+partition. The share is of the level's standard-cell area without fill,
+taps and spare cells (release 1.3 on).
 
 ==========  ===========================  ===========================
 Level       Stitched by location          Stitched again by leaf

@@ -8,7 +8,9 @@ the design's own hazards. Only faults that could be shown with a failing case
 were kept, and the architecture was fixed for each of them without easing any
 requirement. A second reading of the fixed architecture found R10 to R13, and the
 four-state simulation of the routed design found R14, the study of the
-top's IR drop found R15, and the top's hold-buffer count found R16.
+top's IR drop found R15, the top's hold-buffer count found R16, and the
+plan for shipping the base stepping ahead of the hairpin rule found R17 and
+R18.
 Later work that changes the architecture is reviewed in the same way.
 
 A finding is high when it loses, repeats or corrupts a transfer or a table in
@@ -217,3 +219,33 @@ are given in
        ``make clock-trial``; the ``slack``, ``corners`` and ``clocks``
        checks of the ``mre_top`` and ``mre_top_eco`` sign-off and
        ``make flat-timing`` (``runs/2026-12-21-top-hold-recovery.rst``)
+   * - R17
+     - Found when the base stepping was to ship before the hairpin rule was
+       approved. No level's base layout carried spare cells, so any logic
+       change after the base tapeout needed new cells, and with them every
+       mask, and the walker's node-read path, where the rule sits, is where
+       the next late change is most likely too.
+     - medium
+     - Every level's base layout carries spare groups, inserted after
+       global placement: a regular pattern that keeps every register within
+       the level's reach of a group, and six denser groups along the
+       walker's node registers, sized for the hairpin rule twice (Spare
+       cells).
+     - the placement stage's reach check, ``make spares-picture``, the
+       spare lines of ``scripts/layout_figures.tcl``, and the ``mre_walker``,
+       ``mre_slice`` and ``mre_top`` sign-off
+       (``runs/2026-12-21-spares-metal-eco.rst``)
+   * - R18
+     - Found in the ECO of releases 1.0 to 1.2. It copied the fan-in cones
+       of its four registers, 124 cells, into free sites of the base walker,
+       so the ECO revision changed the base layers and needed every mask
+       again, which a rule approved after the base tapeout can't take.
+     - medium
+     - The ECO is made of the base walker's spares, taken off their tie
+       cells and wired to the base nets: 37 gates and 2 flops, no cell
+       added, moved, removed or resized, and only metal and vias changed
+       (Hairpin ECO).
+     - the ECO stage's own count of changed cells, and the ``frozen``
+       check (``base_layers``, ``placement``, ``clock_tree``) and goals of
+       the ``mre_walker_eco`` sign-off
+       (``runs/2026-12-21-spares-metal-eco.rst``)

@@ -32,6 +32,8 @@ team that integrates it.
      - outline, partitions, macros, pins and power grid
    * - `Clocking <clocking.rst>`__
      - the clock trees of each level and how the top is balanced
+   * - `Spare cells <spares.rst>`__
+     - the spare cells of each level, their mix, count and places
    * - `Constraints <constraints.rst>`__
      - clocks, port delays and exceptions, by mode
    * - `Post-layout checks <checks.rst>`__

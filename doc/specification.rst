@@ -826,12 +826,16 @@ slices already honour, so the slices and the top do not change and the walk
 still advances. The ingress interface is held in the walker's packet context
 register next to the node read path. The walker's ``ERROR`` register stands
 beside that path, on the same clock leaf and scan chain, and its free bit 3
-(``hairpin_drop``) takes the new sticky flag. The base layout has no spare
-gates. The walker's rows are about half empty (52% utilization), so the ECO
-places new cells in the free sites beside the node read logic instead, and
-the base layout keeps the loop slack set in `Node loop`_ for the added load.
-The ECO also adds a register for the node's hairpin bit, which the base
-synthesis removed because nothing in the base reads it.
+(``hairpin_drop``) takes the new sticky flag. The ECO also needs a register
+for the node's hairpin bit, which the base synthesis removed because nothing
+in the base reads it.
+
+Every level's base layout carries spare cells (`Spare cells <spares.rst>`__),
+so that a change made after the base stepping needs new metal and via masks
+only. The walker has a denser set along its node registers, where this change
+sits. The ECO rewires spares of the base walker and adds, moves, removes or
+resizes no cell. The base layout keeps the loop slack set in `Node loop`_ for
+the added load.
 
 The ECO adds or moves at most 200 cells and leaves the clock tree as it is. The
 frozen RTL and scripts stay unchanged so that the base database can be rebuilt.
