@@ -382,6 +382,56 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - as above
+   * - `spares, first sign-off <2026-12-21-spares-metal-eco.rst>`__
+     - 4fc6234
+     - mre_walker
+     - whole sign-off, PASS, with 264 spare cells
+     - +16.8 / 0 (sign-off)
+     - +10.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,854, 12,590 placed (sign-off)
+   * - spares, first sign-off
+     - 4fc6234
+     - mre_slice
+     - whole sign-off, FAIL on ``record`` only (wire length +2.06%); PASS
+       again with the record option
+     - +24.8 / 0 (sign-off)
+     - +7.7 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 3,329, 15,901 placed (sign-off)
+   * - metal-only ECO, first
+     - 6d65cc2 and the gate list then
+     - mre_walker_eco
+     - whole sign-off, FAIL on ``electrical`` (slew 0.43 ns on the banks'
+       ``write_data[3]`` net); gate list changed, then PASS
+     - +16.8 / 0 (sign-off)
+     - +10.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,854, 0 cells added or moved, 39 spares used (sign-off)
+   * - `top with spares <2026-12-21-top-hold-port-path.rst>`__
+     - 786a864 without the extraction change
+     - mre_top
+     - sign-off slack item FAIL: hold -8.2 ps (FF) on ``desc_data`` inputs;
+       flat timing -6.0 ps
+     - not recorded
+     - -8.2 (sign-off)
+     - 0
+     - not run
+     - not recorded
+   * - top with spares, extraction as sign-off
+     - 5a24d9c
+     - mre_top
+     - sign-off without ``drc``, ``ir`` and the function checks, all run
+       items PASS, with the record option; 417 hold buffers, 168 on
+       partition paths
+     - +92.4 / 0 (sign-off)
+     - +5.2 (sign-off)
+     - 0
+     - not run
+     - 1,378, 9,984 placed (sign-off)
 
 Records
 -------
@@ -399,3 +449,5 @@ Records
 - `Release 1.1 <2026-12-21-release-1.1.rst>`__
 - `Top hold buffers: cause, structures judged, recovery <2026-12-21-top-hold-recovery.rst>`__
 - `Release 1.2 <2026-12-21-release-1.2.rst>`__
+- `Top hold on the descriptor input: flow against sign-off <2026-12-21-top-hold-port-path.rst>`__
+- `Spare cells and the metal-only hairpin ECO <2026-12-21-spares-metal-eco.rst>`__
