@@ -11,7 +11,9 @@ eco_rtl_files = $(patsubst rtl/%,$(ECO_RTL)/%,$(call rtl_files,$(1)))
 
 .PHONY: eco-mre_walker eco-mre_top eco-synth eco-views eco-checks eco-scan-shift eco-loop-slack eco-flat-timing
 
-eco-mre_walker: $(ECO_WALKER)/6_final.gds $(ECO_WALKER)/views.done
+# The revision's sign-off reads the patched RTL and its synthesis, so they
+# are built with it, although the ECO stage reads neither.
+eco-mre_walker: $(ECO_WALKER)/1_synth.v $(ECO_WALKER)/6_final.gds $(ECO_WALKER)/views.done
 
 eco-synth: $(ECO_WALKER)/1_synth.v
 
