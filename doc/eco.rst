@@ -11,10 +11,12 @@ already honour, so the slices and the top keep their layouts. Both revisions
 are delivered: the base revision without the rule and the ECO revision with
 it.
 
-The ECO revision of the walker is the base walker's routed layout with the
-changed logic copied into it, so every cell of the base keeps its place. The
-ECO revision of the top is the base top's layout with the ECO walker's views
-and layout in place of the base walker's.
+The ECO is a metal-only change. Its gates and flip-flops are spare cells of
+the base walker (`Spare cells <spares.rst>`__), taken off their tie cells and
+joined to the nets of the base layout, so every cell, fill and tap keeps its
+master and place and only the metal and via masks change. The ECO revision of
+the top is the base top's layout with the ECO walker's views and layout in
+place of the base walker's.
 
 Building the revision
 ---------------------
@@ -22,10 +24,10 @@ Building the revision
 You build the base levels first, with ``make gds`` and ``make handoff`` or the
 stage targets of each level. The ECO then takes the base walker's final
 layout as it stands and never rebuilds it. It copies
-``build/mre_walker/6_final.odb``, its DEF and parasitics and the latest
-stitching report into ``build/mre_walker_eco/base/``, and runs again when any
-of them changes, so after a new base layout you run ``make eco-mre_walker``
-again. The make rules are in ``mk/eco.mk``.
+``build/mre_walker/6_final.odb``, its DEF and parasitics and the stitching
+reports into ``build/mre_walker_eco/base/``, and runs again when any of them
+changes, so after a new base layout you run ``make eco-mre_walker`` again. The
+make rules are in ``mk/eco.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,8 @@ again. The make rules are in ``mk/eco.mk``.
      - ``build/mre_top_eco/6_final.gds``, merged from the base top's DEF, the
        ECO walker's layout and the base slice's layout
    * - ``make eco-checks``
-     - ``eco-scan-shift``, ``eco-loop-slack`` and ``eco-flat-timing`` below
+     - ``eco-scan-shift``, ``eco-loop-slack``, ``eco-flat-timing``,
+       ``eco-floorplan`` and ``eco-figures``
    * - ``make handoff``
      - adds ``build/handoff/eco/`` with the ECO walker and the top with the
        ECO walker's layout, beside ``build/handoff/base/``
@@ -56,187 +59,145 @@ base ones. They name the patched RTL in ``build/eco/rtl``, so you run
 keeps its base name and gets ``+hairpin``, which turns the rule on in the
 testbench's reference model.
 
-Selecting the revision
-----------------------
-
-The sign-off configurations select the revision. They include the same locked
-limits as the base levels and differ from the base configurations only where
-the ECO does.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Setting
-     - ``mre_walker_eco``
-     - ``mre_top_eco``
-   * - design
-     - ``designs/mre_walker_eco.json``
-     - ``designs/mre_top_eco.json``
-   * - synthesized netlist
-     - ``build/mre_walker_eco/1_synth.v`` (patched RTL)
-     - ``build/mre_top/1_synth.v`` (base)
-   * - layout
-     - ``build/mre_walker_eco/6_final.def`` and ``.gds``
-     - ``build/mre_top/6_final.def``, ``build/mre_top_eco/6_final.gds``
-   * - walker views
-     - none
-     - ``build/mre_walker_eco/``, and the walker's whole run in
-       ``build/signoff/mre_walker_eco`` for the levels check
-   * - frozen start
-     - ``build/mre_walker_eco/base/6_final.def``
-     - ``build/mre_top/6_final.v``
-   * - ECO goals
-     - cells added plus moved at most 200, none moved, none resized
-     - no cell added or removed
-
-Run them as ``signoff run signoff/mre_walker_eco.toml`` and, once the walker
-has passed, ``signoff run signoff/mre_top_eco.toml``. The equivalence check
-compares the final walker with the patched synthesis, and the RTL check with
-the patched RTL.
-
 What changes
 ------------
 
 The RTL change is ``eco/mre_walker_hairpin.patch``, which ``make eco-synth``
-applies to a copy of ``rtl/``. The registers whose next state changes are
-listed in ``eco/mre_walker_registers.txt``.
+applies to a copy of ``rtl/``. Its synthesis is the reference of the
+equivalence check. The layout change is ``eco/mre_walker_hairpin_gates.txt``:
+the logic that the rule adds, written as gates on the nets of the base
+netlist. Each line names a cell (or ``flop`` and a register name) and its
+pins' nets. A net is a pin of a register by its RTL name, a macro pin, an
+input port behind its buffer, a net of the base netlist by name, or a net of
+the rule.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 55 20
+======================  ===============================================  =====
+Register                Change                                           Gates
+======================  ===============================================  =====
+``node_data[51]``       new, the node's hairpin bit: four AOI22 pick          7
+                        bit 51 of the eight banks' read data by the
+                        registered bank select, two NAND2 and a NOR2
+                        join them
+``bcast_data[30]``      the drop bit also takes the hairpin match: 12        22
+                        XOR2 compare ``node_data[50:39]`` with
+                        ``node_context[51:40]``, four NOR3, two NAND2
+                        and a NOR3 give the match without the hairpin
+                        bit, and three gates join it, gated by
+                        ``rst_n & node_valid``, to the base D net
+``error_bits[3]``       new, ``ERROR.hairpin_drop``, set by a drop and        5
+                        cleared by a write of 1, with reset
+``cfg_rdata[3]``        bit 3 of the ``ERROR`` read value, joined to the      3
+                        base D net
+======================  ===============================================  =====
 
-   * - Register
-     - Change
-     - Gates in its cone
-   * - ``u_loop.node_data[51]``
-     - new, the node's hairpin bit from the read data
-     - 12
-   * - ``u_loop.bcast_data[30]``
-     - the drop bit also takes the hairpin match
-     - 46
-   * - ``u_regs.error_bits[3]``
-     - new, ``ERROR.hairpin_drop``, set by a drop and cleared by a write of 1
-     - 12
-   * - ``u_regs.cfg_rdata[3]``
-     - bit 3 of the ``ERROR`` read value
-     - 52
-
-Note that ``u_loop.node_data[51]`` is new too. The base RTL stores bits 63:23
-of the read data in the node register, but bit 51, the hairpin bit, is read
-by nothing in the base, so synthesis drops that register. The ECO adds it
-with its cone from the eight node banks' ``rd_out[51]`` and the registered
-bank select.
-
-A new register takes the scan twin of its synthesized flop, as the floorplan
-stage swaps them. It is clocked from the leaf net of the neighbour named in
-the register list, takes ``scan_en`` from the neighbour's scan enable net and
-follows the neighbour in its scan chain.
-
-======================  ======================  ===================  =======
-New register            Neighbour               Clock leaf           Chain
-======================  ======================  ===================  =======
-``node_data[51]``       ``node_data[50]``       ``clknet_leaf_190``  3
-``error_bits[3]``       ``error_bits[2]``       ``clknet_leaf_197``  3
-======================  ======================  ===================  =======
+That is 37 gates and 2 flops, against 124 cells (122 gates and 2 flops) for
+the copies of the four registers' whole fan-in cones that releases 1.0 to 1.2
+placed in free sites. Where the rule adds a term to an existing register, the
+gates take the base register's D net as one input and drive its D pin, so the
+base logic stays as it is. The base nets that the gates read are the decoded
+terms that the base netlist already has: the true read-bank selects, the
+``ERROR`` write and read decodes, ``rst_n & node_valid`` and the base drop
+cause ``~node_good``. The gate list names each one.
 
 How the ECO is made
 -------------------
 
-``scripts/eco_cones.py`` reads the patched netlist and traces the fan-in cone
-of each listed register back to register outputs, macro outputs and ports. It
-writes the gates, their connections and the boundary nets as Tcl data.
-``flow/lib/eco.tcl`` then works on the base database in the router:
+``flow/lib/eco.tcl`` works on the base database in the router:
 
-1. It reads the base layout and parasitics and removes the fill.
-2. It adds the new registers beside their neighbours and links each into its
-   chain. Where the neighbour's link to the next flop runs through hold
-   buffers of its own, those buffers follow the new flop, so the hop keeps its
-   padding.
-3. It copies each cone's gates and joins their inputs to the nets at the pins
-   of the same-named registers and macros. A register's net is taken at the
-   flop's ``QN`` pin, ahead of any hold buffer on it, and a port's net behind
-   its port buffer.
-4. It rewires each register's ``D`` pin to its new cone and removes the old
-   gates that drive nothing any more.
-5. It places each new gate at the mean of the pins it joins and legalizes
-   with every other cell locked.
+1. It reads the base layout and parasitics, with the fill in place.
+2. It resolves every base net of the gate list, and stops if one is missing.
+3. It places each gate by the mean of the fixed pins it joins and of the
+   gates it shares a net with, and takes the nearest free spare of that cell
+   (for a flop, of any scan flop).
+4. It takes each spare's inputs off its tie cell and joins its pins to the
+   nets of the list. An output given as a register's D pin takes over that
+   pin on a new net.
+5. It links each new flop into the scan chain of the nearest chained flop on
+   its own clock leaf, after that flop, with the flop's scan enable net, so
+   the shift hop sees no skew.
 6. It takes up the wires of every net whose pins changed and routes them
-   again, incrementally.
-7. It extracts the wires and times the ECO's registers at both corners. An
-   end under the hold margin of ``flow/mre_walker/setup.tcl`` (8 ps) gets a
-   hold buffer in front of it, and setup is repaired only where it fails,
-   for up to three rounds.
-8. It fills the rows, routes over the fill, checks the router's violations,
-   writes the final files, extracts each corner and writes the stitching
-   report ``6_final_scan.rpt``.
+   again, incrementally, over the fill.
+7. It checks the router's violations and the antenna rule. A diode would be
+   a new cell, so an antenna violation fails the ECO.
+8. It writes the final files, extracts each corner, times the ECO's ends
+   against zero setup slack and the 8 ps hold margin at both corners, and
+   writes the stitching report ``6_final_scan.rpt``.
 9. It counts the cells added, moved, removed and resized against the base,
-   fails above 200 added or moved, and writes ``frozen.toml`` with the
-   removed gates and the new registers.
+   fails on any, and lists the spares used and those left in the node groups.
 
-The script uses OpenROAD commands and database calls only, and took 7 to 8 s
-on the walker. The whole of ``make eco-mre_walker``, with synthesis, GDS and
-views, takes under a minute.
+The script uses OpenROAD commands and database calls only.
 
 Results
 -------
 
-These figures are from the ECO on the base walker whose scan chains are
-stitched again in clock-leaf order after the clock tree is built.
+These figures are from the ECO on the base walker of release 1.3, with the
+sign-off command's figures from its ``mre_walker`` and ``mre_walker_eco``
+runs on the same layouts.
+
+===================================  =====  ================================
+Spare cell                           Used   Left in the six node groups
+===================================  =====  ================================
+XOR2x2                               12     14 of 24
+NAND2x1                              8      14 of 18
+NOR3x1                               5      8 of 12
+AOI22x1                              4      10 of 12
+INVx1                                4      6 of 6
+NAND3x1                              2      6 of 6
+NOR2x1                               1      5 of 6
+OAI21x1                              1      6 of 6
+SDFHx1                               2      5 of 6
+all                                  39     74 of 96
+===================================  =====  ================================
+
+Each gate took the nearest free spare of its cell, and the counts leave the
+tie cells out. The compare and the hairpin bit's mux sit in the node groups
+and the regular groups beside the node registers, and the ``ERROR`` logic in the regular groups beside
+``u_regs``. The node groups keep three quarters of their cells, with enough
+of every type for a second change of the same size on the node-read path.
 
 =====================================  ==========
-Cells                                  ECO
+ECO figure                             Value
 =====================================  ==========
-added (122 gates, 2 flops)             124
-moved                                  0
-removed (old cone gates)               9
-resized                                0
-added plus moved (limit 200)           124
-hold and setup repair cells            0
-nets routed again (sign-off figure)    271
-router violations                      0
+cells added, moved, removed, resized   0, 0, 0, 0
+spares used (37 gates, 2 flops)        39
+nets changed (flow count)              100
+nets rerouted (sign-off figure)        101
+wire on the changed nets before        1,277.7 um
+wire on the changed nets after         3,077.3 um
+router violations, antenna nets        0, 0
 =====================================  ==========
 
-The sign-off command's slack is nearly unchanged, because the new paths run
-from registers to registers beside the node read logic with wide margins.
+``build/mre_walker_eco/6_final_eco_wires.rpt`` lists each changed net with
+its wire before and after. The longest new nets are the ``ERROR`` bit's
+output to the read value (95 um, from the regular group beside the error
+logic to the one beside ``cfg_rdata``), the read decode ``_04274_`` (91 um
+added) and the banks' ``rd_out[51]`` pins (up to 77 um added), which the
+base left unconnected.
+
+The new flops join the chain of the nearest chained flop on their own clock
+leaf: ``node_data[51]`` (``spare_n02_flop``) follows a flop of chain 3 on
+``clknet_leaf_113_clk_core`` and ``error_bits[3]`` (``spare_r01_flop``) one
+of chain 0 on ``clknet_leaf_55_clk_core``, each 0.7 um away. Chain 0 grows
+from 631 to 632 flops and chain 3 from 632 to 633, and the ECO scan shift run
+passes on all four chains.
 
 ==========================  ============  ============
 Slack (ps), sign-off        Base          ECO
 ==========================  ============  ============
-setup, func, SS             20.1          20.4
-setup, func, TT             88.8          88.9
-setup, func, FF             119.2         119.0
-hold, SS                    24.0          24.3
-hold, TT                    14.7          14.7
-hold, FF                    8.9           8.9
+setup, func, SS             16.8          16.8
+setup, func, TT             84.7          84.7
+setup, func, FF             118.3         118.3
+hold, SS                    31.3          31.6
+hold, TT                    18.2          18.2
+hold, FF                    10.9          10.9
 ==========================  ============  ============
 
-At the ECO's own registers the flow's extraction gives setup slack of 249.8 ps
-at the slow corner and 380.9 ps at the fast one, and hold slack of 47.0 ps
-and 18.3 ps, so no repair was needed. The node loop
-(``scripts/loop_slack.tcl``, bank clock to bank address and enable) has
-395.4 ps in the base layout and 390.5 ps after the ECO, against 30 ps kept
-for it. Chain 3 grows from 632 to 634 flops, and the scan shift simulation
-passes on all four chains.
-
-Flat timing of the base top with the ECO walker's netlist and parasitics
-passes in both modes at both corners.
-
-==========  ==========  ==========
-Flat run    Setup (ps)  Hold (ps)
-==========  ==========  ==========
-func, SS    56.5        28.1
-func, FF    205.3       8.7
-shift, SS   932.5       28.1
-shift, FF   1052.9      8.7
-==========  ==========  ==========
-
-The whole sign-off of ``mre_walker_eco`` (12 minutes) passes every check but
-``record``, which needs a row for the revision in ``runs/signoff.csv``. The
-bench passes all 12 runs with the rule on, and equivalence with the patched
-synthesis and the RTL check are proved. The frozen check finds no change to
-the ports, clock tree, pins, pin order, outline or the placement of any kept
-cell, apart from the exceptions that the ECO lists.
+At the ECO's own ends the flow's extraction gives setup slack of 39.8 ps at
+the slow corner and 256.5 ps at the fast one, and hold slack of 41.6 ps and
+15.9 ps, so no end needed repair, which a metal-only change could only make
+with spare buffers. The node loop (``scripts/loop_slack.tcl``) keeps
+411.0 ps in the base layout and 410.3 ps after the ECO, against 30 ps.
+The ECO stage took 8 s on a quiet machine and 18 s in the release run.
 
 Checks of the revision
 ----------------------
@@ -253,40 +214,32 @@ base slice and top, so the scripts read it as they read the base.
      - Check
    * - ``make eco-scan-shift``
      - ``scripts/scan_shift.py`` on the ECO netlist and its stitching report,
-       then the shift simulation, in ``build/eco/scan``
+       then the shift simulation through every chain, the two lengthened
+       ones included, in ``build/eco/scan``
    * - ``make eco-loop-slack``
      - ``scripts/loop_slack.tcl`` on the ECO layout and parasitics, at least
        30 ps
    * - ``make eco-flat-timing``
      - ``scripts/flat_timing.tcl`` on the top with the ECO walker, both modes
        at both corners, in ``build/eco/flat``
+   * - ``make eco-floorplan``
+     - ``scripts/check_floorplan.tcl``, with every chain traced and the
+       spare flops on and off the chains counted
+   * - ``make eco-figures``
+     - ``scripts/layout_figures.tcl``, with the spares on their own lines
 
 Frozen check
 ------------
 
-The ECO writes ``build/mre_walker_eco/frozen.toml``, which the walker's
-configuration includes, with the names of the gates it removed and of the
-registers it added. The sign-off command allows exactly these changes and
-fails on a listed name that matches no change, so the list must come from the
-same ECO run as the layout. The start of the comparison is the copy of the
-base layout that the ECO read.
+The ``mre_walker_eco`` configuration keeps the ports, clock tree, pins, pin
+order, outline, placement and base layers of the base layout, whose copy in
+``build/mre_walker_eco/base/`` is the comparison's start. ``base_layers``
+holds every cell, fill included, to its master and place, so the check passes
+only on a metal-only change, and no exception is listed. Its goals bound the
+cells added, removed, moved and resized to none, beside the specification's
+200 cells added or moved.
 
 The top's layout is the base top's own DEF, which the sign-off command will
 not compare with itself. Its frozen check therefore compares the final
 netlist with the base top's netlist, and keeps the ports, every connection
 and the clock tree.
-
-Size limit
-----------
-
-The ECO stage counts the cells it adds and moves and stops with a failed
-check above 200. To see it fail, a scratch run listed every bit of
-``u_regs.cfg_rdata`` as changed, so that the whole read multiplexer was
-copied. The stage then reported::
-
-  eco: 716 cells added, 0 moved, 284 removed, 0 resized
-  eco: 716 cells added or moved, of 200 allowed
-  check: FAIL the ECO adds or moves 716 cells, over 200
-
-and exited with status 1. The sign-off configuration holds the same bound as
-a goal on ``cells_added + cells_moved``.
