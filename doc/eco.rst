@@ -168,7 +168,8 @@ router violations, antenna nets        0, 0
 =====================================  ==========
 
 ``build/mre_walker_eco/6_final_eco_wires.rpt`` lists each changed net with
-its wire before and after. The longest new nets are the ``ERROR`` bit's
+its wire before and after, and ``runs/reports/release-1.3-eco-wires.txt``
+holds that list from the release run. The longest new nets are the ``ERROR`` bit's
 output to the read value (95 um, from the regular group beside the error
 logic to the one beside ``cfg_rdata``), the read decode ``_04274_`` (91 um
 added) and the banks' ``rd_out[51]`` pins (up to 77 um added), which the
