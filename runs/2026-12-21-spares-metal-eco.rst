@@ -99,7 +99,118 @@ buffers (168 on partition paths, 2.53% of the area).
 Figures before and after
 ------------------------
 
-FIGURES
+The tables below are ``scripts/compare_runs.py`` on the ``report.json`` of
+release 1.2's run on this machine (commit 2de9f53, the release's sources)
+and of release 1.3's run (commit bc4026a). Leakage and power are at the
+sign-off command's power corner on the workload, and the placed cells and
+area are the command's, spares included. The lines under each table are the
+flow's own counts and the project's checks.
+
+Walker
+~~~~~~
+
+================================  ===========================  ===========================
+Figure                            Release 1.2                  Release 1.3
+================================  ===========================  ===========================
+placed cells                      12,402                       12,590
+standard-cell area (um2)          1,834.2                      1,854.4
+utilization (%)                   52.1                         52.2
+setup func SS / TT / FF (ps)      +20.1 / +88.8 / +119.2       +16.8 / +84.7 / +118.3
+hold func SS / TT / FF (ps)       +24.0 / +14.7 / +8.9         +31.3 / +18.2 / +10.9
+setup shift SS / TT / FF (ps)     +4534.0 / +4653.9 / +4716.9  +4487.7 / +4623.3 / +4694.4
+hold shift SS / TT / FF (ps)      +24.0 / +14.7 / +8.9         +31.3 / +18.2 / +10.9
+leakage power (mW)                1.584                        1.580
+total power on the workload (mW)  47.57                        47.62
+wire length (um)                  168,859                      168,834
+router violations                 0                            0
+DRC beyond stock rules            0                            0
+static IR drop (%)                0.33                         0.25
+================================  ===========================  ===========================
+
+In release 1.3 the walker has 12,326 functional cells (1,820.5 um2) and 264
+spare cells (33.9 um2, 2.3 uW of leakage at the slow corner), against 12,402
+cells (1,834.2 um2) before. Global route had no overflow in either. The node
+loop keeps 411.0 ps (395.4 ps before).
+
+Slice
+~~~~~
+
+================================  ===========================  ===========================
+Figure                            Release 1.2                  Release 1.3
+================================  ===========================  ===========================
+placed cells                      15,285                       15,901
+standard-cell area (um2)          3,267.8                      3,329.3
+utilization (%)                   59.8                         60.2
+setup func SS / TT / FF (ps)      +21.8 / +98.2 / +137.8       +24.8 / +99.9 / +138.0
+hold func SS / TT / FF (ps)       +27.5 / +15.4 / +8.4         +19.9 / +11.4 / +7.7
+setup shift SS / TT / FF (ps)     +4507.5 / +4637.7 / +4705.4  +4512.7 / +4625.2 / +4683.9
+hold shift SS / TT / FF (ps)      +27.5 / +15.4 / +8.4         +19.9 / +11.4 / +7.7
+leakage power (mW)                0.678                        0.682
+total power on the workload (mW)  24.20                        24.10
+wire length (um)                  213,485                      217,868
+router violations                 0                            0
+DRC beyond stock rules            0                            0
+static IR drop (%)                0.70                         0.70
+================================  ===========================  ===========================
+
+In release 1.3 the slice has 15,613 functional cells (3,293.8 um2) and 288
+spare cells (35.5 um2, 2.4 uW), against 15,285 cells (3,267.8 um2) before.
+Global route had no overflow in either.
+
+ECO walker
+~~~~~~~~~~
+
+================================  ===========================  ===========================
+Figure                            Release 1.2                  Release 1.3
+================================  ===========================  ===========================
+placed cells                      12,517                       12,590
+standard-cell area (um2)          1,844.5                      1,854.4
+utilization (%)                   52.2                         52.2
+setup func SS / TT / FF (ps)      +20.4 / +88.9 / +119.0       +16.8 / +84.7 / +118.3
+hold func SS / TT / FF (ps)       +24.3 / +14.7 / +8.9         +31.6 / +18.2 / +10.9
+setup shift SS / TT / FF (ps)     +4523.4 / +4646.2 / +4709.4  +4451.8 / +4592.9 / +4668.7
+hold shift SS / TT / FF (ps)      +24.3 / +14.7 / +8.9         +31.6 / +18.2 / +10.9
+leakage power (mW)                1.585                        1.580
+total power on the workload (mW)  47.59                        47.63
+wire length (um)                  172,400                      170,633
+router violations                 0                            0
+DRC beyond stock rules            0                            0
+static IR drop (%)                0.33                         0.25
+================================  ===========================  ===========================
+
+Release 1.2's ECO added 124 cells; release 1.3's adds, moves, removes and
+resizes none and uses 39 spares. Its node loop keeps 410.3 ps (390.5 ps
+before).
+
+Top
+~~~
+
+================================  ==========================  =========================
+Figure                            Release 1.2                 Release 1.3
+================================  ==========================  =========================
+placed cells                      9,685                       9,984
+standard-cell area (um2)          1,333.6                     1,378.2
+utilization (%)                   61.6                        61.6
+setup func SS / TT / FF (ps)      +91.4 / +178.6 / +223.3     +92.4 / +182.9 / +225.4
+hold func SS / TT / FF (ps)       +26.7 / +12.2 / +2.8        +23.3 / +11.4 / +5.2
+setup shift SS / TT / FF (ps)     +942.7 / +1017.3 / +1057.4  +880.9 / +973.2 / +1025.5
+hold shift SS / TT / FF (ps)      +26.7 / +12.2 / +2.8        +23.3 / +11.4 / +5.2
+leakage power (mW)                0.020                       0.024
+total power on the workload (mW)  148.84                      148.50
+wire length (um)                  166,061                     169,233
+router violations                 0                           0
+DRC beyond stock rules            0                           0
+static IR drop (%)                3.17                        3.17
+================================  ==========================  =========================
+
+In release 1.3 the top has 9,713 functional cells (1,344.6 um2) and 271
+spare cells (33.6 um2, 2.3 uW), against 9,685 cells (1,333.6 um2) before,
+and 417 hold buffers (168 on partition paths, 2.53% of the area) against 308
+(104, 1.84%). Global route had no overflow in either. Flat timing across the
+levels reads +70.4 ps setup at the slow corner and +5.0 ps hold at the fast
+one in the functional mode, and +5.4 ps hold in the shift mode (release 1.2:
++77.9, +5.1 and +4.3 ps). The IR figure in the table is the sign-off
+command's worst rail, on the pending ``tool:`` row.
 
 Not checked
 -----------

@@ -432,6 +432,54 @@ them is an estimate.
      - 0
      - not run
      - 1,378, 9,984 placed (sign-off)
+   * - `release 1.3 <2026-12-21-release-1.3.rst>`__
+     - bc4026a
+     - mre_walker
+     - whole sign-off, PASS, with 264 spare cells
+     - +16.8 / 0 (sign-off)
+     - +10.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,854, 12,590 placed, 264 spares (sign-off)
+   * - release 1.3
+     - bc4026a
+     - mre_slice
+     - whole sign-off, PASS, with 288 spare cells
+     - +24.8 / 0 (sign-off)
+     - +7.7 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 3,329, 15,901 placed, 288 spares (sign-off)
+   * - release 1.3
+     - bc4026a
+     - mre_top
+     - whole sign-off, OPEN on IR only (2.28% VDD, 3.17% VSS in the command;
+       0.51%, 0.75% in ``make ir-partitions``); 417 hold buffers, 168 on
+       partition paths
+     - +92.4 / 0 (sign-off)
+     - +5.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,378, 9,984 placed, 271 spares (sign-off)
+   * - release 1.3
+     - bc4026a
+     - mre_walker_eco
+     - whole sign-off, PASS, metal only (``base_layers`` frozen, 0 cells
+       added, moved, removed or resized)
+     - +16.8 / 0 (sign-off)
+     - +10.9 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,854, 12,590 placed, 39 spares used (sign-off)
+   * - release 1.3
+     - bc4026a
+     - mre_top_eco
+     - whole sign-off, OPEN on IR only (2.28%, 3.17%); record written
+     - +92.4 / 0 (sign-off)
+     - +5.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,378, 9,984 placed (sign-off)
 
 Records
 -------
@@ -451,3 +499,4 @@ Records
 - `Release 1.2 <2026-12-21-release-1.2.rst>`__
 - `Top hold on the descriptor input: flow against sign-off <2026-12-21-top-hold-port-path.rst>`__
 - `Spare cells and the metal-only hairpin ECO <2026-12-21-spares-metal-eco.rst>`__
+- `Release 1.3 <2026-12-21-release-1.3.rst>`__

@@ -34,6 +34,24 @@ mre_top,setup_slack_ns,0.092404
 mre_top,synth_cells,4718
 mre_top,timed_endpoints,11688
 mre_top,wire_length_um,169233
+mre_top_eco,bench_copies_per_1000_cycles,8000
+mre_top_eco,bench_cycles,15098
+mre_top_eco,bench_descriptors_per_1000_cycles,1000
+mre_top_eco,bench_traffic_end_ns,17629
+mre_top_eco,bench_traffic_start_ns,9830
+mre_top_eco,cell_area_um2,1378.2
+mre_top_eco,core_area_um2,148795
+mre_top_eco,die_area_um2,148795
+mre_top_eco,excepted_endpoints,340
+mre_top_eco,exceptions,18
+mre_top_eco,hold_slack_ns,0.005193
+mre_top_eco,max_delays_ns,3.676
+mre_top_eco,period_ns,1.176
+mre_top_eco,power_mw,148.51
+mre_top_eco,setup_slack_ns,0.092404
+mre_top_eco,synth_cells,4718
+mre_top_eco,timed_endpoints,11688
+mre_top_eco,wire_length_um,169233
 mre_walker,bench_walk_nodes_per_1000_cycles,1000
 mre_walker,cell_area_um2,1834.22
 mre_walker,core_area_um2,25393
