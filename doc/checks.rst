@@ -119,8 +119,8 @@ budgets can differ by a few ps from the top's own runs.
 Latest results
 --------------
 
-The release 1.2 run (``make signoff`` on a fresh checkout of commit 8a7596f,
-``runs/2026-12-21-release-1.2.rst``) ran every check on the final layouts of
+The release 1.3 run (``make signoff`` on a fresh checkout of commit bc4026a,
+``runs/2026-12-21-release-1.3.rst``) ran every check on the final layouts of
 both revisions. Scan shift passed on every chain, the four-state runs on RTL
 and netlist found no unknown control output, the floorplan checks and layout
 figures passed on every level and on the ECO walker, flat timing passed in
@@ -130,12 +130,18 @@ ECO revision's runs read the ECO walker with the base slice and top.
 =====  ======  ===============  ===============
 Mode   Corner  Base setup/hold  ECO setup/hold
 =====  ======  ===============  ===============
-func   slow    77.9 / 26.5 ps   78.8 / 26.5 ps
-func   fast    216.0 / 5.1 ps   216.8 / 5.1 ps
-shift  slow    932.7 / 26.5 ps  932.7 / 26.5 ps
-shift  fast    1053.0 / 4.3 ps  1053.0 / 4.4 ps
+func   slow    70.4 / 23.3 ps   70.1 / 23.3 ps
+func   fast    216.4 / 5.0 ps   216.9 / 5.0 ps
+shift  slow    880.9 / 23.3 ps  880.9 / 23.3 ps
+shift  fast    1025.5 / 5.4 ps  1025.5 / 5.4 ps
 =====  ======  ===============  ===============
 
+Release 1.2 (commit 8a7596f) read func slow 77.9 / 26.5 ps, func fast
+216.0 / 5.1 ps and shift fast 1053.0 / 4.3 ps in the base revision. In
+release 1.3, before the route stage extracted the wires as sign-off does,
+the top with spares read -6.0 ps of hold at the fast corner on the
+descriptor inputs, and the run failed
+(``runs/2026-12-21-top-hold-port-path.rst``).
 Release 1.1 (commit af2465a) read func slow 56.2 / 28.2 ps and func fast
 206.4 / 8.6 ps in the base revision, and shift fast hold 8.6 ps; release 1.2
 pads only the top's hold ends under its margin
@@ -311,24 +317,26 @@ sign-off command's model. ``IR_UNMATCHED`` sets the share of the top's cells,
 2% by default, that may lack a power, so that a placed layout can be judged
 with a routed run's powers.
 
-The latest run, in the release 1.2 run, read the routed top of release 1.2
-(DEF MD5 ``f26afec2``), with the cell powers of its sign-off run (4.46 mW in
-the top's cells), the walker at 47.58 mW and each slice at 24.20 mW. The
+The latest run, in the release 1.3 run, read the routed top of release 1.3
+(DEF MD5 ``f779f590``), with the cell powers of its sign-off run (4.47 mW in
+the top's cells), the walker at 47.62 mW and each slice at 24.10 mW. The
 walker's current was spread over 874 points on each rail and each slice's
 over 544.
 
-====  ==========  =====  ==================================  =====================
-Rail  Worst drop  Share  Worst place (um)                    Partition pins, worst
-====  ==========  =====  ==================================  =====================
-VDD   3.83 mV     0.55%  top clock buffer, (142.94, 78.57)   walker 3.61 mV
-VSS   5.38 mV     0.77%  top clock buffer, (424.76, 251.64)  walker 4.58 mV
-====  ==========  =====  ==================================  =====================
+====  ==========  =====  ===================================  =====================
+Rail  Worst drop  Share  Worst place (um)                     Partition pins, worst
+====  ==========  =====  ===================================  =====================
+VDD   3.60 mV     0.51%  walker pin, (511.81, 184.50)         walker 3.60 mV
+VSS   5.22 mV     0.75%  ``u_desc_slice.out_data[61]``,       walker 4.58 mV
+                         (423.44, 251.64)
+====  ==========  =====  ===================================  =====================
 
 Both rails pass. With the slice's own drop (0.70% on VDD, 0.61% on VSS, the
-worst partition on both rails), the two levels reach 1.25% and 1.38%
-against 3%. Each session took about 3 minutes. Release 1.1's top, with its
-2,313 more hold buffers, read the same to within 0.01 mV. On release 1.1's
-layout with
+worst partition on both rails), the two levels reach 1.22% and 1.36%
+against 3%. Release 1.2's top read 0.55% and 0.77% (1.25% and 1.38%
+together). Each session took about 3 minutes. Release 1.1's top, with
+2,313 more hold buffers than release 1.2's, read the same as release 1.2's
+to within 0.01 mV. On release 1.1's layout with
 ``IR_TAP_PITCH=1000`` the script reads 2.51% on VDD and 3.49% on VSS, both at
 the walker's pins on their centre line (x = 438.912 um), against the sign-off
 command's 2.28% and 3.17% there. Release 1.0's layout, without M8 over the
@@ -359,8 +367,9 @@ without the top module, a cell without a LEF size, or a hold buffer without
 a power in the given file. ``make signoff`` runs it with the top's sign-off
 run (``hold-buffers`` in ``build/signoff-all``).
 
-On release 1.2's layout it counts 308 hold buffers, 1.84% of 1,333.6 um2,
-104 of them on partition paths (``runs/2026-12-21-top-hold-recovery.rst``).
+On release 1.3's layout it counts 417 hold buffers, 2.53% of 1,344.6 um2,
+168 of them on partition paths; release 1.2's counted 308, 1.84% of
+1,333.6 um2, 104 on partition paths (``runs/2026-12-21-top-hold-recovery.rst``).
 With ``HOLD_PARTITION_BUDGET=100 HOLD_SHARE_BUDGET=1.0`` the same layout was
 reported over both budgets and the target failed.
 

@@ -71,24 +71,31 @@ pins' nets. A net is a pin of a register by its RTL name, a macro pin, an
 input port behind its buffer, a net of the base netlist by name, or a net of
 the rule.
 
-======================  ===============================================  =====
-Register                Change                                           Gates
-======================  ===============================================  =====
-``node_data[51]``       new, the node's hairpin bit: four AOI22 pick          7
-                        bit 51 of the eight banks' read data by the
-                        registered bank select, two NAND2 and a NOR2
-                        join them
-``bcast_data[30]``      the drop bit also takes the hairpin match: 12        22
-                        XOR2 compare ``node_data[50:39]`` with
-                        ``node_context[51:40]``, four NOR3, two NAND2
-                        and a NOR3 give the match without the hairpin
-                        bit, and three gates join it, gated by
-                        ``rst_n & node_valid``, to the base D net
-``error_bits[3]``       new, ``ERROR.hairpin_drop``, set by a drop and        5
-                        cleared by a write of 1, with reset
-``cfg_rdata[3]``        bit 3 of the ``ERROR`` read value, joined to the      3
-                        base D net
-======================  ===============================================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 22 66 12
+
+   * - Register
+     - Change
+     - Gates
+   * - ``node_data[51]``
+     - new, the node's hairpin bit: four AOI22 pick bit 51 of the eight
+       banks' read data by the registered bank select, and two NAND2 and a
+       NOR2 join them
+     - 7
+   * - ``bcast_data[30]``
+     - the drop bit also takes the hairpin match: 12 XOR2 compare
+       ``node_data[50:39]`` with ``node_context[51:40]``, four NOR3, two
+       NAND2 and a NOR3 give the match without the hairpin bit, and three
+       gates join it, gated by ``rst_n & node_valid``, to the base D net
+     - 22
+   * - ``error_bits[3]``
+     - new, ``ERROR.hairpin_drop``, set by a drop and cleared by a write of
+       1, with reset
+     - 5
+   * - ``cfg_rdata[3]``
+     - bit 3 of the ``ERROR`` read value, joined to the base D net
+     - 3
 
 That is 37 gates and 2 flops, against 124 cells (122 gates and 2 flops) for
 the copies of the four registers' whole fan-in cones that releases 1.0 to 1.2
