@@ -46,6 +46,16 @@ synth_libs = $(LVT_LIBS) $(SLVT_LIBS) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/
 # and the design uses no negative-edge, asynchronous or latch cells.
 DONT_USE := DFFHQx4_* DFFLQ* DFFASR* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 
+# Speed grade
+# Both grades judge one layout, which closes at the faster one, so the flow
+# and the project's own scripts time 1.0 GHz unless GRADE names 850mhz. The
+# constraints read the grade from core_grade. Each sign-off configuration
+# names its own grade, so the sign-off command runs without it.
+GRADE ?= 1ghz
+export core_grade := $(GRADE)
+SIGNOFF := env -u core_grade signoff
+GRADE_FILE := constraints/grades.tcl
+
 # Constraints
 # The port budgets use the sign-off tool's helper, which the constraints source
 # from its install folder.
@@ -86,7 +96,7 @@ FORCE:
 
 # Synthesis
 $(BUILD)/%/synth.stamp: FORCE
-	$(call content_stamp,$(call rtl_files,$*) $(SDC_$*) tools/synth.tcl $(call block_libs,$*),$(PARAMETERS_$*) $(DONT_USE) $(call synth_libs,$*))
+	$(call content_stamp,$(call rtl_files,$*) $(SDC_$*) $(GRADE_FILE) tools/synth.tcl $(call block_libs,$*),$(PARAMETERS_$*) $(DONT_USE) $(call synth_libs,$*) $(GRADE))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	@echo "synth: $* from $(words $(call rtl_files,$*)) files"
@@ -98,7 +108,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 
 # Floorplan, scan swap and grid
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
-	$(call content_stamp,$(BUILD)/$*/1_synth.v $(SDC_$*) $(FLOW_LIB) flow/lib/2_floorplan.tcl $(call level_scripts,$*) $(call block_lefs,$*),)
+	$(call content_stamp,$(BUILD)/$*/1_synth.v $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/2_floorplan.tcl $(call level_scripts,$*) $(call block_lefs,$*),$(GRADE))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 	@echo "floorplan: $*"
@@ -108,7 +118,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 
 # Global placement, scan stitching, repair and detailed placement
 $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call content_stamp,$(BUILD)/$*/2_floorplan.def $(SDC_$*) $(FLOW_LIB) flow/lib/3_place.tcl $(call level_scripts,$*),)
+	$(call content_stamp,$(BUILD)/$*/2_floorplan.def $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/3_place.tcl $(call level_scripts,$*),$(GRADE))
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.v: $(BUILD)/%/place.stamp
 	@echo "place: $*"
@@ -118,7 +128,7 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.v: $(BUILD)/%/place.stamp
 
 # Clock trees, repair and detailed placement
 $(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	$(call content_stamp,$(BUILD)/$*/3_place.def $(SDC_$*) $(FLOW_LIB) flow/lib/4_cts.tcl flow/$*/clock.tcl $(wildcard flow/$*/clock_*.tcl) $(call level_scripts,$*) $(call block_views,$*),$(CLOCK_BRANCHES_$*))
+	$(call content_stamp,$(BUILD)/$*/3_place.def $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/4_cts.tcl flow/$*/clock.tcl $(wildcard flow/$*/clock_*.tcl) $(call level_scripts,$*) $(call block_views,$*),$(CLOCK_BRANCHES_$*) $(GRADE))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 	@echo "cts: $*"
@@ -126,7 +136,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 
 # Global route, repair, antennas and detailed route
 $(BUILD)/%/route.stamp: $(BUILD)/%/4_cts.odb FORCE
-	$(call content_stamp,$(BUILD)/$*/4_cts.def $(SDC_$*) $(FLOW_LIB) flow/lib/5_route.tcl $(call level_scripts,$*),)
+	$(call content_stamp,$(BUILD)/$*/4_cts.def $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/5_route.tcl $(call level_scripts,$*),$(GRADE))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	@echo "route: $*"
@@ -134,7 +144,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 
 # Fill, final netlist, parasitics and reports
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_route.odb FORCE
-	$(call content_stamp,$(BUILD)/$*/5_route.def $(SDC_$*) $(FLOW_LIB) flow/lib/6_final.tcl $(call level_scripts,$*),)
+	$(call content_stamp,$(BUILD)/$*/5_route.def $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/6_final.tcl $(call level_scripts,$*),$(GRADE))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/final.stamp
 	@echo "final: $*"
@@ -169,7 +179,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.stamp
 # Each corner is written in a session of its own.
 VIEW_CORNERS := slow typical fast
 $(BUILD)/%/views.stamp: $(BUILD)/%/6_final.spef FORCE
-	$(call content_stamp,$(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.spef $(SDC_$*) $(FLOW_LIB) flow/lib/views.tcl $(call level_scripts,$*),)
+	$(call content_stamp,$(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.spef $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/views.tcl $(call level_scripts,$*),$(GRADE))
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.stamp
 	@for corner in $(VIEW_CORNERS); do \

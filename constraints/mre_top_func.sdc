@@ -1,7 +1,9 @@
 # Kasungu-MRE top level, functional mode
 
+# Take the core period of the speed grade
+source constraints/grades.tcl
+
 # Define the clocks
-set core_period 1176
 set fabric_period 2500
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]

@@ -1,5 +1,8 @@
 # Kasungu-MRE top level, scan shift
 
+# Take the core period of the speed grade
+source constraints/grades.tcl
+
 # Define the shift clocks
 set period 10000
 create_clock -name clk_core -period $period [get_ports clk_core]
@@ -66,7 +69,7 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # Bound the reset pins
 # The reset pins stay asynchronous in shift, so they keep the functional
 # bounds of one clk_core and one clk_fabric period to their synchronizers.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # Skip hold on the core reset pin, because its synchronizers take an edge in any phase.
 set_false_path -hold -from [get_ports rst_core_n]
 # Bound the fabric reset pin to one functional clk_fabric period, as it reaches only its synchronizer.
@@ -77,7 +80,7 @@ set_false_path -hold -from [get_ports rst_fabric_n]
 # Bound the bridge crossings
 # The shift clocks are as unrelated as the functional ones, so the bridge
 # keeps its functional bounds of one receiving period each way.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Skip hold from fabric to core, because the two clocks have no phase relation.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Bound core to fabric paths to one functional clk_fabric period, as in functional mode.

@@ -1,7 +1,10 @@
 # Walker partition, functional mode
 
+# Take the core period of the speed grade
+source constraints/grades.tcl
+
 # Define the core clock
-set period 1176
+set period $core_period
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -39,8 +42,8 @@ set_load 5 [all_outputs]
 # Budget the ports
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
-set outside [expr {0.75 * $period}]
-set reset_outside [expr {0.50 * $period}]
+set outside [expr {$period - $partition_port_inside}]
+set reset_outside [expr {$period - $partition_reset_inside}]
 
 # Time the descriptor and release
 set_input_delay {*}$core -max $outside [get_ports {desc_valid desc_data[*] rel_ready}]

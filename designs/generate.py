@@ -82,8 +82,12 @@ def hairpin_revision(entry):
     return revision
 
 
-def main():
-    core = {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176}
+# Core clock period of each speed grade, in ns
+GRADES = {"": 1.176, "_1ghz": 1.0}
+
+
+def build(core_period):
+    core = {"port": "clk_core", "period_ns": core_period, "target_ns": core_period}
     fabric = {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5}
     partition_reset = {"port": "rst_n", "active": "low", "sync": True}
     top_model = "model/top/mre_top_model_pkg.sv"
@@ -122,11 +126,16 @@ def main():
     walker_eco = hairpin_revision(walker)
     top_eco = hairpin_revision(top)
 
-    for name, entry in (("mre_walker", walker), ("mre_slice", slice_design), ("mre_top", top),
-                        ("mre_walker_eco", walker_eco), ("mre_top_eco", top_eco)):
-        path = ROOT / "designs" / f"{name}.json"
-        path.write_text(json.dumps(entry, indent=2) + "\n")
-        print(f"wrote {path.relative_to(ROOT)}")
+    return {"mre_walker": walker, "mre_slice": slice_design, "mre_top": top,
+            "mre_walker_eco": walker_eco, "mre_top_eco": top_eco}
+
+
+def main():
+    for suffix, core_period in GRADES.items():
+        for name, entry in build(core_period).items():
+            path = ROOT / "designs" / f"{name}{suffix}.json"
+            path.write_text(json.dumps(entry, indent=2) + "\n")
+            print(f"wrote {path.relative_to(ROOT)}")
 
 
 if __name__ == "__main__":

@@ -36,7 +36,7 @@ function-checks: $(addprefix function-,$(LEVELS))
 function-%:
 	@mkdir -p $(CHECK_DIR)
 	@echo "check: signoff $(FUNCTION_CHECKS) on $*"
-	@$(call record,function-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-$*-function)
+	@$(call record,function-$*,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/ci-$*-function)
 
 # walker through placement, its equivalence and floorplan check, and the
 # synthesis of every level
@@ -65,7 +65,7 @@ early-checks: $(addprefix early-,$(LEVELS))
 early-%:
 	@mkdir -p $(CHECK_DIR)
 	@echo "check: early sign-off of $*"
-	@$(call record,early-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(EARLY_OPTIONS_$*) --early $(EARLY_$*) --out build/signoff/ci-$*-early)
+	@$(call record,early-$*,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(EARLY_OPTIONS_$*) --early $(EARLY_$*) --out build/signoff/ci-$*-early)
 
 # small picture of the top's final layout for the README
 run-picture: $(BUILD)/mre_top/6_final.odb
@@ -138,7 +138,7 @@ signoff-mre_top: signoff-mre_walker signoff-mre_slice
 signoff-%:
 	@echo "signoff: $*"
 	@start=$$(date +%s); \
-	 signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_$*) > $(SIGNOFF_DIR)/signoff-$*.log 2>&1; \
+	 $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_$*) > $(SIGNOFF_DIR)/signoff-$*.log 2>&1; \
 	 echo "signoff: $* took $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(SIGNOFF_DIR)/signoff-$*.log)"; \
 	 if tail -n 1 $(SIGNOFF_DIR)/signoff-$*.log | grep -q '^SIGNOFF PASS'; then \
 	   echo "signoff-$* PASS" > $(SIGNOFF_DIR)/signoff-$*.result; \

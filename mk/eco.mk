@@ -33,7 +33,7 @@ $(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.stamp
 
 # Synthesis of the patched walker, with the base settings
 $(ECO_WALKER)/synth.stamp: $(ECO_DIR)/rtl.done FORCE
-	$(call content_stamp,$(call eco_rtl_files,mre_walker) $(SDC_mre_walker) tools/synth.tcl,$(PARAMETERS_mre_walker) $(DONT_USE) $(call synth_libs,mre_walker))
+	$(call content_stamp,$(call eco_rtl_files,mre_walker) $(SDC_mre_walker) $(GRADE_FILE) tools/synth.tcl,$(PARAMETERS_mre_walker) $(DONT_USE) $(call synth_libs,mre_walker) $(GRADE))
 
 $(ECO_WALKER)/1_synth.v: $(ECO_WALKER)/synth.stamp
 	@echo "synth: mre_walker with the hairpin patch"
@@ -66,7 +66,7 @@ $(ECO_WALKER)/eco.stamp: $(ECO_GATES) FORCE
 	    rm -f $(ECO_START)/$$file; \
 	  fi; \
 	done
-	$(call content_stamp,$(ECO_GATES) $(wildcard $(addprefix $(ECO_BASE)/,$(ECO_START_FILES))) $(SDC_mre_walker) $(FLOW_LIB) flow/lib/eco.tcl $(call level_scripts,mre_walker),)
+	$(call content_stamp,$(ECO_GATES) $(wildcard $(addprefix $(ECO_BASE)/,$(ECO_START_FILES))) $(SDC_mre_walker) $(GRADE_FILE) $(FLOW_LIB) flow/lib/eco.tcl $(call level_scripts,mre_walker),$(GRADE))
 
 $(ECO_WALKER)/6_final.odb: $(ECO_WALKER)/eco.stamp
 	@echo "eco: mre_walker from $(ECO_BASE)/6_final.odb"

@@ -30,17 +30,21 @@ sdc = ["constraints/mre_top_shift.sdc"]
 vars = { single_partition_view = "$single_view" }
 
 # Hardened partitions, with views written from their own routed layouts
+# Each names its sign-off run of the same grade, because both grades judge
+# the same GDS and a run found by GDS would be whichever ran last.
 [[macro]]
 name = "mre_walker"
 lef = "build/mre_walker_eco/mre_walker.lef"
 gds = "build/mre_walker_eco/6_final.gds"
 lib = { slow = "build/mre_walker_eco/mre_walker_$slow_view.lib", typical = "build/mre_walker_eco/mre_walker_$typical_view.lib", fast = "build/mre_walker_eco/mre_walker_$fast_view.lib" }
+report = "build/signoff/mre_walker_eco/report.json"
 
 [[macro]]
 name = "mre_slice"
 lef = "build/mre_slice/mre_slice.lef"
 gds = "build/mre_slice/6_final.gds"
 lib = { slow = "build/mre_slice/mre_slice_$slow_view.lib", typical = "build/mre_slice/mre_slice_$typical_view.lib", fast = "build/mre_slice/mre_slice_$fast_view.lib" }
+report = "build/signoff/mre_slice/report.json"
 
 # Memories inside the partitions, with the project's own models
 [[macro]]
