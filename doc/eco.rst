@@ -124,8 +124,11 @@ How the ECO is made
    the shift hop sees no skew.
 6. It takes up the wires of every net whose pins changed and routes them
    again, incrementally, over the fill.
-7. It checks the router's violations and the antenna rule. A diode would be
-   a new cell, so an antenna violation fails the ECO.
+7. It checks the router's violations. Antennas are not judged, because the
+   kit's technology LEF gives no layer an antenna rule and its cells no gate
+   or diffusion area, so the stage prints that they were not judged. Should
+   the kit gain rules, the stage runs the antenna check and fails on any
+   violation, since a diode would be a new cell.
 8. It writes the final files, extracts each corner, times the ECO's ends
    against zero setup slack and the 8 ps hold margin at both corners, and
    writes the stitching report ``6_final_scan.rpt``.
@@ -171,7 +174,8 @@ nets changed (flow count)              100
 nets rerouted (sign-off figure)        101
 wire on the changed nets before        1,277.7 um
 wire on the changed nets after         3,077.3 um
-router violations, antenna nets        0, 0
+router violations                      0
+antennas                               not judged (no rules)
 =====================================  ==========
 
 ``build/mre_walker_eco/6_final_eco_wires.rpt`` lists each changed net with

@@ -512,15 +512,28 @@ if {$violations > 0} {
   check_fail "the router left $violations violations, listed in 6_final_drc.rpt"
 }
 
-# Check antennas
-# A diode would be a new cell, so a violation fails the ECO.
-set antenna_report $build_dir/6_final_antenna.rpt
-check_antennas -report_file $antenna_report
-set antenna_nets [regexp -all -line {^\s*Net:} [read [set file [open $antenna_report]]]]
-close $file
-puts "final: $antenna_nets nets break the antenna rule"
-if {$antenna_nets > 0} {
-  check_fail "$antenna_nets nets break the antenna rule, listed in 6_final_antenna.rpt"
+# Check antennas where the kit has rules
+# The kit's technology LEF gives no layer an antenna rule and its cells no
+# gate or diffusion area, so there is nothing to judge and the stage says so
+# rather than count a pass. A diode would be a new cell, so with rules a
+# violation fails the ECO.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers == 0} {
+  puts "final: antennas not judged, the technology has no antenna rule on any layer"
+} else {
+  set antenna_report $build_dir/6_final_antenna.rpt
+  check_antennas -report_file $antenna_report
+  set antenna_nets [regexp -all -line {^\s*Net:} [read [set file [open $antenna_report]]]]
+  close $file
+  puts "final: $antenna_nets nets break the antenna rule of $antenna_layers layers"
+  if {$antenna_nets > 0} {
+    check_fail "$antenna_nets nets break the antenna rule, listed in 6_final_antenna.rpt"
+  }
 }
 
 # Save the database before extraction
