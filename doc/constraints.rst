@@ -28,11 +28,21 @@ Clocks
 ==============  ======  ========  =================  ================  ======
 Clock           Mode    Period    Setup uncertainty  Hold uncertainty  Levels
 ==============  ======  ========  =================  ================  ======
-``clk_core``    func    1176 ps   35 ps              8 ps              all
+``clk_core``    func    1176 ps   35 ps              8 ps              all, 850 MHz grade
+``clk_core``    func    1000 ps   35 ps              8 ps              all, 1.0 GHz grade
 ``clk_fabric``  func    2500 ps   75 ps              8 ps              top
 ``clk_core``    shift   10000 ps  35 ps              8 ps              all
 ``clk_fabric``  shift   10000 ps  75 ps              8 ps              top
 ==============  ======  ========  =================  ================  ======
+
+The functional core period comes from ``constraints/grades.tcl``, which maps
+the speed grade to its period. The grade is read from ``core_grade``, a
+global variable or an environment variable of that name, and is the 850 MHz
+grade when neither is set. The ``_1ghz`` sign-off configurations set it in
+each mode's variables, and make passes ``GRADE`` (``1ghz`` by default) to the
+flow and the project's scripts, so both grades are judged by the same files.
+The top's reset and bridge bounds in the shift mode are also a functional
+period, so they take the grade's period as well.
 
 Each clock is created on its port. Before the clock tree is built the clocks
 are ideal and the port delays count from the clock edge. The flow reads the
@@ -165,21 +175,41 @@ slice, is at most about 500 um on the planned floorplan, which is 540 um wide.
 ``rst_n`` is the exception. It fans out to the synchronous reset of every
 register in the partition, so it needs a buffer tree of four or five levels
 across the whole partition, about 450 ps with the setup and the uncertainty.
-It gets 50% inside and 50% outside. The top drives it from a register of its
-own for each partition, which can stand beside the partition's pin.
+It keeps 588 ps inside, half of the 850 MHz period. The top drives it from a
+register of its own for each partition, which can stand beside the partition's
+pin.
 
-=================  ===================================  =====  =======  ===========
-Levels             Ports                                Mode   Outside  Delay
-=================  ===================================  =====  =======  ===========
-walker and slice   ``rst_n``                            func   50%      588 ps in
-walker and slice   every other input and every output   func   75%      882 ps
-walker and slice   every port                           shift  50%      5000 ps
-=================  ===================================  =====  =======  ===========
+The inside of a port path is a flop, a few buffers and the partition's clock
+tree, and none of them get faster with the clock. A partition therefore keeps
+the same time inside at both speed grades, 294 ps for a port and 588 ps for
+the reset, and the top's wire takes the rest of the period
+(``constraints/grades.tcl`` holds both figures). At 1.0 GHz the top keeps
+706 ps for a port, 597 ps for its wire once its own register and the
+uncertainty are paid, which is about 1,000 um of repeated M6 against the
+500 um of the longest leg. Flat timing of release 1.3's layouts at 1.0 GHz
+(`1.0 GHz baseline <../runs/2026-12-21-1ghz-baseline.rst>`__) found no
+partition leg under zero, and its worst, the broadcast from the walker to
+the top's register, kept 88.4 ps, so the split leaves the top its margin.
+Scaling the 850 MHz percentages instead would have taken 44 ps from the
+partition side, where up to 26 ps were missing on release 1.3's input
+registers, and given them to the top's wire, which did not need them.
+
+=================  ===================================  =====  ==============  ==============
+Levels             Ports                                Mode   850 MHz inside  1.0 GHz inside
+=================  ===================================  =====  ==============  ==============
+walker and slice   ``rst_n``                            func   588 ps (50%)    588 ps (58.8%)
+walker and slice   every other input and every output   func   294 ps (25%)    294 ps (29.4%)
+walker and slice   every port                           shift  5000 ps (50%)   5000 ps (50%)
+=================  ===================================  =====  ==============  ==============
+
+The 850 MHz figures are those of every release before the grade existed, so
+the 850 MHz constraints are unchanged.
 
 ``slice_id`` is tied by the top, but the slice is placed four times with
 different values, so the slice times it as an ordinary input. Each
 partition's sign-off configuration holds the same figures as its
-``[[timing.port]]`` entries.
+``[[timing.port]]`` entries, in percent of its grade's period (70.6% and
+41.2% outside at 1.0 GHz).
 
 Partition ports are driven by ``BUFx2_ASAP7_75t_L`` and load 5 fF, like the
 top's. When you write a partition's timing views for the top, set

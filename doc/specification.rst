@@ -801,6 +801,47 @@ Top
        fabric side samples it, even when a core reset drops ``bridge_ack``.
        The fabric side takes it only after the acknowledge, in ``WAITING``.
 
+Speed grades
+------------
+
+The engine is sold in two speed grades of the same silicon. Each level has
+one layout, in one outline with one set of pins, and that layout is signed off
+at both core periods, so either grade drops into the same chip floorplan. The
+1.0 GHz grade keeps every figure of this specification but the period of
+``clk_core``.
+
+==========  ==============  ================================  =========================
+Grade       ``clk_core``    Sign-off configurations           Limits
+==========  ==============  ================================  =========================
+850 MHz     1.176 ns        ``mre_walker``, ``mre_slice``,    ``LEVEL.limits.toml``
+                            ``mre_walker_eco``, ``mre_top``,
+                            ``mre_top_eco``
+1.0 GHz     1.0 ns          the same names with ``_1ghz``     ``LEVEL_1ghz.limits.toml``
+==========  ==============  ================================  =========================
+
+Both grades keep the slow corner (SS, 0.63 V, 100 C) and the fast corner, a
+setup uncertainty of 35 ps and a hold uncertainty of 8 ps, the derates, and
+the port budgets of the top in percent of the period (descriptor 45%,
+``port_ready`` 65%, copy lanes 65%, release 40%). The AHB-Lite port keeps 50%
+of the 400 MHz ``clk_fabric`` period, scan shift runs at 100 MHz, the lanes
+stop three cycles after ``port_ready`` falls, 128 copies leave in 16 cycles
+and the walk advances one node a cycle in both grades.
+
+The memories' power scales with the clock. At 1.0 GHz each
+``fakeram_256x128`` counts 1.765 mW, each ``fakeram_256x64`` 1.18 mW and each
+``fakeregfile_64x64`` 0.471 mW, so the walker's macros draw 16.5 mW, each
+slice's 7.5 mW and the top's partitions 46.6 mW in all. The IR-drop shares
+stay as in `Power and IR drop`_.
+
+At 1.0 GHz the node loop keeps the same read access, address setup,
+uncertainty, skew and ECO slack as in `Node loop`_, so its logic and wire may
+take 620 ps with the 5% derate, against 796 ps at 850 MHz.
+
+The benches and the power workload of a grade run at that grade's clock, from
+design files of their own. A top of either grade names the sign-off run of
+each partition at the same grade and revision, because both grades judge the
+same layout files.
+
 RTL freeze
 ----------
 

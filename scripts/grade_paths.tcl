@@ -5,7 +5,9 @@
 # parasitics at the slow corner (else they are estimated from the placement),
 # PATHS_GRADE the speed grade and PATHS_MODE the mode (func by default).
 # PATHS_OUT names the table of setup endpoints under zero that is written, one
-# line an endpoint with the worst path's make-up.
+# line an endpoint with the worst path's make-up. PATHS_ENDS may name a timing
+# report whose Endpoint lines are also timed, whatever their slack (the ECO
+# stage's 6_final_eco_setup.rpt gives the hairpin rule's ends).
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set level $::env(PATHS_LEVEL)
 set layout $::env(PATHS_LAYOUT)
@@ -105,12 +107,53 @@ proc pin_or_port {name} {
 # List the setup endpoints under zero
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
 puts "grade_paths: [llength $paths] setup endpoints under zero"
+# Add the named ends
+# A named end is a register whose D pin ends a path of the report. Paths of
+# the report that end on a scan input are left out.
+if {[info exists ::env(PATHS_ENDS)]} {
+  set file [open $::env(PATHS_ENDS)]
+  set named {}
+  set register ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Endpoint:\s+(\S+)} $line -> register]} {
+      continue
+    }
+    if {$register ne "" && [regexp {\s(\S+)/D \(} $line -> pin_register] && $pin_register eq $register} {
+      if {$register ni $named} {
+        lappend named $register
+      }
+      set register ""
+    }
+  }
+  close $file
+  if {![llength $named]} {
+    puts "grade_paths: no path to a D pin in $::env(PATHS_ENDS)"
+    exit 1
+  }
+  puts "grade_paths: [llength $named] named ends from $::env(PATHS_ENDS): $named"
+}
+
 # The path objects last only until the next search, so every figure is
 # read off them before the paths are reported one at a time.
 set ends {}
 foreach path_end $paths {
   set start [get_full_name [[[$path_end path] start_path] pin]]
   lappend ends [list $start [get_full_name [$path_end pin]] [ps [$path_end slack]]]
+}
+if {[info exists named]} {
+  set listed [lmap entry $ends {lindex $entry 1}]
+  foreach register $named {
+    set data_pin [get_full_name [get_pins $register/D]]
+    if {$data_pin in $listed} {
+      continue
+    }
+    set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $data_pin] -group_path_count 1 -slack_max 1e30] 0]
+    if {$path_end eq ""} {
+      puts "grade_paths: no setup path reaches the named end $data_pin"
+      exit 1
+    }
+    lappend ends [list [get_full_name [[[$path_end path] start_path] pin]] $data_pin [ps [$path_end slack]]]
+  }
 }
 set rows {}
 foreach entry $ends {

@@ -35,7 +35,7 @@ def unit(pin):
 def classify(level, row, hairpin_ends):
     start, end = row["start"], row["end"]
     start_cell, end_cell = row["start_cell"], row["end_cell"]
-    if instance(end) in hairpin_ends:
+    if instance(end) in hairpin_ends and end.endswith("/D"):
         return "hairpin"
     if start_cell == "fakeram_256x64" and end_cell == "fakeram_256x64" and level == "mre_walker":
         return "node_loop"
@@ -66,15 +66,21 @@ def classify(level, row, hairpin_ends):
 
 
 def read_ends(path):
-    """Register names of the Endpoint lines of a timing report."""
+    """Registers whose D pin ends a path of a timing report."""
     ends = set()
+    register = None
     with open(path) as report:
         for line in report:
             match = re.match(r"Endpoint:\s+(\S+)", line)
             if match:
-                ends.add(instance(match.group(1)))
+                register = match.group(1)
+                continue
+            match = re.search(r"\s(\S+)/D \(", line)
+            if register and match and match.group(1) == register:
+                ends.add(register)
+                register = None
     if not ends:
-        sys.exit(f"path_classes: no endpoint in {path}")
+        sys.exit(f"path_classes: no path to a D pin in {path}")
     return ends
 
 
@@ -88,10 +94,11 @@ def main():
 
     hairpin_ends = read_ends(args.hairpin_ends) if args.hairpin_ends else set()
     with open(args.paths) as table:
-        rows = list(csv.DictReader(table, delimiter="\t"))
+        reader = csv.DictReader(table, delimiter="\t")
+        rows = list(reader)
     needed = {"start", "end", "start_cell", "end_cell", "slack_ps", "cell_ps", "wire_ps", "skew_ps", "derate_ps"}
-    if rows and not needed <= set(rows[0]):
-        sys.exit(f"path_classes: {args.paths} lacks columns {sorted(needed - set(rows[0]))}")
+    if not needed <= set(reader.fieldnames or []):
+        sys.exit(f"path_classes: {args.paths} lacks columns {sorted(needed - set(reader.fieldnames or []))}")
 
     classes = {}
     for row in rows:
@@ -99,9 +106,10 @@ def main():
             row[key] = float(row[key])
         classes.setdefault(classify(args.level, row, hairpin_ends), []).append(row)
 
-    worst = min((row["slack_ps"] for row in rows), default=None)
-    print(f"path_classes: {args.title or args.paths}: {len(rows)} endpoints under zero"
-          + (f", worst {worst:.1f} ps" if rows else ""))
+    under = [row for row in rows if row["slack_ps"] < 0]
+    worst = min((row["slack_ps"] for row in under), default=None)
+    print(f"path_classes: {args.title or args.paths}: {len(under)} endpoints under zero"
+          + (f", worst {worst:.1f} ps" if under else ""))
     for key, name in CLASSES:
         members = classes.get(key)
         if not members:
