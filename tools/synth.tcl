@@ -35,10 +35,12 @@ set_design_rules -same_polarity
 set_reset_inputs $::env(SYNTH_RESETS)
 
 # Constrain and build
+# Made-up net names follow what each net computes, so that a net that the
+# hairpin ECO joins keeps its name when other logic of the RTL changes.
 foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 }
-synthesize -stages $report_dir/stages
+synthesize -content_names -stages $report_dir/stages
 report_results
 
 # Write the netlist and reports
