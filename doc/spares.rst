@@ -86,7 +86,11 @@ A regular pattern covers the registers. The core is cut into squares of the
 level's pitch, and a group goes to the mean position of the registers of each
 square that holds at least eight of them. The placer's legalization then
 sets the group's cells into free sites about that point. A square with fewer
-registers is served by its neighbours. The stage measures every register's
+registers is served by its neighbours, unless one of its registers lies
+beyond the level's reach from every group, in which case it gets a group of
+its own at the mean position of its registers. This happened first in the
+walker placed for the 1.0 GHz grade, where two registers of a sparse square
+lay 45.1 um from the nearest group. The stage measures every register's
 distance to its nearest group and fails above the level's reach.
 
 The pitch follows from the area. A group of about 2.2 um2 serves the

@@ -127,13 +127,16 @@ proc insert_spares {pitch reach {node_patterns {}} {node_groups 0}} {
   }
 
   # Regular pattern
-  # A square with fewer than eight registers is left to its neighbours.
+  # A square with fewer than eight registers is left to its neighbours, unless
+  # one of them lies out of their reach (see below).
   set groups {}
   set cells 0
   set index 0
+  set sparse {}
   foreach key [lsort -dictionary [dict keys $squares]] {
     set members [dict get $squares $key]
     if {[llength $members] < 8} {
+      lappend sparse $key
       continue
     }
     lassign [spare_center $members] x y
@@ -206,6 +209,39 @@ proc insert_spares {pitch reach {node_patterns {}} {node_groups 0}} {
       incr cells [insert_spare_group $name $x $y $spare_gates_node $master $clock]
       lappend groups [list $name $x $y]
     }
+  }
+
+  # Cover the sparse squares out of reach
+  # A sparse square whose register lies beyond the reach of every group gets
+  # a group of its own at the centre of its registers.
+  foreach key $sparse {
+    set members [dict get $squares $key]
+    set far 0
+    foreach inst $members {
+      lassign [instance_center $inst] x y
+      set near 0
+      foreach group $groups {
+        if {hypot($x - [lindex $group 1], $y - [lindex $group 2]) <= [dbu $reach]} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        set far 1
+        break
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    lassign [spare_center $members] x y
+    lassign [spare_flop_kind $members] master clock
+    set name [format spare_r%02d $index]
+    incr cells [insert_spare_group $name $x $y $spare_gates_regular $master $clock]
+    lappend groups [list $name $x $y]
+    incr index
+    incr regular
+    puts "spares: $name covers a sparse square of [llength $members] registers"
   }
   global_connect
 
