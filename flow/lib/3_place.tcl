@@ -28,6 +28,7 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+keep_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,6 +33,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {$hold_on_estimates} {
   repair_timing -hold -hold_margin $hold_margin
 }
+keep_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

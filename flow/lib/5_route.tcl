@@ -20,6 +20,7 @@ estimate_parasitics -global_routing
 report_corner_slack global_route
 global_route -start_incremental
 repair_design
+keep_port_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -28,6 +29,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {$hold_on_estimates} {
   repair_timing -hold -hold_margin $hold_margin
 }
+keep_port_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -61,6 +63,7 @@ if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
+  keep_port_buffers
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
@@ -74,6 +77,7 @@ if {$violations > 0} {
   check_fail "the router left $violations violations, listed in 5_route_drc.rpt"
 }
 check_antennas
+check_port_buffers
 
 report_design_area
 global_connect

@@ -33,6 +33,7 @@ if {$violations > 0} {
 # Extraction drops the router's patches from the database, so the layout
 # files are written first.
 check_supplies
+check_port_buffers
 save_stage 6_final
 write_verilog $build_dir/6_final.v
 puts "final: wrote 6_final.odb, .def and .v"

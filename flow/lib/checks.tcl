@@ -64,6 +64,34 @@ proc unloaded_input {name} {
 }
 
 # Macros placed, unrotated, inside the core and apart
+# Check that every port meets a buffer
+# An input port's net may feed only buffers, and an output port's net must be
+# driven by one. scan_en is held by case analysis in the functional mode
+# and feeds the scan enable tree, and the clock ports feed their trees.
+proc check_port_buffers {{held {scan_en}}} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $held} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [is_port_buffer $master] || [string match *ICG* [$master getName]]} {
+        continue
+      }
+      if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) || ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  puts "flow: [llength $bare] ports meet logic without a buffer"
+  if {[llength $bare] > 0} {
+    check_fail "ports meet logic without a buffer: [lrange $bare 0 9]"
+  }
+}
+
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

@@ -436,3 +436,91 @@ proc run_hook {name} {
   uplevel #0 [list source $hook]
   return 1
 }
+
+# Keep a buffer at every port
+# Timing repair can hang a gate on an input port's net beside the port's
+# buffer, take a port's buffer out, or drive an output port from logic. An
+# input's logic loads move behind a non-inverting buffer on its net, or
+# behind a new one at the pin, and an output gets a new buffer at the pin.
+# The caller legalizes the new buffers.
+proc is_port_buffer {master} {
+  return [regexp {^(BUFx|HB)} [$master getName]]
+}
+
+proc new_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name [$bterm getName]
+  set index 1
+  while {[$block findInst port_buffer_$index] ne "NULL"} {
+    incr index
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master port_buffer_$index]
+  set net [odb::dbNet_create $block port_buffer_net_$index]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "flow: buffer $name with port_buffer_$index"
+  return [list $inst $net]
+}
+
+proc keep_port_buffers {{held {scan_en}}} {
+  set moved 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $held} {
+      continue
+    }
+    set buffers {}
+    set others {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![$iterm isInputSignal] || [$master isBlock] || [string match *ICG* [$master getName]]} {
+        continue
+      } elseif {[is_port_buffer $master] && [$bterm getIoType] eq "INPUT"} {
+        lappend buffers $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $others] == 0} {
+        continue
+      }
+      if {[llength $buffers] > 0} {
+        set buffered [[[[lindex $buffers 0] getInst] getFirstOutput] getNet]
+      } else {
+        lassign [new_port_buffer $bterm] inst buffered
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $buffered
+      }
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $buffered
+        incr moved
+      }
+    } elseif {[$bterm getIoType] eq "OUTPUT" && $driver ne ""} {
+      if {[is_port_buffer [[$driver getInst] getMaster]] && [llength $others] == 0} {
+        continue
+      }
+      lassign [new_port_buffer $bterm] inst inner
+      $bterm disconnect
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      $bterm connect $net
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
+      incr moved
+    }
+  }
+  puts "flow: moved $moved port loads and drivers behind buffers"
+  return $moved
+}
