@@ -181,6 +181,45 @@ proc start_near_port {chain port} {
   return $chain
 }
 
+# Turn a chain of clock leaves so that its ends lie near its scan pins
+# A chain in leaf order is cut open where the first flop lies nearest the scan
+# input pin and the last nearest the scan output pin, in either direction. The
+# one hop that closes the old ends is as long as the chain's span, which the
+# shift period covers, while the ports' paths across the level are short.
+proc pin_center {port} {
+  set pins [[[ord::get_db_block] findBTerm $port] getBPins]
+  if {[llength $pins] == 0} {
+    return {}
+  }
+  set box [[lindex $pins 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ends_near_ports {chain index} {
+  set in_pin [pin_center "scan_in\[$index\]"]
+  set out_pin [pin_center "scan_out\[$index\]"]
+  if {$in_pin eq {} || $out_pin eq {}} {
+    return [start_near_port $chain "scan_in\[$index\]"]
+  }
+  lassign $in_pin in_x in_y
+  lassign $out_pin out_x out_y
+  set count [llength $chain]
+  set best {}
+  foreach order [list $chain [lreverse $chain]] {
+    set centers [lmap inst $order {instance_center $inst}]
+    for {set cut 0} {$cut < $count} {incr cut} {
+      lassign [lindex $centers $cut] first_x first_y
+      lassign [lindex $centers [expr {($cut + $count - 1) % $count}]] last_x last_y
+      set cost [expr {abs($first_x - $in_x) + abs($first_y - $in_y) + abs($last_x - $out_x) + abs($last_y - $out_y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $order $cut]
+      }
+    }
+  }
+  lassign $best cost order cut
+  return [concat [lrange $order $cut end] [lrange $order 0 [expr {$cut - 1}]]]
+}
+
 # A chain must not end on the first stage of a synchronizer
 proc fix_chain_end {chain} {
   set last [expr {[llength $chain] - 1}]
@@ -401,7 +440,7 @@ proc restitch_by_leaf {chain_plan} {
       set index [lindex $indices $chain]
       set first [expr {$chain * $total / $chain_count}]
       set last [expr {($chain + 1) * $total / $chain_count - 1}]
-      set members [fix_chain_end [start_near_port [lrange $ordered $first $last] "scan_in\[$index\]"]]
+      set members [fix_chain_end [ends_near_ports [lrange $ordered $first $last] $index]]
       connect_buffered_chain $members $index
       set changes 0
       set previous ""

@@ -18,15 +18,18 @@ set pin_channel 16.2
 set queue_zone [expr {$queue_width + 2 * $pin_channel / 2}]
 set pair_width [expr {2 * $bank_width + $pin_channel}]
 
-# Core width from the bank row, height from the utilization
+# Core width from the bank row, height as released
+# The height was sized at 54% utilization for the first releases. It is now
+# held at the released 120.15 um, a die of 122.31 um, because the top's
+# floorplan and both speed grades take the slice's outline as it stands,
+# while synthesis at another clock gives another area.
 set core_width [expr {ceil((2 * $edge + 2 * $pair_width + $queue_zone) / 0.216) * 0.216}]
-set core_height [expr {[core_area_for $utilization] / $core_width}]
+set core_height 120.15
 set least_height [expr {$bank_height + 2 * $edge + 21.6}]
 if {$core_height < $least_height} {
-  puts "floorplan: raised from $core_height um to fit the banks above the lane queues"
-  set core_height $least_height
+  error "floorplan: the banks above the lane queues need $least_height um of core height, more than $core_height"
 }
-set core_height [expr {ceil($core_height / 0.27) * 0.27}]
+puts [format "floorplan: utilization %.1f%% of the core" [expr {100.0 * [core_area_for 1.0] / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
@@ -78,7 +81,12 @@ proc lane_names {lane} {
 }
 
 set third [expr {$die_width / 3}]
-set_io_pin_constraint -region top:* -pin_names [port_names {bcast_* credit_* count_* cfg_* clk_core rst_n slice_id* scan_*}]
+set_io_pin_constraint -region top:* -pin_names [port_names {bcast_* credit_* count_* cfg_* clk_core rst_n slice_id*}]
+
+# Put the scan pins at the west end of the north edge
+# The top's scan pins lie on its west edge, so the top's wire to the two
+# eastern slices was over 550 um and missed 1.0 GHz in the functional mode.
+set_io_pin_constraint -region top:2-20 -pin_names [port_names {scan_*}]
 set_io_pin_constraint -region [format "bottom:0-%.3f" [expr {1.3 * $third}]] -pin_names [lane_names 0]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {1.3 * $third}] [expr {1.7 * $third}]] -pin_names [port_names {rdy_port*}]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {1.7 * $third}] $die_width] -pin_names [lane_names 1]
