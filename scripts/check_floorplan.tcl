@@ -86,11 +86,11 @@ proc is_filler {inst} {
 }
 
 # Check the utilization
-# The core is sized from the synthesized cells and macros at the planned
-# utilization, and placement only adds scan twins, buffers and spare cells,
-# which are counted here because they take up rows. A figure
-# under the plan means a core larger than planned, and one more than 15
-# points over it means a design that has outgrown its floorplan.
+# The core was sized from the synthesized cells and macros at the planned
+# utilization and is held at that size. Placement only adds scan twins,
+# buffers and spare cells, which are counted here because they take up rows.
+# A figure under the plan means a core larger than planned, and one more than
+# 15 points over it means a design that has outgrown its floorplan.
 set planned [dict get $target utilization]
 if {$planned ne ""} {
   if {abs($utilization - $planned) < 0.001} {

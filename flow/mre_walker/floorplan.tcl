@@ -19,15 +19,18 @@ set pair_gap 10.8
 set intake_width 10.8
 set pair_width [expr {2 * $bank_width + $pin_channel}]
 
-# Core height from the two node rows, width from the utilization
+# Core height from the two node rows, width as released
+# The width was sized at 50% utilization for the first releases. It is now
+# held at the released 250.128 um, a die of 252.288 um, because the top's
+# floorplan and both speed grades take the walker's outline as it stands,
+# while synthesis at another clock gives another area.
 set core_height [expr {ceil((2 * $node_height + $center_gap + 2 * $edge) / 0.27) * 0.27}]
-set core_width [expr {[core_area_for $utilization] / $core_height}]
+set core_width 250.128
 set macro_row_width [expr {$intake_width + 4 * $pair_width + 3 * $pair_gap + $edge}]
 if {$core_width < $macro_row_width} {
-  puts "floorplan: widened from $core_width um to fit the banks"
-  set core_width $macro_row_width
+  error "floorplan: the banks need $macro_row_width um of core width, more than $core_width"
 }
-set core_width [expr {ceil($core_width / 0.216) * 0.216}]
+puts [format "floorplan: utilization %.1f%% of the core" [expr {100.0 * [core_area_for 1.0] / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
