@@ -122,7 +122,7 @@ endef
 
 # The project's own checks, once the top's run has given the cell powers that
 # the distributed IR check reads
-signoff-own: signoff-mre_top
+signoff-own: signoff-mre_top signoff-mre_top_1ghz
 	@$(MAKE) --no-print-directory own-checks
 
 # Whole runs of the sign-off command
@@ -132,8 +132,16 @@ signoff-own: signoff-mre_top
 # 47 GB at their peak. A level passes only on SIGNOFF PASS, so OPEN is listed
 # as failed.
 signoff-levels: signoff-mre_walker signoff-mre_slice signoff-mre_top
+signoff-levels: signoff-mre_walker_1ghz signoff-mre_slice_1ghz signoff-mre_top_1ghz
 
 signoff-mre_top: signoff-mre_walker signoff-mre_slice
+signoff-mre_top_1ghz: signoff-mre_walker_1ghz signoff-mre_slice_1ghz
+
+# The 1.0 GHz configurations' figures are written to runs/signoff.csv by
+# their first whole runs, and compared by every later one once committed.
+SIGNOFF_RECORD_mre_walker_1ghz ?= $(if $(shell grep -s '^mre_walker_1ghz,' runs/signoff.csv),,--record)
+SIGNOFF_RECORD_mre_slice_1ghz ?= $(if $(shell grep -s '^mre_slice_1ghz,' runs/signoff.csv),,--record)
+SIGNOFF_RECORD_mre_top_1ghz ?= $(if $(shell grep -s '^mre_top_1ghz,' runs/signoff.csv),,--record)
 
 signoff-%:
 	@echo "signoff: $*"
@@ -146,36 +154,48 @@ signoff-%:
 	   echo "signoff-$* FAIL" > $(SIGNOFF_DIR)/signoff-$*.result; \
 	 fi
 
+# The checks that time the design run once at each grade, the others once.
+GRADES := 850mhz 1ghz
+grade_suffix = $(if $(filter 1ghz,$(1)),_1ghz)
+
 own-checks:
 	@$(call record_to,$(SIGNOFF_DIR),scan-shift,$(MAKE) --no-print-directory scan-shift)
 	@$(call record_to,$(SIGNOFF_DIR),four-state,$(MAKE) --no-print-directory four-state four-state-netlist)
-	@$(call record_to,$(SIGNOFF_DIR),flat-timing,$(MAKE) --no-print-directory -j4 flat-timing)
+	@for grade in $(GRADES); do \
+	  $(call record_to,$(SIGNOFF_DIR),flat-timing-$$grade,$(MAKE) --no-print-directory -j4 flat-timing GRADE=$$grade); \
+	  $(call record_to,$(SIGNOFF_DIR),loop-walker-$$grade,core_grade=$$grade LOOP_LAYOUT=build/mre_walker/6_final.def LOOP_SPEF=build/mre_walker/6_final.spef $(OPENROAD_SCRIPT) scripts/loop_slack.tcl); \
+	  $(call record_to,$(SIGNOFF_DIR),ir-partitions-$$grade,$(MAKE) --no-print-directory -j2 ir-partitions GRADE=$$grade); \
+	done
 	@for level in $(LEVELS); do \
 	  $(call record_to,$(SIGNOFF_DIR),floorplan-$$level,CHECK_LEVEL=$$level CHECK_LAYOUT=build/$$level/6_final.def $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl); \
 	  $(call record_to,$(SIGNOFF_DIR),figures-$$level,FIGURES_LEVEL=$$level FIGURES_LAYOUT=build/$$level/6_final.def FIGURES_SPEF=build/$$level/6_final.spef $(OPENROAD_SCRIPT) scripts/layout_figures.tcl); \
 	done
-	@$(call record_to,$(SIGNOFF_DIR),loop-walker,LOOP_LAYOUT=build/mre_walker/6_final.def LOOP_SPEF=build/mre_walker/6_final.spef $(OPENROAD_SCRIPT) scripts/loop_slack.tcl)
-	@$(call record_to,$(SIGNOFF_DIR),ir-partitions,$(MAKE) --no-print-directory -j2 ir-partitions)
 	@$(call record_to,$(SIGNOFF_DIR),hold-buffers,$(MAKE) --no-print-directory hold-buffers HOLD_POWER=build/signoff/mre_top/power/instances.tsv)
 
 # Static IR drop of the top with each partition's current spread along its
 # supply pins, one session per rail; make -j2 ir-partitions runs them side by
-# side. IR_RUN may name the top's sign-off run that gives the cell powers; by
-# default the script takes the newest run of the same DEF.
+# side. The cell powers come from the top's sign-off run of the grade, and
+# each partition's power and own drop from its run of the same grade, since
+# both grades judge the same layout. IR_RUN, IR_WALKER_RUN and IR_SLICE_RUN
+# may name other runs.
 IR_RAIL_NAMES := VDD VSS
+IR_DIR = $(BUILD)/post/ir/$(GRADE)
+IR_RUN ?= build/signoff/mre_top$(call grade_suffix,$(GRADE))
+IR_WALKER_RUN ?= build/signoff/mre_walker$(call grade_suffix,$(GRADE))
+IR_SLICE_RUN ?= build/signoff/mre_slice$(call grade_suffix,$(GRADE))
 
 .PHONY: ir-partitions
 
 ir-partitions: $(addprefix ir-partitions-,$(IR_RAIL_NAMES))
 
 ir-partitions-%:
-	@mkdir -p $(BUILD)/post/ir
-	@echo "ir-partitions: $* of build/mre_top/6_final.def"
-	@$(call flow_env,mre_top) IR_LAYOUT=$(BUILD)/mre_top/6_final.def $(if $(IR_RUN),IR_RUN=$(IR_RUN)) IR_RAILS=$* IR_OUT=$(BUILD)/post/ir \
-	 $(OPENROAD_SCRIPT) scripts/ir_partitions.tcl > $(BUILD)/post/ir/$*.log 2>&1; \
+	@mkdir -p $(IR_DIR)
+	@echo "ir-partitions: $* of build/mre_top/6_final.def at $(GRADE), with $(IR_RUN), $(IR_WALKER_RUN) and $(IR_SLICE_RUN)"
+	@$(call flow_env,mre_top) IR_LAYOUT=$(BUILD)/mre_top/6_final.def IR_RUN=$(IR_RUN) IR_WALKER_RUN=$(IR_WALKER_RUN) IR_SLICE_RUN=$(IR_SLICE_RUN) \
+	 IR_RAILS=$* IR_OUT=$(IR_DIR) $(OPENROAD_SCRIPT) scripts/ir_partitions.tcl > $(IR_DIR)/$*.log 2>&1; \
 	 status=$$?; \
-	 grep '^ir_partitions:' $(BUILD)/post/ir/$*.log; \
-	 test $$status -eq 0 && grep -q '^ir_partitions: passed' $(BUILD)/post/ir/$*.log || \
+	 grep '^ir_partitions:' $(IR_DIR)/$*.log; \
+	 test $$status -eq 0 && grep -q '^ir_partitions: passed' $(IR_DIR)/$*.log || \
 	 { echo "ir-partitions: $* FAILED"; exit 1; }
 
 # Picture of the top's clock tree, from the clock stage on

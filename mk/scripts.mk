@@ -56,19 +56,21 @@ four-state-rtl four-state-netlist: four-state-%:
 # Flat timing of the top with the partitions' netlists, one session a run
 flat_runs := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 
+FLAT_DIR = $(POST_DIR)/flat/$(GRADE)
+
 flat-timing: $(addprefix flat-timing-,$(flat_runs))
-	@grep -h "^flat_timing: \(mode\|setup\|hold\|passed\|FAIL\)" $(foreach run,$(flat_runs),$(POST_DIR)/flat/$(run).log)
+	@grep -h "^flat_timing: \(mode\|setup\|hold\|passed\|FAIL\)" $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).log)
 
 flat-timing-%:
-	@mkdir -p $(POST_DIR)/flat
-	@echo "flat-timing: $*"
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat-timing: $* at $(GRADE)"
 	@start=$$(date +%s); \
 	 FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
-	 $(FLAT_STA) scripts/flat_timing.tcl > $(POST_DIR)/flat/$*.log 2>&1; \
+	 $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	 status=$$?; \
-	 echo "flat-timing: $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	 test $$status -eq 0 && grep -q "^flat_timing: passed" $(POST_DIR)/flat/$*.log || \
-	 { grep "^flat_timing: \(setup\|hold\|FAIL\)" $(POST_DIR)/flat/$*.log; echo "flat-timing: $* FAILED"; exit 1; }
+	 echo "flat-timing: $* at $(GRADE) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 test $$status -eq 0 && grep -q "^flat_timing: passed" $(FLAT_DIR)/$*.log || \
+	 { grep "^flat_timing: \(setup\|hold\|FAIL\)" $(FLAT_DIR)/$*.log; echo "flat-timing: $* at $(GRADE) FAILED"; exit 1; }
 
 # Hold of the top's partition paths
 # hold-ends lists the ends under the hold margin that the route stage found
