@@ -10,20 +10,24 @@
 # An output given as reg:NAME/D takes over that register's D pin, and the
 # net that drove the pin before stays as reg:NAME/D on the input side.
 #
-# Base nets (from the synthesized walker):
-#   _04044_ _04045_ _04040_ _04041_ _04042_ _04047_ _04049_ _04048_
-#       read_bank[0] to [7], true
-#   _04619_  rst_n & node_valid
-#   _05506_  ~node_good, the base drop cause
-#   _04613_  register write to ERROR
-#   _04260_  request_address is ERROR
-#   _04274_  register read answered this cycle, with rst_n
+# Base nets, traced from the registers and ports of the base walker:
+#   _057963656007_ _678535594958_ _277369813732_
+#   _569941854114_ _660162428408_ _828976474025_ _639634710709_
+#       read_bank[0] to [2] and [4] to [7], true, each the inverter on the
+#       register's QN
+#   _026875410486_  rst_n & node_valid
+#   _818727696824_  ~node_good, the base drop cause
+#   _425706961672_  register write to ERROR
+#   _614382077100_  request_address is ERROR
 
 # Hairpin bit of the node, picked from the read data by the registered bank
-gate AOI22x1  Y=hairpin_read_01_n  A1=macro:u_loop.g_bank[0].u_bank.u_macro/rd_out[51]  A2=net:_04044_  B1=macro:u_loop.g_bank[1].u_bank.u_macro/rd_out[51]  B2=net:_04045_
-gate AOI22x1  Y=hairpin_read_23_n  A1=macro:u_loop.g_bank[2].u_bank.u_macro/rd_out[51]  A2=net:_04040_  B1=macro:u_loop.g_bank[3].u_bank.u_macro/rd_out[51]  B2=net:_04041_
-gate AOI22x1  Y=hairpin_read_45_n  A1=macro:u_loop.g_bank[4].u_bank.u_macro/rd_out[51]  A2=net:_04042_  B1=macro:u_loop.g_bank[5].u_bank.u_macro/rd_out[51]  B2=net:_04047_
-gate AOI22x1  Y=hairpin_read_67_n  A1=macro:u_loop.g_bank[6].u_bank.u_macro/rd_out[51]  A2=net:_04049_  B1=macro:u_loop.g_bank[7].u_bank.u_macro/rd_out[51]  B2=net:_04048_
+# Repair replaced the inverter on read_bank[3] with one of its own, whose net
+# has no lasting name, so the rule inverts the register's QN itself.
+gate INVx1    Y=read_bank_3  A=reg:u_loop.read_bank[3]/QN
+gate AOI22x1  Y=hairpin_read_01_n  A1=macro:u_loop.g_bank[0].u_bank.u_macro/rd_out[51]  A2=net:_057963656007_  B1=macro:u_loop.g_bank[1].u_bank.u_macro/rd_out[51]  B2=net:_678535594958_
+gate AOI22x1  Y=hairpin_read_23_n  A1=macro:u_loop.g_bank[2].u_bank.u_macro/rd_out[51]  A2=net:_277369813732_  B1=macro:u_loop.g_bank[3].u_bank.u_macro/rd_out[51]  B2=read_bank_3
+gate AOI22x1  Y=hairpin_read_45_n  A1=macro:u_loop.g_bank[4].u_bank.u_macro/rd_out[51]  A2=net:_569941854114_  B1=macro:u_loop.g_bank[5].u_bank.u_macro/rd_out[51]  B2=net:_660162428408_
+gate AOI22x1  Y=hairpin_read_67_n  A1=macro:u_loop.g_bank[6].u_bank.u_macro/rd_out[51]  A2=net:_828976474025_  B1=macro:u_loop.g_bank[7].u_bank.u_macro/rd_out[51]  B2=net:_639634710709_
 gate NAND2x1  Y=hairpin_read_low   A=hairpin_read_01_n  B=hairpin_read_23_n
 gate NAND2x1  Y=hairpin_read_high  A=hairpin_read_45_n  B=hairpin_read_67_n
 gate NOR2x1   Y=hairpin_read_n     A=hairpin_read_low   B=hairpin_read_high
@@ -52,7 +56,7 @@ gate NAND2x1  Y=interface_differs_high  A=interface_same_2  B=interface_same_3
 gate NOR3x1   Y=hairpin_match  A=interface_differs_low  B=interface_differs_high  C=hairpin_bit
 
 # Drop bit of the broadcast register
-gate NAND2x1  Y=hairpin_drop_n  A=net:_04619_  B=hairpin_match
+gate NAND2x1  Y=hairpin_drop_n  A=net:_026875410486_  B=hairpin_match
 gate INVx1    Y=drop_base_n     A=reg:u_loop.bcast_data[30]/D
 gate NAND2x1  Y=reg:u_loop.bcast_data[30]/D  A=drop_base_n  B=hairpin_drop_n
 
@@ -60,13 +64,19 @@ gate NAND2x1  Y=reg:u_loop.bcast_data[30]/D  A=drop_base_n  B=hairpin_drop_n
 # The true write_data[3] net also drives the banks' write data, and a long
 # branch from it broke the slew limit, so the rule inverts the flop's own QN.
 gate INVx1    Y=write_data_3     A=reg:u_regs.write_data[3]/QN
-gate NAND2x1  Y=error_clear_3_n  A=net:_04613_  B=write_data_3
+gate NAND2x1  Y=error_clear_3_n  A=net:_425706961672_  B=write_data_3
 gate NAND3x1  Y=error_keep_3_n   A=port:rst_n  B=error_bit_3  C=error_clear_3_n
-gate OAI21x1  Y=error_next_3     A1=hairpin_drop_n  A2=net:_05506_  B=error_keep_3_n
+gate OAI21x1  Y=error_next_3     A1=hairpin_drop_n  A2=net:_818727696824_  B=error_keep_3_n
 gate INVx1    Y=error_next_3_n   A=error_next_3
 flop u_regs.error_bits[3]  D=error_next_3_n  QN=error_bit_3
 
 # ERROR read value, bit 3
-gate NAND3x1  Y=error_read_3_n  A=net:_04274_  B=net:_04260_  C=error_bit_3
-gate INVx1    Y=rdata_base_3_n  A=reg:u_regs.cfg_rdata[3]/D
-gate NAND2x1  Y=reg:u_regs.cfg_rdata[3]/D  A=rdata_base_3_n  B=error_read_3_n
+# The base has no read decode with rst_n, and a branch from the one without
+# it broke the slew limit, so the rule decodes the read from the registers'
+# QN. A read never meets a clear, which needs a write, so in a read the keep
+# term is rst_n & error_bits[3] and brings rst_n along. The two gates on the
+# base D path come first, so that they take the spares nearest the register.
+gate INVx1    Y=rdata_base_3_n   A=reg:u_regs.cfg_rdata[3]/D
+gate OAI21x1  Y=reg:u_regs.cfg_rdata[3]/D  A1=error_keep_3_n  A2=error_read_n  B=rdata_base_3_n
+gate INVx1    Y=register_request  A=reg:u_regs.register_request/QN
+gate NAND3x1  Y=error_read_n      A=register_request  B=reg:u_regs.access_write/QN  C=net:_614382077100_

@@ -80,6 +80,25 @@ $(ECO_WALKER)/6_final.odb: $(ECO_WALKER)/eco.stamp
 
 $(ECO_WALKER)/6_final.def $(ECO_WALKER)/6_final.v $(ECO_WALKER)/6_final.spef $(ECO_WALKER)/6_final.sdc $(ECO_WALKER)/6_final_scan.rpt: $(ECO_WALKER)/6_final.odb ;
 
+# Trial of the ECO on the base placement
+# The gate list is mapped onto the placed base's spares as the ECO maps it and
+# timed on the placement's wire estimates, so a change can be tried before
+# the base is routed. The trial reads the base in place and writes only into
+# its own folder.
+ECO_TRIAL_DIR := $(ECO_DIR)/trial
+.PHONY: eco-trial
+
+eco-trial:
+	@test -f $(ECO_BASE)/3_place.odb -a -f $(ECO_BASE)/3_place_scan.rpt || { echo "eco-trial: no $(ECO_BASE)/3_place.odb, place the base walker first"; exit 1; }
+	@mkdir -p $(ECO_TRIAL_DIR)
+	@echo "eco-trial: $(ECO_GATES) on $(ECO_BASE)/3_place.odb"
+	@FLOW_LEVEL=mre_walker FLOW_BUILD=$(ECO_TRIAL_DIR) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_SDC="$(SDC_mre_walker)" FLOW_BLOCKS="" \
+	 ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) ECO_TRIAL=1 \
+	 $(PNR_RUN) -log $(ECO_TRIAL_DIR)/3_place_eco.log flow/lib/eco.tcl > /dev/null 2>&1; \
+	 status=$$?; \
+	 grep -h "^base:\|^eco:\|^trial:\|^flow:\|check: FAIL\|ERROR\|Error" $(ECO_TRIAL_DIR)/3_place_eco.log; \
+	 test $$status -eq 0 || { echo "eco-trial: FAILED, exit $$status"; exit 1; }
+
 # Abstract and timing views of the ECO walker, a session for each corner
 $(ECO_WALKER)/views.done: $(ECO_WALKER)/6_final.odb
 	@for corner in $(VIEW_CORNERS); do \
@@ -168,28 +187,30 @@ eco-scan-shift: $(ECO_WALKER)/6_final.odb $(ECO_LEVELS)/.done
 
 eco-loop-slack: $(ECO_WALKER)/6_final.odb
 	@mkdir -p $(ECO_DIR)
-	@echo "loop-slack: mre_walker ECO"
+	@echo "loop-slack: mre_walker ECO at $(GRADE)"
 	@LOOP_LAYOUT=$(ECO_WALKER)/6_final.def LOOP_SPEF=$(ECO_WALKER)/6_final.spef \
-	 openroad -no_init -no_splash -exit scripts/loop_slack.tcl > $(ECO_DIR)/loop_slack.log 2>&1; \
+	 openroad -no_init -no_splash -exit scripts/loop_slack.tcl > $(ECO_DIR)/loop_slack_$(GRADE).log 2>&1; \
 	 status=$$?; \
-	 grep "^loop_slack:" $(ECO_DIR)/loop_slack.log; \
-	 test $$status -eq 0 && grep -q "^loop_slack: passed" $(ECO_DIR)/loop_slack.log
+	 grep "^loop_slack:" $(ECO_DIR)/loop_slack_$(GRADE).log; \
+	 test $$status -eq 0 && grep -q "^loop_slack: passed" $(ECO_DIR)/loop_slack_$(GRADE).log
 
 eco_flat_runs := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
 
+ECO_FLAT_DIR = $(ECO_DIR)/flat/$(GRADE)
+
 eco-flat-timing: $(addprefix eco-flat-timing-,$(eco_flat_runs))
-	@grep -h "^flat_timing: \(mode\|setup\|hold\|passed\|FAIL\)" $(foreach run,$(eco_flat_runs),$(ECO_DIR)/flat/$(run).log)
+	@grep -h "^flat_timing: \(mode\|setup\|hold\|passed\|FAIL\)" $(foreach run,$(eco_flat_runs),$(ECO_FLAT_DIR)/$(run).log)
 
 eco-flat-timing-%: $(ECO_WALKER)/6_final.odb $(ECO_LEVELS)/.done
-	@mkdir -p $(ECO_DIR)/flat
-	@echo "flat-timing: $* with the ECO walker"
+	@mkdir -p $(ECO_FLAT_DIR)
+	@echo "flat-timing: $* with the ECO walker at $(GRADE)"
 	@start=$$(date +%s); \
 	 FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(ECO_LEVELS) \
-	 $(FLAT_STA) scripts/flat_timing.tcl > $(ECO_DIR)/flat/$*.log 2>&1; \
+	 $(FLAT_STA) scripts/flat_timing.tcl > $(ECO_FLAT_DIR)/$*.log 2>&1; \
 	 status=$$?; \
-	 echo "flat-timing: $* with the ECO walker took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	 test $$status -eq 0 && grep -q "^flat_timing: passed" $(ECO_DIR)/flat/$*.log || \
-	 { grep "^flat_timing: \(setup\|hold\|FAIL\)" $(ECO_DIR)/flat/$*.log; echo "flat-timing: $* with the ECO walker FAILED"; exit 1; }
+	 echo "flat-timing: $* with the ECO walker at $(GRADE) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 test $$status -eq 0 && grep -q "^flat_timing: passed" $(ECO_FLAT_DIR)/$*.log || \
+	 { grep "^flat_timing: \(setup\|hold\|FAIL\)" $(ECO_FLAT_DIR)/$*.log; echo "flat-timing: $* with the ECO walker at $(GRADE) FAILED"; exit 1; }
 
 # Hand-off of the ECO revision
 # The walker is the ECO's own and the slice the base one. The top has the base
@@ -244,19 +265,44 @@ $(ECO_TOP)/views.done: $(ECO_TOP)/views.stamp
 SIGNOFF_BUILDS += eco-mre_walker eco-mre_top $(ECO_TOP)/views.done
 SIGNOFF_CHECKS += eco-own-checks
 
-signoff-levels: signoff-mre_walker_eco signoff-mre_top_eco
+signoff-levels: signoff-mre_walker_eco signoff-mre_top_eco signoff-mre_walker_eco_1ghz signoff-mre_top_eco_1ghz
 
 signoff-mre_top_eco: signoff-mre_walker_eco signoff-mre_slice
+signoff-mre_top_eco_1ghz: signoff-mre_walker_eco_1ghz signoff-mre_slice_1ghz
 
 # The ECO revision's figures are written to runs/signoff.csv by its first
 # whole runs, and compared by every later one once committed.
 SIGNOFF_RECORD_mre_walker_eco ?= $(if $(shell grep -s '^mre_walker_eco,' runs/signoff.csv),,--record)
 SIGNOFF_RECORD_mre_top_eco ?= $(if $(shell grep -s '^mre_top_eco,' runs/signoff.csv),,--record)
+SIGNOFF_RECORD_mre_walker_eco_1ghz ?= $(if $(shell grep -s '^mre_walker_eco_1ghz,' runs/signoff.csv),,--record)
+SIGNOFF_RECORD_mre_top_eco_1ghz ?= $(if $(shell grep -s '^mre_top_eco_1ghz,' runs/signoff.csv),,--record)
 
 .PHONY: eco-own-checks
-eco-own-checks: signoff-mre_walker_eco
+eco-own-checks: signoff-mre_walker_eco signoff-mre_top_eco signoff-mre_top_eco_1ghz
 	@$(call record_to,$(SIGNOFF_DIR),eco-scan-shift,$(MAKE) --no-print-directory eco-scan-shift)
-	@$(call record_to,$(SIGNOFF_DIR),eco-loop-slack,$(MAKE) --no-print-directory eco-loop-slack)
-	@$(call record_to,$(SIGNOFF_DIR),eco-flat-timing,$(MAKE) --no-print-directory -j4 eco-flat-timing)
+	@for grade in $(GRADES); do \
+	  $(call record_to,$(SIGNOFF_DIR),eco-loop-slack-$$grade,$(MAKE) --no-print-directory eco-loop-slack GRADE=$$grade); \
+	  $(call record_to,$(SIGNOFF_DIR),eco-flat-timing-$$grade,$(MAKE) --no-print-directory -j4 eco-flat-timing GRADE=$$grade); \
+	  $(call record_to,$(SIGNOFF_DIR),eco-ir-partitions-$$grade,$(MAKE) --no-print-directory -j2 eco-ir-partitions GRADE=$$grade); \
+	done
 	@$(call record_to,$(SIGNOFF_DIR),eco-floorplan-mre_walker,$(MAKE) --no-print-directory eco-floorplan)
 	@$(call record_to,$(SIGNOFF_DIR),eco-figures-mre_walker,$(MAKE) --no-print-directory eco-figures)
+
+# IR drop of the ECO top
+# The ECO top has the base top's DEF, with the ECO walker's pins, and takes
+# the cell powers of its own sign-off run and the partitions' of its grade.
+.PHONY: eco-ir-partitions
+ECO_IR_DIR = $(ECO_DIR)/ir/$(GRADE)
+
+eco-ir-partitions: $(addprefix eco-ir-partitions-,$(IR_RAIL_NAMES))
+
+eco-ir-partitions-%:
+	@mkdir -p $(ECO_IR_DIR)
+	@echo "ir-partitions: $* of the ECO top at $(GRADE)"
+	@$(eco_top_env) IR_LAYOUT=$(BUILD)/mre_top/6_final.def IR_RUN=build/signoff/mre_top_eco$(call grade_suffix,$(GRADE)) \
+	 IR_WALKER_RUN=build/signoff/mre_walker_eco$(call grade_suffix,$(GRADE)) IR_SLICE_RUN=build/signoff/mre_slice$(call grade_suffix,$(GRADE)) \
+	 IR_RAILS=$* IR_OUT=$(ECO_IR_DIR) $(OPENROAD_SCRIPT) scripts/ir_partitions.tcl > $(ECO_IR_DIR)/$*.log 2>&1; \
+	 status=$$?; \
+	 grep '^ir_partitions:' $(ECO_IR_DIR)/$*.log; \
+	 test $$status -eq 0 && grep -q '^ir_partitions: passed' $(ECO_IR_DIR)/$*.log || \
+	 { echo "ir-partitions: $* of the ECO top FAILED"; exit 1; }

@@ -8,15 +8,22 @@ source $flow_root/flow/$level/setup.tcl
 
 # Read the base layout and its parasitics
 # The stage loader reads from the build folder, which points at the copy of
-# the base for this one read.
-set ::clock_tree_built 1
+# the base for this one read. A trial reads the base placement instead, with
+# ideal clocks and the placement's wire estimates, and writes nothing back.
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "1"}]
+set base_stage [expr {$trial ? "3_place" : "6_final"}]
+set ::clock_tree_built [expr {!$trial}]
 set eco_build $build_dir
 set base_build $::env(ECO_BASE)
 set build_dir $base_build
-load_stage 6_final $repair_corners
+load_stage $base_stage $repair_corners
 set build_dir $eco_build
-foreach corner $repair_corners {
-  read_spef -corner $corner $base_build/6_final.spef
+if {$trial} {
+  estimate_parasitics -placement
+} else {
+  foreach corner $repair_corners {
+    read_spef -corner $corner $base_build/6_final.spef
+  }
 }
 report_corner_slack base
 foreach {name arguments} $key_paths {
@@ -414,8 +421,8 @@ proc link_name {link} {
 # Each follows the chained flop that shares its clock leaf and lies nearest,
 # so the shift hop sees no skew, and takes that flop's scan enable net.
 proc chain_flops {} {
-  global base_build
-  set file [open $base_build/4_cts_scan.rpt]
+  global base_build trial
+  set file [open $base_build/[expr {$trial ? "3_place_scan.rpt" : "4_cts_scan.rpt"}]]
   set lines [lrange [split [string trim [read $file]] "\n"] 1 end]
   close $file
   set members {}
@@ -482,6 +489,67 @@ dict for {key inst} $used {
       error "eco: [$inst getName]/[[$iterm getMTerm] getName] is still on its tie cell"
     }
   }
+}
+
+# Pins that end a path through the change
+# These are the new flops' D and SI pins, their scan successors and the base
+# registers whose D pin the change takes over.
+proc eco_end_pins {} {
+  global gates used layout_registers
+  set ends {}
+  foreach gate $gates {
+    lassign $gate kind cell key pins
+    set inst [dict get $used $key]
+    if {$kind eq "flop"} {
+      lappend ends [sta::db_to_sta_pin [$inst findITerm D]] [sta::db_to_sta_pin [$inst findITerm SI]]
+      foreach end [net_ends [[$inst findITerm QN] getNet]] {
+        if {[is_scan_end $end] && ![string match *BTerm* $end]} {
+          lappend ends [sta::db_to_sta_pin $end]
+        }
+      }
+    }
+    foreach {pin reference} $pins {
+      if {[regexp {^reg:(.+)/D$} $reference -> register] && [[$inst findITerm $pin] isOutputSignal]} {
+        lappend ends [sta::db_to_sta_pin [[dict get $layout_registers $register] findITerm D]]
+      }
+    }
+  }
+  return $ends
+}
+
+# Time a trial at placement and stop
+# Hold is only reported, since clocks are ideal until the tree is built.
+if {$trial} {
+  estimate_parasitics -placement
+  set eco_ends [eco_end_pins]
+  set report $build_dir/3_place_eco.rpt
+  set period [get_property [get_clocks clk_core] period]
+  set figures {}
+  foreach corner $repair_corners {
+    foreach {kind delay} {setup max hold min} {
+      set paths [find_timing_paths -to $eco_ends -path_delay $delay -corner $corner -group_path_count 1]
+      if {[llength $paths] == 0} {
+        check_fail "no $kind path reaches the ECO's ends at the $corner corner"
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      lappend figures [format "%s %s %.1f ps" $corner $kind $slack]
+      if {$kind eq "setup" && $slack < 0} {
+        check_fail [format "setup slack at the ECO's ends is %.1f ps at the %s corner" $slack $corner]
+      }
+    }
+  }
+  close [open $report w]
+  foreach corner $repair_corners {
+    foreach delay {max min} {
+      report_checks -corner $corner -path_delay $delay -to $eco_ends -group_path_count 10 -endpoint_path_count 1 \
+        -fields {fanout capacitance slew} -digits 1 >> $report
+    }
+  }
+  puts [format "trial: %d gates and flops on the spares of %s/3_place.odb, clock %.0f ps, ECO's ends at %s ([file tail $report])" \
+    [dict size $used] $base_build $period [join $figures ", "]]
+  finish_checks trial
+  exit
 }
 
 # Route the changed nets again
@@ -566,24 +634,7 @@ puts [format "eco: %d changed nets had %.1f um of wire and have %.1f um, %.1f um
 extract_corners $build_dir/6_final.spef
 report_corner_slack final
 
-set eco_ends {}
-foreach gate $gates {
-  lassign $gate kind cell key pins
-  set inst [dict get $used $key]
-  if {$kind eq "flop"} {
-    lappend eco_ends [sta::db_to_sta_pin [$inst findITerm D]] [sta::db_to_sta_pin [$inst findITerm SI]]
-    foreach end [net_ends [[$inst findITerm QN] getNet]] {
-      if {[is_scan_end $end] && ![string match *BTerm* $end]} {
-        lappend eco_ends [sta::db_to_sta_pin $end]
-      }
-    }
-  }
-  foreach {pin reference} $pins {
-    if {[regexp {^reg:(.+)/D$} $reference -> register] && [[$inst findITerm $pin] isOutputSignal]} {
-      lappend eco_ends [sta::db_to_sta_pin [[dict get $layout_registers $register] findITerm D]]
-    }
-  }
-}
+set eco_ends [eco_end_pins]
 foreach corner $repair_corners {
   foreach {kind delay limit} [list setup max 0 hold min $hold_margin] {
     set paths [find_timing_paths -to $eco_ends -path_delay $delay -corner $corner -group_path_count 1]
