@@ -69,6 +69,7 @@ proc unloaded_input {name} {
 # driven by one. scan_en is held by case analysis in the functional mode
 # and feeds the scan enable tree, and the clock ports feed their trees.
 proc check_port_buffers {{held {scan_en}}} {
+  set held [concat $held [clock_ports]]
   set bare {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]

@@ -467,7 +467,18 @@ proc new_port_buffer {bterm} {
   return [list $inst $net]
 }
 
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return $ports
+}
+
 proc keep_port_buffers {{held {scan_en}}} {
+  set held [concat $held [clock_ports]]
   set moved 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -520,6 +531,9 @@ proc keep_port_buffers {{held {scan_en}}} {
       [$inst findITerm Y] connect $net
       incr moved
     }
+  }
+  if {$moved > 0} {
+    global_connect
   }
   puts "flow: moved $moved port loads and drivers behind buffers"
   return $moved
