@@ -71,7 +71,8 @@ RESETS_mre_top := rst_core_n rst_fabric_n
 
 # Flow scripts read by every layout stage
 FLOW_LIB := flow/lib/procs.tcl flow/lib/extract.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/pdn.tcl flow/lib/tree.tcl $(HOOK_FILES)
-level_scripts = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/grid.tcl) rtl/common/mre_pkg.sv
+level_scripts = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/grid.tcl) rtl/common/mre_pkg.sv $(KEPT_NETS_$(1))
+KEPT_NETS_mre_walker := eco/mre_walker_hairpin_gates.txt
 
 # Content stamp
 # The stamp is rewritten only when the digest of its inputs changes, so a

@@ -10,24 +10,28 @@
 # An output given as reg:NAME/D takes over that register's D pin, and the
 # net that drove the pin before stays as reg:NAME/D on the input side.
 #
-# Base nets, traced from the registers and ports of the base walker:
-#   _057963656007_ _678535594958_ _277369813732_
-#   _569941854114_ _660162428408_ _828976474025_ _639634710709_
-#       read_bank[0] to [2] and [4] to [7], true, each the inverter on the
-#       register's QN
-#   _026875410486_  rst_n & node_valid
+# Base nets, traced from the registers and ports of the base walker. The
+# walker's layout flow keeps every net named here as synthesis gave it
+# (flow/mre_walker/setup.tcl), so that repair neither renames nor inverts it:
 #   _818727696824_  ~node_good, the base drop cause
 #   _425706961672_  register write to ERROR
 #   _614382077100_  request_address is ERROR
+# The bank select and node_valid drive wide fanouts, which repair must be free
+# to buffer, so the rule takes them from their registers' QN.
 
 # Hairpin bit of the node, picked from the read data by the registered bank
-# Repair replaced the inverter on read_bank[3] with one of its own, whose net
-# has no lasting name, so the rule inverts the register's QN itself.
+gate INVx1    Y=read_bank_0  A=reg:u_loop.read_bank[0]/QN
+gate INVx1    Y=read_bank_1  A=reg:u_loop.read_bank[1]/QN
+gate INVx1    Y=read_bank_2  A=reg:u_loop.read_bank[2]/QN
 gate INVx1    Y=read_bank_3  A=reg:u_loop.read_bank[3]/QN
-gate AOI22x1  Y=hairpin_read_01_n  A1=macro:u_loop.g_bank[0].u_bank.u_macro/rd_out[51]  A2=net:_057963656007_  B1=macro:u_loop.g_bank[1].u_bank.u_macro/rd_out[51]  B2=net:_678535594958_
-gate AOI22x1  Y=hairpin_read_23_n  A1=macro:u_loop.g_bank[2].u_bank.u_macro/rd_out[51]  A2=net:_277369813732_  B1=macro:u_loop.g_bank[3].u_bank.u_macro/rd_out[51]  B2=read_bank_3
-gate AOI22x1  Y=hairpin_read_45_n  A1=macro:u_loop.g_bank[4].u_bank.u_macro/rd_out[51]  A2=net:_569941854114_  B1=macro:u_loop.g_bank[5].u_bank.u_macro/rd_out[51]  B2=net:_660162428408_
-gate AOI22x1  Y=hairpin_read_67_n  A1=macro:u_loop.g_bank[6].u_bank.u_macro/rd_out[51]  A2=net:_828976474025_  B1=macro:u_loop.g_bank[7].u_bank.u_macro/rd_out[51]  B2=net:_639634710709_
+gate INVx1    Y=read_bank_4  A=reg:u_loop.read_bank[4]/QN
+gate INVx1    Y=read_bank_5  A=reg:u_loop.read_bank[5]/QN
+gate INVx1    Y=read_bank_6  A=reg:u_loop.read_bank[6]/QN
+gate INVx1    Y=read_bank_7  A=reg:u_loop.read_bank[7]/QN
+gate AOI22x1  Y=hairpin_read_01_n  A1=macro:u_loop.g_bank[0].u_bank.u_macro/rd_out[51]  A2=read_bank_0  B1=macro:u_loop.g_bank[1].u_bank.u_macro/rd_out[51]  B2=read_bank_1
+gate AOI22x1  Y=hairpin_read_23_n  A1=macro:u_loop.g_bank[2].u_bank.u_macro/rd_out[51]  A2=read_bank_2  B1=macro:u_loop.g_bank[3].u_bank.u_macro/rd_out[51]  B2=read_bank_3
+gate AOI22x1  Y=hairpin_read_45_n  A1=macro:u_loop.g_bank[4].u_bank.u_macro/rd_out[51]  A2=read_bank_4  B1=macro:u_loop.g_bank[5].u_bank.u_macro/rd_out[51]  B2=read_bank_5
+gate AOI22x1  Y=hairpin_read_67_n  A1=macro:u_loop.g_bank[6].u_bank.u_macro/rd_out[51]  A2=read_bank_6  B1=macro:u_loop.g_bank[7].u_bank.u_macro/rd_out[51]  B2=read_bank_7
 gate NAND2x1  Y=hairpin_read_low   A=hairpin_read_01_n  B=hairpin_read_23_n
 gate NAND2x1  Y=hairpin_read_high  A=hairpin_read_45_n  B=hairpin_read_67_n
 gate NOR2x1   Y=hairpin_read_n     A=hairpin_read_low   B=hairpin_read_high
@@ -56,7 +60,8 @@ gate NAND2x1  Y=interface_differs_high  A=interface_same_2  B=interface_same_3
 gate NOR3x1   Y=hairpin_match  A=interface_differs_low  B=interface_differs_high  C=hairpin_bit
 
 # Drop bit of the broadcast register
-gate NAND2x1  Y=hairpin_drop_n  A=net:_026875410486_  B=hairpin_match
+gate INVx1    Y=node_valid_true  A=reg:u_loop.node_valid/QN
+gate NAND3x1  Y=hairpin_drop_n   A=port:rst_n  B=node_valid_true  C=hairpin_match
 gate INVx1    Y=drop_base_n     A=reg:u_loop.bcast_data[30]/D
 gate NAND2x1  Y=reg:u_loop.bcast_data[30]/D  A=drop_base_n  B=hairpin_drop_n
 

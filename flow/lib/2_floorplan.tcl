@@ -12,6 +12,9 @@ read_verilog $build_dir/1_synth.v
 link_design $top
 read_constraints $sdc_files
 check_constraints
+if {[info exists kept_net_file]} {
+  keep_listed_nets $flow_root/$kept_net_file
+}
 
 # Outline, macros and pins
 source $flow_root/flow/$level/floorplan.tcl

@@ -324,7 +324,13 @@ foreach gate $gates {
       $data connect $net
       dict set touched_nets [$net getName] 1
     } else {
-      $iterm connect [dict get $nets $reference]
+      # Connect through the base's keep, which the layout flow puts on the
+      # nets of the gate list.
+      set net [dict get $nets $reference]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm connect $net
+      $net setDoNotTouch $kept
     }
   }
 }

@@ -538,3 +538,32 @@ proc keep_port_buffers {{held {scan_en}}} {
   puts "flow: moved $moved port loads and drivers behind buffers"
   return $moved
 }
+
+# Keep the nets that a metal-only ECO joins
+# Each net:NAME of the gate list must come out of synthesis and is kept from
+# repair, so that it still carries its function and name in the layout.
+proc keep_listed_nets {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach line [split $text \n] {
+    if {[string match #* [string trim $line]]} {
+      continue
+    }
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      check_fail "net $name of [file tail $file] is not in the synthesized netlist"
+      continue
+    }
+    $net setDoNotTouch 1
+  }
+  puts "flow: kept [llength $names] nets of [file tail $file] from repair"
+}

@@ -32,6 +32,9 @@ set spare_reach 40
 set spare_node_patterns {u_loop.node_data* u_loop.node_context* u_loop.read_bank*}
 set spare_node_groups 6
 
+# Nets that the hairpin ECO joins, kept from repair
+set kept_net_file eco/mre_walker_hairpin_gates.txt
+
 # Paths reported on their own
 # The node loop runs from a node bank's read data to the next bank's address
 # and enable in one cycle.
