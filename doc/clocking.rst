@@ -243,8 +243,9 @@ hop then crossed leaves. The clock stage therefore stitches every chain again
 once the tree stands (``restitch_by_leaf`` in ``flow/lib/scan.tcl``). It
 walks the tree from the clock port, takes the leaf nets in the tree's order
 with siblings together, orders the flip-flops leaf by leaf and cuts the
-domain into the same chain lengths as before. The scan ports keep their
-buffers. A slice chain of 1,483 flops then changes leaf 170 to 220 times.
+domain into the same chain lengths as before. Each chain is then turned so
+that its ends lie nearest its scan pins, which costs one hop as long as the
+chain's span. The scan ports keep their buffers. A slice chain of 1,483 flops then changes leaf 170 to 220 times.
 
 The table gives the hold buffers of each final layout by the path they
 serve, as ``scripts/hold_buffers.py`` counts them. A scan hop is a buffer

@@ -73,14 +73,19 @@ banks stand 2.16 um below the north edge, with the west bank of each pair
 mirrored (MY) so that their pins face the shared channel. The node queue
 stands at the north edge between the pairs, under the broadcast pins. The
 south third of the core, below the banks, holds the two lane queues and the
-departure logic above the lane and ready pins.
+departure logic above the lane and ready pins. The scan pins sit at the west
+end of the north edge, nearest the top's scan pins on its west edge. At the
+east end, as they were until release 1.3, the top's wire to the two eastern
+slices ran over 550 um and its scan inputs missed 1.0 GHz in the functional
+mode by up to 67.2 ps.
 
 =========================================  ===========================
 Slice pins                                 Edge
 =========================================  ===========================
 ``bcast_*``, ``credit_*``, ``count_*``,      north
 ``cfg_*``, ``clk_core``, ``rst_n``,
-``slice_id``, ``scan_*``
+``slice_id``
+``scan_*``                                   north, from 2 to 20 um
 ``lane_valid[0]``, ``lane_data[95:0]``       south, west 43%
 ``rdy_port[15:0]``                           south, middle 13%
 ``lane_valid[1]``, ``lane_data[191:96]``     south, east 43%
@@ -364,7 +369,10 @@ chain inverts at each stage. After global placement the flops of each clock
 domain are split into vertical strips with equal counts, one strip a chain,
 and each strip is ordered as a serpentine of 10 um bands. A chain starts at
 the end nearer its ``scan_in`` pin and never ends on the first stage of a
-synchronizer. The scan enable gets a buffer tree in the repair after
+synchronizer. Once the clock tree stands, the chains are stitched again in
+clock-leaf order (`Clocking <clocking.rst>`__), and each chain is then cut
+open where its first flop lies nearest its ``scan_in`` pin and its last
+nearest its ``scan_out`` pin. The scan enable gets a buffer tree in the repair after
 placement.
 
 ==========  ======  ================================  ================

@@ -100,13 +100,15 @@ def main():
     if not needed <= set(reader.fieldnames or []):
         sys.exit(f"path_classes: {args.paths} lacks columns {sorted(needed - set(reader.fieldnames or []))}")
 
+    # A slack printed as -0.0 lies under zero by less than the last digit.
     classes = {}
     for row in rows:
+        row["under"] = row["slack_ps"].startswith("-")
         for key in ("slack_ps", "cell_ps", "wire_ps", "skew_ps", "derate_ps"):
             row[key] = float(row[key])
         classes.setdefault(classify(args.level, row, hairpin_ends), []).append(row)
 
-    under = [row for row in rows if row["slack_ps"] < 0]
+    under = [row for row in rows if row["under"]]
     worst = min((row["slack_ps"] for row in under), default=None)
     print(f"path_classes: {args.title or args.paths}: {len(under)} endpoints under zero"
           + (f", worst {worst:.1f} ps" if under else ""))
