@@ -3,6 +3,9 @@
 LEVELS := mre_walker mre_slice mre_top
 CHECK_DIR := build/checks
 SIGNOFF_JOBS ?= 4
+# Whole runs side by side in make signoff: the four tops of both grades and
+# revisions run together, about 34 GB at their peak.
+SIGNOFF_RUNS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test function-checks early-checks flow-checks
@@ -102,7 +105,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: building every level of both revisions to GDS"
 	@$(call record_to,$(SIGNOFF_DIR),gds,$(MAKE) --no-print-directory gds bump-sources $(SIGNOFF_BUILDS) handoff)
-	@$(MAKE) --no-print-directory -k -j3 signoff-levels signoff-own $(SIGNOFF_CHECKS) || true
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_RUNS) signoff-levels signoff-own $(SIGNOFF_CHECKS) || true
 	@echo "signoff:"
 	@cat $(SIGNOFF_DIR)/*.result
 	@passed=$$(cat $(SIGNOFF_DIR)/*.result | grep -c ' PASS$$'); \
@@ -126,22 +129,27 @@ signoff-own: signoff-mre_top signoff-mre_top_1ghz
 	@$(MAKE) --no-print-directory own-checks
 
 # Whole runs of the sign-off command
-# The partitions run side by side. A top waits for its partitions, because
-# its levels check needs their passing runs. The two tops (base and ECO) then
-# run side by side as well: together they held about 17 GB of the machine's
-# 47 GB at their peak. A level passes only on SIGNOFF PASS, so OPEN is listed
-# as failed.
+# The partitions run side by side. A top waits for its partitions of the
+# same grade, because its levels check needs their passing runs, named by
+# report. The four tops (both grades, base and ECO) then run side by side:
+# two held about 17 GB of the machine's 47 GB at their peak. A level passes
+# only on SIGNOFF PASS, so OPEN is listed as failed.
 signoff-levels: signoff-mre_walker signoff-mre_slice signoff-mre_top
 signoff-levels: signoff-mre_walker_1ghz signoff-mre_slice_1ghz signoff-mre_top_1ghz
 
 signoff-mre_top: signoff-mre_walker signoff-mre_slice
 signoff-mre_top_1ghz: signoff-mre_walker_1ghz signoff-mre_slice_1ghz
 
-# The 1.0 GHz configurations' figures are written to runs/signoff.csv by
-# their first whole runs, and compared by every later one once committed.
-SIGNOFF_RECORD_mre_walker_1ghz ?= $(if $(shell grep -s '^mre_walker_1ghz,' runs/signoff.csv),,--record)
-SIGNOFF_RECORD_mre_slice_1ghz ?= $(if $(shell grep -s '^mre_slice_1ghz,' runs/signoff.csv),,--record)
-SIGNOFF_RECORD_mre_top_1ghz ?= $(if $(shell grep -s '^mre_top_1ghz,' runs/signoff.csv),,--record)
+# A configuration's figures are written to runs/signoff.csv by its first
+# whole run after its rows are taken out, and compared by every later one
+# once committed.
+record_option = $(if $(shell grep -s '^$(1),' runs/signoff.csv),,--record)
+SIGNOFF_RECORD_mre_walker ?= $(call record_option,mre_walker)
+SIGNOFF_RECORD_mre_slice ?= $(call record_option,mre_slice)
+SIGNOFF_RECORD_mre_top ?= $(call record_option,mre_top)
+SIGNOFF_RECORD_mre_walker_1ghz ?= $(call record_option,mre_walker_1ghz)
+SIGNOFF_RECORD_mre_slice_1ghz ?= $(call record_option,mre_slice_1ghz)
+SIGNOFF_RECORD_mre_top_1ghz ?= $(call record_option,mre_top_1ghz)
 
 signoff-%:
 	@echo "signoff: $*"

@@ -272,10 +272,10 @@ signoff-mre_top_eco_1ghz: signoff-mre_walker_eco_1ghz signoff-mre_slice_1ghz
 
 # The ECO revision's figures are written to runs/signoff.csv by its first
 # whole runs, and compared by every later one once committed.
-SIGNOFF_RECORD_mre_walker_eco ?= $(if $(shell grep -s '^mre_walker_eco,' runs/signoff.csv),,--record)
-SIGNOFF_RECORD_mre_top_eco ?= $(if $(shell grep -s '^mre_top_eco,' runs/signoff.csv),,--record)
-SIGNOFF_RECORD_mre_walker_eco_1ghz ?= $(if $(shell grep -s '^mre_walker_eco_1ghz,' runs/signoff.csv),,--record)
-SIGNOFF_RECORD_mre_top_eco_1ghz ?= $(if $(shell grep -s '^mre_top_eco_1ghz,' runs/signoff.csv),,--record)
+SIGNOFF_RECORD_mre_walker_eco ?= $(call record_option,mre_walker_eco)
+SIGNOFF_RECORD_mre_top_eco ?= $(call record_option,mre_top_eco)
+SIGNOFF_RECORD_mre_walker_eco_1ghz ?= $(call record_option,mre_walker_eco_1ghz)
+SIGNOFF_RECORD_mre_top_eco_1ghz ?= $(call record_option,mre_top_eco_1ghz)
 
 .PHONY: eco-own-checks
 eco-own-checks: signoff-mre_walker_eco signoff-mre_top_eco signoff-mre_top_eco_1ghz
