@@ -47,7 +47,8 @@ detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bot
 # Repair on extracted wires
 # The global routes foretell hold at the ports to within about 10 ps, so the
 # ends that miss after extraction get one more round and the router mends
-# the touched nets. A level that keeps its hold repair for the extracted
+# the touched nets. A long scan hop that the routes made slower than the
+# slew limit gets the same round. A level that keeps its hold repair for the extracted
 # wires gets all of it here.
 extract_corners $build_dir/5_route.spef
 report_corner_slack detailed_route
@@ -59,8 +60,11 @@ foreach corner $repair_corners {
   report_checks -path_delay min -corner $corner -slack_max $routed_hold_margin -group_path_count 100000 \
     -endpoint_path_count 1 -format end -digits 1 > $build_dir/5_route_hold_ends_$corner.rpt
 }
-if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0} {
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "route: $limit_misses slew and capacitance misses after extraction"
+if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0 || $limit_misses > 0} {
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
   keep_port_buffers
