@@ -10,7 +10,8 @@ requirement. A second reading of the fixed architecture found R10 to R13, and th
 four-state simulation of the routed design found R14, the study of the
 top's IR drop found R15, the top's hold-buffer count found R16, and the
 plan for shipping the base stepping ahead of the hairpin rule found R17 and
-R18.
+R18. The plan for a 1.0 GHz grade of the same layouts found G1 to G4, and
+timing release 1.3's layouts at 1.0 GHz found R19 to R22.
 Later work that changes the architecture is reviewed in the same way.
 
 A finding is high when it loses, repeats or corrupts a transfer or a table in
@@ -249,3 +250,93 @@ are given in
        check (``base_layers``, ``placement``, ``clock_tree``) and goals of
        the ``mre_walker_eco`` sign-off
        (``runs/2026-12-21-spares-metal-eco.rst``)
+   * - R19
+     - Found by timing release 1.3's walker at 1.0 GHz. The release count
+       path, from a count FIFO's read pointer through the 16-entry read, the
+       four-way add and the release gating into the release pin slice,
+       missed by 105.6 ps, with 99% of its delay in cells, because the
+       netlist had been mapped for the 850 MHz period.
+     - medium
+     - The layout is synthesized and repaired at the 1.0 GHz period, since
+       one layout serves both grades. A registered count head was also
+       built and timed (+164.8 ps routed against +55.8 ps without it) and
+       left out, because synthesis at 1.0 GHz already closes the path and
+       the head costs 68 flops.
+     - the ``slack`` check of the ``mre_walker_1ghz`` sign-off and
+       ``scripts/path_classes.py`` (``runs/2026-12-21-1ghz-baseline.rst``,
+       ``runs/2026-12-21-1ghz-closure.rst``)
+   * - R20
+     - Found by timing release 1.3's slice at 1.0 GHz. The interface
+       lookup's parity check, from the registered row select through the
+       bank and word select and the 32-bit parity into
+       ``check_parity_bad``, missed by 40.7 ps.
+     - medium
+     - As R19, synthesis and repair at the 1.0 GHz period close it.
+     - the ``slack`` check of the ``mre_slice_1ghz`` sign-off
+       (``runs/2026-12-21-1ghz-baseline.rst``,
+       ``runs/2026-12-21-1ghz-closure.rst``)
+   * - R21
+     - Found by timing release 1.3's partitions at 1.0 GHz with the port
+       budgets kept as percentages. 504 walker and 42 slice port paths
+       missed by up to 24.1 ps, while flat timing left every partition leg
+       at least 88.4 ps, because a quarter of the shorter period is less
+       than the flop, buffers and clock tree inside take.
+     - medium
+     - A partition keeps the same time inside at both grades, 294 ps for a
+       port and 588 ps for the reset, and the top's wire takes the rest
+       (Timing constraints, Partition ports).
+     - the ``sdc`` and ``slack`` checks of the partitions' ``_1ghz``
+       sign-off and ``make flat-timing GRADE=1ghz``
+   * - R22
+     - Found by placing the top at 1.0 GHz on slices placed for that grade.
+       Eight functional-mode paths from the top's ``scan_in`` pins on its
+       west edge into the two eastern slices missed by up to 67.2 ps: the
+       slices' scan pins lay at the east end of their north edges and their
+       chains began up to 140 um inside.
+     - medium
+     - The slice's scan pins sit at the west end of its north edge, and
+       each chain in clock-leaf order is cut open where its ends lie nearest
+       its scan pins (Floorplan).
+     - the ``slack`` check of the ``mre_top_1ghz`` sign-off and
+       ``make scan-shift`` (``runs/2026-12-21-1ghz-closure.rst``)
+   * - G1
+     - Found in the plan for the 1.0 GHz grade. The hairpin rule's ends kept
+       39.8 ps at 850 MHz, so about -136 ps at 1.0 GHz as placed, and a
+       metal-only change can move, add or resize no cell. A restructured
+       RTL could also remove the nets that the rule joins.
+     - high
+     - The rule's ends are a path class of their own. Synthesis names nets
+       by what they compute, so the nets that the rule joins keep their
+       names, and the gate list follows the new base netlist. A trial
+       mapping of the gate list onto the placed base's spares is timed at
+       1.0 GHz (Hairpin ECO).
+     - ``make eco-trial``, the ECO stage's check of the rule's ends, and
+       the ``mre_walker_eco`` and ``mre_walker_eco_1ghz`` sign-off
+   * - G2
+     - Found in the plan for the 1.0 GHz grade. Both grades' runs of a
+       partition judge one GDS, so a top that found its partitions' runs by
+       GDS took whichever ran last, and an 850 MHz top could report
+       1.0 GHz power or turn open on a 1.0 GHz partition's miss.
+     - high
+     - Every top names each partition's run by its report, of its own
+       grade and revision (``[[macro]] report``).
+     - the ``levels`` and ``power`` checks of the four tops' sign-off
+   * - G3
+     - Found in the plan for the 1.0 GHz grade. ``scripts/ir_partitions.tcl``
+       took the partitions' power from the 850 MHz runs by default, about
+       15% low at 1.0 GHz.
+     - medium
+     - ``make ir-partitions`` and ``make eco-ir-partitions`` name the
+       top's run and the partitions' runs of the grade and revision given
+       by ``GRADE``, and ``make signoff`` runs them at both grades.
+     - ``make ir-partitions`` for each top at each grade, quoted in the
+       tops' pending rows
+   * - G4
+     - Found in the plan for the 1.0 GHz grade. The design files gave
+       ``clk_core`` 1.176 ns, so a configuration that changed only its
+       limits would measure 850 MHz activity against a 1.0 ns constraint.
+     - medium
+     - Design files of their own for the ``_1ghz`` configurations, written
+       by ``designs/generate.py`` with the others, with ``clk_core`` at
+       1.0 ns.
+     - the ``power`` check of each ``_1ghz`` configuration

@@ -45,9 +45,19 @@ make rules are in ``mk/eco.mk``.
    * - ``make eco-mre_top``
      - ``build/mre_top_eco/6_final.gds``, merged from the base top's DEF, the
        ECO walker's layout and the base slice's layout
+   * - ``make eco-trial``
+     - a trial mapping of the gate list onto the spares of the placed base
+       (``build/mre_walker/3_place.odb``), timed at the grade's clock with
+       placement estimates and ideal clocks, in ``build/eco/trial/``; it
+       fails on a gate that can't be mapped or an end that misses setup, and
+       writes nothing over the base
    * - ``make eco-checks``
      - ``eco-scan-shift``, ``eco-loop-slack``, ``eco-flat-timing``,
-       ``eco-floorplan`` and ``eco-figures``
+       ``eco-floorplan`` and ``eco-figures``, at the grade that ``GRADE``
+       names (``1ghz`` by default)
+   * - ``make eco-ir-partitions``
+     - the ECO top's IR drop with the partitions' current spread along their
+       pins, from the ECO top's and partitions' sign-off runs of the grade
    * - ``make handoff``
      - adds ``build/handoff/eco/`` with the ECO walker and the top with the
        ECO walker's layout, beside ``build/handoff/base/``
@@ -79,32 +89,45 @@ the rule.
      - Change
      - Gates
    * - ``node_data[51]``
-     - new, the node's hairpin bit: four AOI22 pick bit 51 of the eight
-       banks' read data by the registered bank select, and two NAND2 and a
-       NOR2 join them
-     - 7
+     - new, the node's hairpin bit: eight INV turn the bank select
+       registers' QN into true selects, four AOI22 pick bit 51 of the eight
+       banks' read data by them, and two NAND2 and a NOR2 join them
+     - 15
    * - ``bcast_data[30]``
      - the drop bit also takes the hairpin match: 12 XOR2 compare
        ``node_data[50:39]`` with ``node_context[51:40]``, four NOR3, two
-       NAND2 and a NOR3 give the match without the hairpin bit, and three
-       gates join it, gated by ``rst_n & node_valid``, to the base D net
-     - 22
+       NAND2 and a NOR3 give the match without the hairpin bit, a NAND3
+       gates it with ``rst_n`` and ``node_valid`` (an INV on its QN), and
+       an INV and a NAND2 join it to the base D net
+     - 23
    * - ``error_bits[3]``
      - new, ``ERROR.hairpin_drop``, set by a drop and cleared by a write of
        1, with reset
      - 5
    * - ``cfg_rdata[3]``
-     - bit 3 of the ``ERROR`` read value, joined to the base D net
-     - 3
+     - bit 3 of the ``ERROR`` read value, decoded from the request and
+       write registers and joined to the base D net
+     - 4
 
-That is 37 gates and 2 flops, against 124 cells (122 gates and 2 flops) for
+That is 47 gates and 2 flops, against 124 cells (122 gates and 2 flops) for
 the copies of the four registers' whole fan-in cones that releases 1.0 to 1.2
 placed in free sites. Where the rule adds a term to an existing register, the
 gates take the base register's D net as one input and drive its D pin, so the
-base logic stays as it is. The base nets that the gates read are the decoded
-terms that the base netlist already has: the true read-bank selects, the
-``ERROR`` write and read decodes, ``rst_n & node_valid`` and the base drop
-cause ``~node_good``. The gate list names each one.
+base logic stays as it is.
+
+The gates read registers, macro pins and ports wherever they can, because
+those keep their names and functions in every build. Three decoded terms
+come from the base netlist: the ``ERROR`` write decode, the ``ERROR`` address
+decode and the base drop cause ``~node_good``. Synthesis names a made-up net
+by what it computes, so these keep their names while the RTL elsewhere
+changes, and the walker's layout flow keeps every net that the gate list
+names from repair (``kept_net_file`` in ``flow/mre_walker/setup.tcl``), so
+that repair neither renames nor inverts them. A net of the list that
+synthesis no longer gives fails the walker's floorplan stage. The bank
+select and ``node_valid`` drive wide fanouts that repair must be free to
+buffer, so the rule takes them from their registers' QN through spare
+inverters. Before that, two rebuilds of the base for the 1.0 GHz grade had
+renamed ``rst_n & node_valid`` and replaced the inverter on one bank select.
 
 How the ECO is made
 -------------------

@@ -1,81 +1,1 @@
 name,figure,value
-mre_slice,bench_copies_per_1000_cycles,8000
-mre_slice,bench_cycles,15098
-mre_slice,bench_descriptors_per_1000_cycles,1000
-mre_slice,bench_traffic_end_ns,17629
-mre_slice,bench_traffic_start_ns,9830
-mre_slice,cell_area_um2,3329.3
-mre_slice,core_area_um2,15415.7
-mre_slice,die_area_um2,15957.1
-mre_slice,excepted_endpoints,0
-mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.007723
-mre_slice,period_ns,1.176
-mre_slice,power_mw,24.1035
-mre_slice,setup_slack_ns,0.024809
-mre_slice,synth_cells,12017
-mre_slice,timed_endpoints,25574
-mre_slice,wire_length_um,217868
-mre_top,bench_copies_per_1000_cycles,8000
-mre_top,bench_cycles,15098
-mre_top,bench_descriptors_per_1000_cycles,1000
-mre_top,bench_traffic_end_ns,17629
-mre_top,bench_traffic_start_ns,9830
-mre_top,cell_area_um2,1378.2
-mre_top,core_area_um2,148795
-mre_top,die_area_um2,148795
-mre_top,excepted_endpoints,340
-mre_top,exceptions,18
-mre_top,hold_slack_ns,0.005193
-mre_top,max_delays_ns,3.676
-mre_top,period_ns,1.176
-mre_top,power_mw,148.503
-mre_top,setup_slack_ns,0.092404
-mre_top,synth_cells,4718
-mre_top,timed_endpoints,11688
-mre_top,wire_length_um,169233
-mre_top_eco,bench_copies_per_1000_cycles,8000
-mre_top_eco,bench_cycles,15098
-mre_top_eco,bench_descriptors_per_1000_cycles,1000
-mre_top_eco,bench_traffic_end_ns,17629
-mre_top_eco,bench_traffic_start_ns,9830
-mre_top_eco,cell_area_um2,1378.2
-mre_top_eco,core_area_um2,148795
-mre_top_eco,die_area_um2,148795
-mre_top_eco,excepted_endpoints,340
-mre_top_eco,exceptions,18
-mre_top_eco,hold_slack_ns,0.005193
-mre_top_eco,max_delays_ns,3.676
-mre_top_eco,period_ns,1.176
-mre_top_eco,power_mw,148.51
-mre_top_eco,setup_slack_ns,0.092404
-mre_top_eco,synth_cells,4718
-mre_top_eco,timed_endpoints,11688
-mre_top_eco,wire_length_um,169233
-mre_walker,bench_walk_nodes_per_1000_cycles,1000
-mre_walker,cell_area_um2,1834.22
-mre_walker,core_area_um2,25393
-mre_walker,die_area_um2,26157.2
-mre_walker,excepted_endpoints,0
-mre_walker,exceptions,2
-mre_walker,hold_slack_ns,0.008942
-mre_walker,period_ns,1.176
-mre_walker,power_mw,47.5748
-mre_walker,setup_slack_ns,0.020101
-mre_walker,synth_cells,9866
-mre_walker,timed_endpoints,12710
-mre_walker,wire_length_um,168859
-mre_walker_eco,bench_walk_nodes_per_1000_cycles,1000
-mre_walker_eco,cell_area_um2,1854.4
-mre_walker_eco,core_area_um2,25393
-mre_walker_eco,die_area_um2,26157.2
-mre_walker_eco,eco_cells_added_or_moved,0
-mre_walker_eco,excepted_endpoints,0
-mre_walker_eco,exceptions,2
-mre_walker_eco,hold_slack_ns,0.010871
-mre_walker_eco,period_ns,1.176
-mre_walker_eco,power_mw,47.6292
-mre_walker_eco,setup_slack_ns,0.016777
-mre_walker_eco,synth_cells,10037
-mre_walker_eco,timed_endpoints,12718
-mre_walker_eco,wire_length_um,170639

@@ -18,6 +18,17 @@ the base walker's spare cells (`doc/eco.rst`).
 
 ![Top level after routing](runs/mre_top_final.png)
 
+## Work since release 1.3: the 1.0 GHz speed grade
+
+The engine gains a 1.0 GHz speed grade of the same layouts (Kasungu-MRE
+specification, Speed grades): every level is signed off at 850 MHz and at
+1.0 GHz, with five `_1ghz` configurations beside the 850 MHz ones. The
+commits after release 1.3 rebuild every level at the 1.0 ns period and are
+not yet a release, so the figures below are still release 1.3's. What was
+found and changed is in `runs/2026-12-21-1ghz-baseline.rst` and
+`runs/2026-12-21-1ghz-closure.rst`. `runs/signoff.csv` is emptied for the
+next release run, which records every configuration's figures.
+
 ## Release 1.3
 
 Release 1.3 is commit bc4026a. Its figures are those of one `make signoff`
