@@ -271,7 +271,10 @@ are given in
        bank and word select and the 32-bit parity into
        ``check_parity_bad``, missed by 40.7 ps.
      - medium
-     - As R19, synthesis and repair at the 1.0 GHz period close it.
+     - As R19, synthesis and repair at the 1.0 GHz period close it
+       (+111.1 ps routed). A one-hot row select decoded a cycle early was
+       built and timed (+150.9 ps on the path) and left out, because it
+       added 531 cells and the slice's routed WNS fell to 5.3 ps.
      - the ``slack`` check of the ``mre_slice_1ghz`` sign-off
        (``runs/2026-12-21-1ghz-baseline.rst``,
        ``runs/2026-12-21-1ghz-closure.rst``)

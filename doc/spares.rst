@@ -103,11 +103,16 @@ of picoseconds behind a x1 gate at the slow corner, which the paths that
 a late change reaches can take.
 
 The walker's node set is sized by the hairpin rule. Mapped onto the mix, the
-rule takes 12 XOR2, 8 NAND2, 5 NOR3, 4 AOI22, 4 INV, 2 NAND3, 1 NOR2, 1 OAI21
-and 2 flops (`Hairpin ECO <eco.rst>`__). Room for a second change of the same
-size beside it needs 24 XOR2, and at four to a group that makes six node
-groups. They hold every other type of the rule twice over but the inverters
-(6 of 8), which the regular groups around them make up, two in each. The six groups are
+rule first took 12 XOR2, 8 NAND2, 5 NOR3, 4 AOI22, 4 INV, 2 NAND3, 1 NOR2,
+1 OAI21 and 2 flops (`Hairpin ECO <eco.rst>`__). Room for a second change of
+the same size beside it needs 24 XOR2, and at four to a group that makes six
+node groups. They hold every other type of the rule twice over but the
+inverters, which the regular groups around them make up, two in each. The
+rule as written against the base of the 1.0 GHz grade takes its bank selects
+and ``node_valid`` from their registers' QN, so it uses 14 INV, 12 XOR2,
+6 NAND2, 5 NOR3, 4 AOI22, 3 NAND3, 2 OAI21, 1 NOR2 and 2 flops, and its
+inverters come mostly from the regular groups. The node groups' mix was
+left as it was, because the rule's ends keep over 50 ps at 1.0 GHz with it. The six groups are
 spread along the node registers (``u_loop.node_data``,
 ``u_loop.node_context`` and ``u_loop.read_bank``): the registers are sorted
 along the longer side of their spread and cut into six runs, and a group goes

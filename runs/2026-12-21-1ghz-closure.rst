@@ -26,13 +26,17 @@ walker's count FIFOs, and a     +164.8 ps routed; walker     written-out adder l
 written-out four-way adder      WNS 29.1 to 24.5 ps          mutant (a generate bit stuck
                                                              at 0) that the locked bench
                                                              can't reach
-parity of every word of the     parity path closed at        31 more flops, and the path
-lookup row before the select    synthesis                    already closes at 1.0 ns
+a one-hot bank and word select  parity endpoint +111.1 to    531 more cells, and the
+for the lookup row, decoded a   +150.9 ps routed; slice WNS  slice's routed WNS fell from
+cycle early, the write merge    36.9 to 5.3 ps, on port      36.9 to 5.3 ps as the port
+per bank, and the copy count    paths that moved with the    paths moved with the new
+gated after the checks          placement                    placement
 ==============================  ===========================  ============================
 
-Both passed the walker's or the slice's bench, equivalence and the sign-off
-command's RTL check in their own build folders. The layouts of release 1.4
-keep the RTL of release 1.3.
+Both passed the walker's or the slice's bench, coverage, mutants,
+equivalence and the sign-off command's RTL check in their own build folders,
+and were timed by the flow at 1.0 GHz (placement and route stages). The
+layouts of release 1.4 keep the RTL of release 1.3.
 
 Outlines
 --------
