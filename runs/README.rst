@@ -480,6 +480,33 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - 1,378, 9,984 placed (sign-off)
+   * - `release 1.3 at 1.0 GHz <2026-12-21-1ghz-baseline.rst>`__
+     - bc4026a, constraints of ce3be26
+     - mre_walker
+     - sign-off timing only, 1.0 ns
+     - -105.6 / 15 ends (sign-off)
+     - +10.9 (sign-off)
+     - not rerouted
+     - not run
+     - release 1.3's layout
+   * - release 1.3 at 1.0 GHz
+     - same
+     - mre_slice
+     - sign-off timing only, 1.0 ns
+     - -40.7 / 1 end (sign-off)
+     - +7.7 (sign-off)
+     - not rerouted
+     - not run
+     - release 1.3's layout
+   * - release 1.3 at 1.0 GHz
+     - same
+     - mre_top
+     - sign-off timing only, 1.0 ns, 850 MHz percentages
+     - +4.4 own paths, partitions' min period 1.106 and 1.041 ns (sign-off)
+     - +5.2 (sign-off)
+     - not rerouted
+     - not run
+     - release 1.3's layout
 
 Records
 -------
@@ -500,3 +527,5 @@ Records
 - `Top hold on the descriptor input: flow against sign-off <2026-12-21-top-hold-port-path.rst>`__
 - `Spare cells and the metal-only hairpin ECO <2026-12-21-spares-metal-eco.rst>`__
 - `Release 1.3 <2026-12-21-release-1.3.rst>`__
+- `Release 1.3 at 1.0 GHz <2026-12-21-1ghz-baseline.rst>`__
+- `Closing the layouts at 1.0 GHz <2026-12-21-1ghz-closure.rst>`__
