@@ -163,76 +163,82 @@ The script uses OpenROAD commands and database calls only.
 Results
 -------
 
-These figures are from the ECO on the base walker of release 1.3, with the
-sign-off command's figures from its ``mre_walker`` and ``mre_walker_eco``
-runs on the same layouts.
+These figures are from the ECO on the base walker of release 1.4, built at
+1.0 GHz, with the sign-off command's figures from its ``mre_walker``,
+``mre_walker_1ghz``, ``mre_walker_eco`` and ``mre_walker_eco_1ghz`` runs on
+the same layouts.
 
 ===================================  =====  ================================
 Spare cell                           Used   Left in the six node groups
 ===================================  =====  ================================
+INVx1                                14     3 of 6
 XOR2x2                               12     14 of 24
-NAND2x1                              8      14 of 18
-NOR3x1                               5      8 of 12
-AOI22x1                              4      10 of 12
-INVx1                                4      6 of 6
-NAND3x1                              2      6 of 6
-NOR2x1                               1      5 of 6
-OAI21x1                              1      6 of 6
+NAND2x1                              6      15 of 18
+NOR3x1                               5      9 of 12
+AOI22x1                              4      9 of 12
+NAND3x1                              3      6 of 6
+OAI21x1                              2      6 of 6
+NOR2x1                               1      6 of 6
 SDFHx1                               2      5 of 6
-all                                  39     74 of 96
+all                                  49     73 of 96
 ===================================  =====  ================================
 
 Each gate took the nearest free spare of its cell, and the counts leave the
 tie cells out. The compare and the hairpin bit's mux sit in the node groups
-and the regular groups beside the node registers, and the ``ERROR`` logic in the regular groups beside
-``u_regs``. The node groups keep three quarters of their cells, with enough
-of every type for a second change of the same size on the node-read path.
+and the regular groups beside the node registers, and the ``ERROR`` logic
+in the regular groups beside ``u_regs``. Most of the 14 inverters came from
+the regular groups. The node groups keep three quarters of their cells, with
+enough of every type but the inverters for a second change of the same size
+on the node-read path.
 
 =====================================  ==========
 ECO figure                             Value
 =====================================  ==========
 cells added, moved, removed, resized   0, 0, 0, 0
-spares used (37 gates, 2 flops)        39
-nets changed (flow count)              100
-nets rerouted (sign-off figure)        101
-wire on the changed nets before        1,277.7 um
-wire on the changed nets after         3,077.3 um
+spares used (47 gates, 2 flops)        49
+nets changed (flow count)              114
+nets rerouted (sign-off figure)        203
+wire on the changed nets before        1,346.6 um
+wire on the changed nets after         4,084.3 um
 router violations                      0
 antennas                               not judged (no rules)
 =====================================  ==========
 
 ``build/mre_walker_eco/6_final_eco_wires.rpt`` lists each changed net with
-its wire before and after, and ``runs/reports/release-1.3-eco-wires.txt``
-holds that list from the release run. The longest new nets are the ``ERROR`` bit's
-output to the read value (95 um, from the regular group beside the error
-logic to the one beside ``cfg_rdata``), the read decode ``_04274_`` (91 um
-added) and the banks' ``rd_out[51]`` pins (up to 77 um added), which the
-base left unconnected.
+its wire before and after. The longest new nets are the ``ERROR`` bit's keep
+term (95.2 um, from the regular group beside the error logic to the one
+beside ``cfg_rdata``), two bank read-data nets that gained 86.3 um each and
+the hairpin match (72.1 um).
 
 The new flops join the chain of the nearest chained flop on their own clock
 leaf: ``node_data[51]`` (``spare_n02_flop``) follows a flop of chain 3 on
-``clknet_leaf_113_clk_core`` and ``error_bits[3]`` (``spare_r01_flop``) one
-of chain 0 on ``clknet_leaf_55_clk_core``, each 0.7 um away. Chain 0 grows
-from 631 to 632 flops and chain 3 from 632 to 633, and the ECO scan shift run
-passes on all four chains.
+``clknet_leaf_194_clk_core``, 0.6 um away, and ``error_bits[3]``
+(``spare_r01_flop``) one of chain 0 on ``clknet_leaf_10_clk_core``, 1.2 um
+away. Chain 0 grows from 631 to 632 flops and chain 3 from 632 to 633.
 
 ==========================  ============  ============
 Slack (ps), sign-off        Base          ECO
 ==========================  ============  ============
-setup, func, SS             16.8          16.8
-setup, func, TT             84.7          84.7
-setup, func, FF             118.3         118.3
-hold, SS                    31.3          31.6
-hold, TT                    18.2          18.2
-hold, FF                    10.9          10.9
+setup, func, SS             23.7          23.7
+setup, func, TT             91.6          91.1
+setup, func, FF             121.6         121.7
+hold, SS                    23.3          23.4
+hold, TT                    14.0          13.4
+hold, FF                    7.8           8.0
 ==========================  ============  ============
 
-At the ECO's own ends the flow's extraction gives setup slack of 39.8 ps at
-the slow corner and 256.5 ps at the fast one, and hold slack of 41.6 ps and
-15.9 ps, so no end needed repair, which a metal-only change could only make
-with spare buffers. The node loop (``scripts/loop_slack.tcl``) keeps
-411.0 ps in the base layout and 410.3 ps after the ECO, against 30 ps.
-The ECO stage took 8 s on a quiet machine and 18 s in the release run.
+The figures are the same at both grades, because the worst setup path of
+each corner is a port path, whose time inside the partition is the same at
+850 MHz and at 1.0 GHz (Timing constraints, Partition ports).
+
+At the ECO's own ends the flow's extraction at 1.0 GHz gives setup slack of
+54.2 ps at the slow corner and 273.7 ps at the fast one, and hold slack of
+42.1 ps and 16.1 ps, so no end needed repair, which a metal-only change
+could only make with spare buffers. The trial mapping on the placed base
+(``make eco-trial``) read 10.7 ps of setup at the slow corner with ideal
+clocks. The node loop (``scripts/loop_slack.tcl``) keeps 232.8 ps in the
+base layout and 230.7 ps after the ECO at 1.0 GHz, against 30 ps. The ECO
+stage took 19 s.
 
 Checks of the revision
 ----------------------
