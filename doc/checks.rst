@@ -33,7 +33,9 @@ a miss, on a missing input and on a run that ends without a verdict.
      - over 500 hold buffers on the top's partition paths, or over 4% of
        its cell area in hold buffers
 
-``make post-checks`` runs the first, second and fourth. The targets do not
+``make post-checks`` runs the first, second and fourth. The flat timing run
+times the grade that ``GRADE`` names, ``1ghz`` by default, and writes under
+``build/post/flat/GRADE/``, and ``make signoff`` runs it at both grades. The targets do not
 rebuild the layout, so you run the flow first. The simulator is called through
 ``SIM_BENCH`` and the timing engine through ``FLAT_STA``, both set in
 ``mk/scripts.mk``, and ``tools/README.rst`` names the tools behind them.
@@ -310,8 +312,13 @@ among them. No current passes between two pins inside a partition, so the
 model errs on the high side.
 
 ``make -j2 ir-partitions`` runs one session for each rail and writes the logs
-and voltage files under ``build/post/ir/``. ``IR_RUN`` names another sign-off
-run of the top. ``IR_TAP_PITCH`` sets the spacing of the points along a pin;
+and voltage files under ``build/post/ir/GRADE/``. It takes the cell powers of
+the top's sign-off run of the grade that ``GRADE`` names (``mre_top`` or
+``mre_top_1ghz``) and each partition's power and own drop from its run of the
+same grade, since both grades judge the same layout and the 850 MHz runs would
+read about 15% low at 1.0 GHz. ``IR_RUN``, ``IR_WALKER_RUN`` and
+``IR_SLICE_RUN`` name other runs. ``make -j2 eco-ir-partitions`` does the same
+for the ECO top with the ECO runs. ``IR_TAP_PITCH`` sets the spacing of the points along a pin;
 one longer than the pins leaves one point at each pin's centre, which is the
 sign-off command's model. ``IR_UNMATCHED`` sets the share of the top's cells,
 2% by default, that may lack a power, so that a placed layout can be judged
