@@ -507,6 +507,100 @@ them is an estimate.
      - not rerouted
      - not run
      - release 1.3's layout
+   * - `release 1.4 <2026-12-22-release-1.4.rst>`__
+     - aea704d
+     - mre_walker
+     - whole sign-off at 850 MHz, PASS, 282 spare cells
+     - +23.7 / 0 (sign-off)
+     - +7.8 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,863, 12,417 placed, 282 spares (sign-off)
+   * - release 1.4
+     - aea704d
+     - mre_walker_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +23.7 / 0 (sign-off)
+     - +7.8 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.4
+     - aea704d
+     - mre_slice
+     - whole sign-off at 850 MHz, PASS, 288 spare cells
+     - +41.1 / 0 (sign-off)
+     - +10.0 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 3,290, 15,728 placed, 288 spares (sign-off)
+   * - release 1.4
+     - aea704d
+     - mre_slice_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +41.1 / 0 (sign-off)
+     - +10.0 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.4
+     - aea704d
+     - mre_top
+     - whole sign-off at 850 MHz, OPEN on IR only (2.28% VDD, 3.18% VSS
+       in the command; 0.54%, 0.82% in ``make ir-partitions``); 528 hold
+       buffers, 319 on partition paths
+     - +89.0 / 0 (sign-off)
+     - +5.1 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,397, 10,215 placed, 271 spares (sign-off)
+   * - release 1.4
+     - aea704d
+     - mre_top_1ghz
+     - whole sign-off at 1.0 GHz, OPEN on IR only (2.67%, 3.72% in the
+       command; 0.63%, 0.96% in ``make ir-partitions``)
+     - +1.0 / 0 (sign-off)
+     - +5.1 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.4
+     - aea704d
+     - mre_walker_eco
+     - whole sign-off at 850 MHz, PASS, metal only (``base_layers``
+       frozen, 0 cells added, moved, removed or resized)
+     - +23.7 / 0 (sign-off)
+     - +8.0 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,863, 12,417 placed, 49 spares used (sign-off)
+   * - release 1.4
+     - aea704d
+     - mre_walker_eco_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +23.7 / 0 (sign-off)
+     - +8.0 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.4
+     - aea704d
+     - mre_top_eco
+     - whole sign-off at 850 MHz, OPEN on IR only (2.28%, 3.18%)
+     - +89.0 / 0 (sign-off)
+     - +5.1 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,397, 10,215 placed (sign-off)
+   * - release 1.4
+     - aea704d
+     - mre_top_eco_1ghz
+     - whole sign-off at 1.0 GHz, OPEN on IR only (2.67%, 3.72%)
+     - +1.0 / 0 (sign-off)
+     - +5.1 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
 
 Records
 -------
@@ -529,3 +623,4 @@ Records
 - `Release 1.3 <2026-12-21-release-1.3.rst>`__
 - `Release 1.3 at 1.0 GHz <2026-12-21-1ghz-baseline.rst>`__
 - `Closing the layouts at 1.0 GHz <2026-12-21-1ghz-closure.rst>`__
+- `Release 1.4 <2026-12-22-release-1.4.rst>`__
