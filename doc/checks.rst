@@ -121,22 +121,35 @@ budgets can differ by a few ps from the top's own runs.
 Latest results
 --------------
 
-The release 1.3 run (``make signoff`` on a fresh checkout of commit bc4026a,
-``runs/2026-12-21-release-1.3.rst``) ran every check on the final layouts of
-both revisions. Scan shift passed on every chain, the four-state runs on RTL
-and netlist found no unknown control output, the floorplan checks and layout
-figures passed on every level and on the ECO walker, flat timing passed in
-both revisions, and the top's hold buffers stayed within their budgets. The
+The release 1.4 run (``make signoff`` on a fresh checkout of commit aea704d,
+``runs/2026-12-22-release-1.4.rst``) ran every check on the final layouts of
+both revisions, and the checks that time the design at both grades. Scan
+shift passed on every chain, the four-state runs on RTL and netlist found no
+unknown control output, the floorplan checks and layout figures passed on
+every level and on the ECO walker, flat timing passed in both revisions at
+both grades, and the top's hold buffers stayed within their budgets. The
 ECO revision's runs read the ECO walker with the base slice and top.
 
-=====  ======  ===============  ===============
-Mode   Corner  Base setup/hold  ECO setup/hold
-=====  ======  ===============  ===============
-func   slow    70.4 / 23.3 ps   70.1 / 23.3 ps
-func   fast    216.4 / 5.0 ps   216.9 / 5.0 ps
-shift  slow    880.9 / 23.3 ps  880.9 / 23.3 ps
-shift  fast    1025.5 / 5.4 ps  1025.5 / 5.4 ps
-=====  ======  ===============  ===============
+=====  ======  ===============  ===============  ===============  ===============
+Mode   Corner  Base, 850 MHz    ECO, 850 MHz     Base, 1.0 GHz    ECO, 1.0 GHz
+=====  ======  ===============  ===============  ===============  ===============
+func   slow    91.5 / 23.9 ps   94.3 / 24.9 ps   3.5 / 23.9 ps    6.3 / 24.9 ps
+func   fast    238.9 / 1.9 ps   238.9 / 1.9 ps   177.2 / 1.9 ps   177.3 / 2.1 ps
+shift  slow    913.9 / 24.9 ps  913.9 / 24.9 ps  737.9 / 24.9 ps  737.9 / 24.9 ps
+shift  fast    1036.3 / 1.5 ps  1036.3 / 1.7 ps  860.3 / 1.5 ps   860.3 / 1.5 ps
+=====  ======  ===============  ===============  ===============  ===============
+
+Each entry is setup / hold. The worst setup path at the slow corner at
+1.0 GHz runs from the top's ``scan_in[16]`` into the first flop of a chain of
+slice 3, in the functional mode; the worst hold path at the fast corner is
+the top's input path from ``port_ready[41]`` to ``ready_capture[41]``. The
+node loop (``scripts/loop_slack.tcl``) keeps 464.3 ps at 850 MHz and
+288.3 ps at 1.0 GHz in the base walker, and 463.4 ps and 287.4 ps in the ECO
+walker. Release 1.3 (commit bc4026a) read func slow 70.4 / 23.3 ps, func
+fast 216.4 / 5.0 ps, shift slow 880.9 / 23.3 ps and shift fast 1025.5 /
+5.4 ps in the base revision at 850 MHz; timed at 1.0 GHz on the same build
+it read func slow -105.6 / 23.3 ps, func fast 150.1 / 5.0 ps, shift slow
+704.9 / 23.3 ps and shift fast 849.5 / 5.4 ps.
 
 Release 1.2 (commit 8a7596f) read func slow 77.9 / 26.5 ps, func fast
 216.0 / 5.1 ps and shift fast 1053.0 / 4.3 ps in the base revision. In
@@ -324,23 +337,34 @@ sign-off command's model. ``IR_UNMATCHED`` sets the share of the top's cells,
 2% by default, that may lack a power, so that a placed layout can be judged
 with a routed run's powers.
 
-The latest run, in the release 1.3 run, read the routed top of release 1.3
-(DEF MD5 ``f779f590``), with the cell powers of its sign-off run (4.47 mW in
-the top's cells), the walker at 47.62 mW and each slice at 24.10 mW. The
+The latest runs, in the release 1.4 run, read the routed top of release 1.4
+(DEF MD5 ``6ea35e17``) at each grade, with the cell powers of the top's
+sign-off run of that grade (4.47 mW in the top's cells at 850 MHz, 5.23 mW
+at 1.0 GHz), the walker at 47.67 mW and 55.82 mW and each slice at
+24.09 mW and 28.04 mW, from the partitions' runs of the same grade. The
 walker's current was spread over 874 points on each rail and each slice's
 over 544.
 
-====  ==========  =====  ===================================  =====================
-Rail  Worst drop  Share  Worst place (um)                     Partition pins, worst
-====  ==========  =====  ===================================  =====================
-VDD   3.60 mV     0.51%  walker pin, (511.81, 184.50)         walker 3.60 mV
-VSS   5.22 mV     0.75%  ``u_desc_slice.out_data[61]``,       walker 4.58 mV
-                         (423.44, 251.64)
-====  ==========  =====  ===================================  =====================
+=======  ====  ==========  =====  ==============================  =====================
+Grade    Rail  Worst drop  Share  Worst place (um)                Partition pins, worst
+=======  ====  ==========  =====  ==============================  =====================
+850 MHz  VDD   3.78 mV     0.54%  ``clkbuf_11_1_0_clk_core``,     walker 3.62 mV
+                                  (142.94, 49.95)
+850 MHz  VSS   5.71 mV     0.82%  ``clkbuf_13_5_0_clk_core``,     walker 4.59 mV
+                                  (428.33, 251.10)
+1.0 GHz  VDD   4.43 mV     0.63%  ``clkbuf_11_1_0_clk_core``      walker 4.24 mV
+1.0 GHz  VSS   6.70 mV     0.96%  ``clkbuf_13_5_0_clk_core``      walker 5.38 mV
+=======  ====  ==========  =====  ==============================  =====================
 
-Both rails pass. With the slice's own drop (0.70% on VDD, 0.61% on VSS, the
-worst partition on both rails), the two levels reach 1.22% and 1.36%
-against 3%. Release 1.2's top read 0.55% and 0.77% (1.25% and 1.38%
+All rails pass at both grades. With the slice's own drop, the worst
+partition on both rails (0.70% and 0.61% at 850 MHz, 0.82% and 0.72% at
+1.0 GHz), the two levels reach 1.24% and 1.43% at 850 MHz and 1.46% and
+1.67% at 1.0 GHz, against 3%. Each session took about 3 minutes. The ECO
+top reads the same to within 0.01%. Release 1.3's top read 0.51% and 0.75%
+at 850 MHz, worst at a walker pin and at ``u_desc_slice.out_data[61]``.
+
+Release 1.3's top with the slice's own drop reached 1.22% and 1.36%.
+Release 1.2's top read 0.55% and 0.77% (1.25% and 1.38%
 together). Each session took about 3 minutes. Release 1.1's top, with
 2,313 more hold buffers than release 1.2's, read the same as release 1.2's
 to within 0.01 mV. On release 1.1's layout with
@@ -374,8 +398,10 @@ without the top module, a cell without a LEF size, or a hold buffer without
 a power in the given file. ``make signoff`` runs it with the top's sign-off
 run (``hold-buffers`` in ``build/signoff-all``).
 
-On release 1.3's layout it counts 417 hold buffers, 2.53% of 1,344.6 um2,
-168 of them on partition paths; release 1.2's counted 308, 1.84% of
+On release 1.4's layout it counts 528 hold buffers, 2.96% of 1,363.0 um2,
+319 of them on partition paths (156 on ``u_slice1/lane_data`` and 125 on
+``u_slice2/lane_data``); release 1.3's counted 417, 2.53% of 1,344.6 um2,
+168 on partition paths; release 1.2's counted 308, 1.84% of
 1,333.6 um2, 104 on partition paths (``runs/2026-12-21-top-hold-recovery.rst``).
 With ``HOLD_PARTITION_BUDGET=100 HOLD_SHARE_BUDGET=1.0`` the same layout was
 reported over both budgets and the target failed.

@@ -227,7 +227,7 @@ hold, TT                    14.0          13.4
 hold, FF                    7.8           8.0
 ==========================  ============  ============
 
-The figures are the same at both grades, because the worst setup path of
+The figures, from the release 1.4 run, are the same at both grades, because the worst setup path of
 each corner is a port path, whose time inside the partition is the same at
 850 MHz and at 1.0 GHz (Timing constraints, Partition ports).
 
@@ -236,8 +236,10 @@ At the ECO's own ends the flow's extraction at 1.0 GHz gives setup slack of
 42.1 ps and 16.1 ps, so no end needed repair, which a metal-only change
 could only make with spare buffers. The trial mapping on the placed base
 (``make eco-trial``) read 10.7 ps of setup at the slow corner with ideal
-clocks. The node loop (``scripts/loop_slack.tcl``) keeps 232.8 ps in the
-base layout and 230.7 ps after the ECO at 1.0 GHz, against 30 ps. The ECO
+clocks. In the release 1.4 run the node loop (``scripts/loop_slack.tcl`` on
+the routed layouts and their parasitics) keeps 288.3 ps in the base walker
+and 287.4 ps after the ECO at 1.0 GHz, and 464.3 ps and 463.4 ps at
+850 MHz, against 30 ps (``runs/2026-12-22-release-1.4.rst``). The ECO
 stage took 19 s.
 
 Checks of the revision

@@ -47,6 +47,15 @@ File in each folder                 Contents
 ``LEVEL_shift.sdc``                 them on the routed level
 ==================================  ==========================================================
 
+The layouts are the same at both speed grades (Kasungu-MRE specification,
+Speed grades), so the GDS, LEF, Liberty, netlist and SPEF serve both. The
+two SDC files are written at the grade that the build was made for, the
+1.0 GHz grade by default (``clk_core`` at 1,000 ps). For the 850 MHz grade,
+read the same constraint text, ``constraints/LEVEL_MODE.sdc``, with the
+variable ``core_grade`` unset or set to ``850mhz`` (in Tcl or in the
+environment), as the sign-off configurations without ``_1ghz`` do; only the core period and the budgets
+that follow from it differ (`Timing constraints <constraints.rst>`__).
+
 For the chip you need only ``mre_top``. The partitions' folders serve a flat
 timing run, which reads each level's netlist and parasitics. The SRAM
 macros' typical-only views make every timing and power figure that rests on
@@ -58,8 +67,8 @@ Clocks
 ==============  =========  ==============================================  ===================================
 Clock           Frequency  Source                                          Pins on it
 ==============  =========  ==============================================  ===================================
-``clk_core``    850 MHz    the packet pipe's core clock, which also        ``desc_*``, ``rel_*``, ``lane_*``,
-                           clocks the descriptor source, the buffer        ``port_ready``
+``clk_core``    850 MHz,   the packet pipe's core clock, which also        ``desc_*``, ``rel_*``, ``lane_*``,
+                1.0 GHz    clocks the descriptor source, the buffer        ``port_ready``
                            manager and the queue manager's admission
                            arbiter
 ``clk_fabric``  400 MHz    the AHB-Lite bus clock (HCLK) of the            ``ahb_*``

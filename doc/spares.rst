@@ -131,21 +131,25 @@ The settings are in each level's ``flow/LEVEL/setup.tcl``.
 Results
 -------
 
-These figures are from the base layouts of release 1.3, as the placement
-stage and ``scripts/layout_figures.tcl`` report them. The standard-cell area
-is that of the functional cells, without fill, taps or spares, and the
-leakage is at the slow corner.
+These figures are from the base layouts of release 1.4, as the placement
+stage and ``scripts/layout_figures.tcl`` report them in the release run
+(``runs/2026-12-22-release-1.4.rst``). The share is the spares' area over
+the sign-off command's standard-cell area without them, and the leakage is
+at the slow corner. Release 1.3's walker had 9 regular groups, 264 spares,
+33.9 um2 (1.86%) and every register within 32.6 um; its slice and top had
+the same groups as release 1.4's, with every register within 23.2 um and
+52.5 um.
 
 =============================  =============  =============  =============
 Figure                         Walker         Slice          Top
 =============================  =============  =============  =============
-regular groups                 9              16             15
+regular groups                 10             16             15
 node groups                    6              none           none
-spare cells                    264            288            271
-spare area                     33.9 um2       35.5 um2       33.6 um2
-share of standard-cell area    1.86%          1.08%          2.50%
-spare leakage                  2.3 uW         2.4 uW         2.3 uW
-farthest register              32.6 um        23.2 um        52.5 um
+spare cells                    282            288            271
+spare area                     36.2 um2       35.5 um2       33.6 um2
+share of standard-cell area    1.98%          1.09%          2.47%
+spare leakage                  2.5 uW         2.4 uW         2.3 uW
+farthest register              28.5 um        23.9 um        57.8 um
 =============================  =============  =============  =============
 
 The top's groups carry one more flop, on ``clk_fabric``. ``make spares-picture`` draws each level's

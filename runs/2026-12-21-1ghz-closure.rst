@@ -77,8 +77,13 @@ east end of their north edges, over 550 um away for the farthest slice, with
 their chains' first flops up to 140 um inside. The slice's scan pins now sit
 from 2 to 20 um along its north edge, and each chain in clock-leaf order is
 cut open where its first flop lies nearest its scan input and its last
-nearest its scan output. The top then closed at +31.0 ps (flow), and the
-``mre_top_1ghz`` sign-off's slack check passed on that build.
+nearest its scan output. The ``mre_top_1ghz`` sign-off's slack check then
+passed. In the release 1.4 run the worst of these paths, ``scan_in[16]`` to
+slice 3's ``scan_in[0]``, keeps +1.0 ps in that sign-off and +3.5 ps in flat
+timing (`Release 1.4 <2026-12-22-release-1.4.rst>`__). The flow's own final
+report of the same layout reads the top at -3.9 ps, on the output path from
+``u_slice3/scan_out[3]`` to ``scan_out[19]``, which the sign-off command
+reads at +39.0 ps; the difference was not traced.
 
 The one hop that closes a turned chain spans the chain. In the slice two
 such hops reached 400 ps and 351 ps of slew against 320 after routing, which

@@ -8,119 +8,151 @@ eight copy lanes with 64 per-port ready bits. The buffer manager gets one
 36-bit release with the copy count of each packet. Software fills the group
 head, node and interface tables over a 32-bit AHB-Lite slave.
 
-The engine is built in three levels for ASAP7 at 850 MHz: the walker
-partition (`mre_walker`, 12 SRAM macros), the port slice partition
-(`mre_slice`, 5 macros, placed four times) and the top (`mre_top`), 32
-macros in all. Every level's base layout carries spare cells
-(`doc/spares.rst`). It is delivered in two revisions: the base revision, and
-the ECO revision, whose walker adds the hairpin rule by a metal-only ECO on
-the base walker's spare cells (`doc/eco.rst`).
+The engine is built in three levels for ASAP7, signed off at 850 MHz and in
+a 1.0 GHz speed grade of the same layouts: the walker partition
+(`mre_walker`, 12 SRAM macros), the port slice partition (`mre_slice`, 5
+macros, placed four times) and the top (`mre_top`), 32 macros in all. Every
+level's base layout carries spare cells (`doc/spares.rst`). It is delivered
+in two revisions: the base revision, and the ECO revision, whose walker adds
+the hairpin rule by a metal-only ECO on the base walker's spare cells
+(`doc/eco.rst`).
 
 ![Top level after routing](runs/mre_top_final.png)
 
-## Work since release 1.3: the 1.0 GHz speed grade
+## Release 1.4
 
-The engine gains a 1.0 GHz speed grade of the same layouts (Kasungu-MRE
-specification, Speed grades): every level is signed off at 850 MHz and at
-1.0 GHz, with five `_1ghz` configurations beside the 850 MHz ones. The
-commits after release 1.3 rebuild every level at the 1.0 ns period and are
-not yet a release, so the figures below are still release 1.3's. What was
-found and changed is in `runs/2026-12-21-1ghz-baseline.rst` and
-`runs/2026-12-21-1ghz-closure.rst`. `runs/signoff.csv` is emptied for the
-next release run, which records every configuration's figures.
-
-## Release 1.3
-
-Release 1.3 is commit bc4026a. Its figures are those of one `make signoff`
+Release 1.4 is commit aea704d. Its figures are those of one `make signoff`
 run from a fresh checkout of that commit with an empty build folder
-(`runs/2026-12-21-release-1.3.rst`, 141 minutes), which built both
-revisions to GDS and hand-off views and ran the sign-off command and the
-project's 18 own checks, all passing, on every level. Later commits add only
-records and documents, and the picture above is the release's top
-(`make run-picture`).
+(`runs/2026-12-22-release-1.4.rst`, 91 minutes), which built both revisions
+to GDS and hand-off views, ran the sign-off command on all ten
+configurations, five at each grade, and ran the project's 24 own checks,
+all passing, at both grades. Later commits add only records and documents,
+and the picture above is the release's top (`make run-picture`). A grade is
+a bin of the same silicon (Kasungu-MRE specification, Speed grades): every
+level has one layout, judged at both periods.
+
+850 MHz (`clk_core` 1.176 ns):
 
 | Level | Base revision | ECO revision |
 |---|---|---|
 | `mre_walker` | SIGNOFF PASS | SIGNOFF PASS (`mre_walker_eco`), metal only |
 | `mre_slice` | SIGNOFF PASS | same layout as the base |
-| `mre_top` | SIGNOFF OPEN: 29 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco`): 29 checks pass, IR drop open |
+| `mre_top` | SIGNOFF OPEN: 28 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco`): 29 checks pass, IR drop open |
 
-**The top is not signed off in either revision.** Its static IR drop item
-fails in the sign-off command and stands in `signoff/pending` with a reason
-that starts with `tool:`. The command draws each hardened partition's whole
-current at one node tied to the centre of each of its supply pin shapes, so
-the walker's 68 mA enters on one line down its middle, and it reads
-2.28% on VDD and 3.17% on VSS against the top's 2%, as in releases 1.1
-and 1.2. The project's own check `scripts/ir_partitions.tcl`, with a point
-every 5.4 um along each pin, where the partitions' own straps feed their
-pins, reads 0.51% on VDD and 0.75% on VSS, and with the worst partition's
-own drop added 1.22% and 1.36% against the specification's 3%
-(`runs/2026-12-21-top-grid-walker.rst`, and again in the release run).
-Every other check of the top passes.
+1.0 GHz (`clk_core` 1.0 ns):
 
-### Changes since release 1.2
+| Level | Base revision | ECO revision |
+|---|---|---|
+| `mre_walker` | SIGNOFF PASS (`mre_walker_1ghz`) | SIGNOFF PASS (`mre_walker_eco_1ghz`), metal only |
+| `mre_slice` | SIGNOFF PASS (`mre_slice_1ghz`) | same layout as the base |
+| `mre_top` | SIGNOFF OPEN (`mre_top_1ghz`): 28 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco_1ghz`): 29 checks pass, IR drop open |
 
-- Every level's base layout carries spare cells, inserted after global
-  placement (`flow/lib/spares.tcl`, `doc/spares.rst`): groups of
-  inverters, a buffer, NAND, NOR, AOI, OAI, XOR, XNOR, an AO22 for a mux and
-  a scan flop on the clock tree, all held by a tie cell of their own. The
-  walker has 9 regular and 6 node-read groups (264 cells, 33.9 um2, 1.86% of
-  its standard-cell area, every register within 32.6 um of a group), the
-  slice 16 groups (288 cells, 1.08%, within 23.2 um) and the top 15 groups
-  and a `clk_fabric` flop (271 cells, 2.50%, within 52.5 um). Pictures:
-  `runs/mre_walker_spares.png`, `runs/mre_top_spares.png`. The outline, die
-  areas, partition pins and pin order are unchanged.
-- The hairpin ECO is a metal-only change: 37 gates and 2 flops of the rule,
-  written against the base netlist's nets (`eco/mre_walker_hairpin_gates.txt`),
-  are mapped onto the nearest free spares, in place of the 124 cells that the
-  cone copy of releases 1.0 to 1.2 added. No cell is added, moved, removed or
-  resized; the sign-off configuration freezes `base_layers` and bounds every
-  cell count to none. The new flops join chain 3 (`node_data[51]`) and chain
-  0 (`error_bits[3]`) after a flop on their own clock leaf, and the node
-  groups keep enough spares of every type for a second change of the same
-  size.
-- The route, final and ECO stages extract the routed wires as the sign-off
-  command does and read the constraints again afterwards. The router's own
-  extraction read 9.6% more capacitance, and with the constraints read
-  before extraction the flow read the top's `desc_data` hold path 5 ps
-  better than sign-off; with the spares the top's sign-off hold at FF would
-  have been -8.2 ps (`runs/2026-12-21-top-hold-port-path.rst`). The top now
-  reads +5.2 ps in both. The top's hold buffers rose from 308 to 417 (168 on
-  partition paths, 2.53% of its area, within the 500 and 4% budgets), because
-  the partitions' views carry the new parasitics.
-- `runs/signoff.csv` holds the new figures of the slice, the ECO walker and
-  the top, written by the sign-off command's record option; the ECO top's
-  rows were written by the release run.
+**The top is not signed off in either revision at either grade.** Its static
+IR drop item fails in the sign-off command and stands in `signoff/pending`
+with a reason that starts with `tool:`. The command draws each hardened
+partition's whole current at one node tied to the centre of each of its
+supply pin shapes, so the walker's current enters on one line down its
+middle, and it reads 2.28% on VDD and 3.18% on VSS at 850 MHz, and 2.67% and
+3.72% at 1.0 GHz, against the top's 2%. The project's own check
+`scripts/ir_partitions.tcl`, with a point every 5.4 um along each pin, where
+the partitions' own straps feed their pins, reads 0.54% and 0.82% at
+850 MHz and 0.63% and 0.96% at 1.0 GHz, and with the worst partition's own
+drop added 1.24% and 1.43%, and 1.46% and 1.67%, against the specification's
+3%. Every other check of the tops passes; each top names the partition runs
+of its own grade and revision, and its levels check shows which it took.
 
-Release 1.2 is commit 8a7596f (`runs/2026-12-21-release-1.2.rst`), release
-1.1 commit af2465a (`runs/2026-12-21-release-1.1.rst`) and release 1.0
-commit 5b2e373 (`runs/2026-12-21-release-1.0.rst`); `make signoff` in a
-checkout of any of them builds that release.
+The thinnest margins at 1.0 GHz are the top's functional-mode paths from its
+`scan_in` pins into slice 3's first scan flops: +1.0 ps in the
+`mre_top_1ghz` sign-off and +3.5 ps in flat timing. The flow's own final
+report read that top at -3.9 ps on another path, which sign-off reads at
++39.0 ps (`runs/2026-12-22-release-1.4.rst`).
+
+### Changes since release 1.3
+
+- The 1.0 GHz grade (Kasungu-MRE specification, Speed grades): each mode's
+  constraints are written once and take the period from
+  `constraints/grades.tcl`; a partition keeps the 294 ps (ports) and 588 ps
+  (reset) inside that it had at 850 MHz, so the top gets the rest of the
+  shorter period (Timing constraints, Partition ports). Five `_1ghz`
+  configurations judge the same build files with the grade's locked limits
+  and design files, and every top names its partitions' runs of its grade
+  and revision by report.
+- Every level is synthesized, placed and repaired at the 1.0 ns period
+  (`make GRADE=1ghz`, the default); release 1.3's walker missed 1.0 GHz by
+  105.6 ps on the release count path and the slice by 40.7 ps on the lookup
+  parity check, both on netlists mapped for 1.176 ns
+  (`runs/2026-12-21-1ghz-baseline.rst`). One layout serves both grades, so
+  it is built for the shorter period; the walker's SLVT share rose from 17.7%
+  to 22.6%, within 25%. The RTL is unchanged: two restructures were timed
+  and left out, one for 68 more flops and a mutant that the locked bench
+  can't reach, one for 531 more cells and a worse slice WNS
+  (`runs/2026-12-21-1ghz-closure.rst`).
+- The walker's and the slice's cores are held at their released sizes, so
+  every die area, partition place and top pin is as released: synthesis at
+  1.0 ns had narrowed the walker's die by 0.216 um.
+- The slice's scan pins moved to 2 to 20 um along its north edge and each
+  chain is cut open where its ends lie nearest its scan pins: the top's scan
+  inputs into the eastern slices had missed 1.0 GHz by up to 67.2 ps.
+- Every port keeps a buffer through timing repair, and the route and final
+  stages fail on a port that meets logic: repair at 1.0 GHz had hung a gate
+  on the walker's `count_valid[3]` and taken the buffers off two top inputs,
+  which the sign-off command's `electrical` check fails. The route stage
+  repairs slew and capacitance on the extracted wires and the final stage
+  fails on any miss: two turned scan hops of the slice had reached 400 ps of
+  slew against 320.
+- A sparse square gets its own spare group when one of its registers is out
+  of reach of every group (walker `spare_r10`): two walker registers had lain
+  45.1 um from the nearest group, over the 40 um reach.
+- Synthesis names made-up nets by what they compute; the walker's flow keeps
+  the three decode nets that the hairpin gate list joins from repair, and
+  the rule takes the bank selects and `node_valid` from their registers
+  through spare inverters, because rebuilding the base had renamed or
+  inverted nets that the gate list named. The hairpin ECO is made again in
+  metal only on the new base: 47 gates and 2 flops on spares, 114 nets.
+- The ECO stage says that antennas are not judged, since the kit has no
+  antenna rules, where it had counted a check that could never fail among
+  those that passed.
+- Own checks that time the design (flat timing, node loop, ir-partitions)
+  run at both grades, with their results apart, and `ir-partitions` names
+  the top's and the partitions' runs of its grade, since it had taken the
+  850 MHz partitions' power by default.
+- `runs/signoff.csv` holds the rows that the release run wrote for all ten
+  configurations.
+
+Release 1.3 is commit bc4026a (`runs/2026-12-21-release-1.3.rst`), release
+1.2 commit 8a7596f (`runs/2026-12-21-release-1.2.rst`), release 1.1 commit
+af2465a (`runs/2026-12-21-release-1.1.rst`) and release 1.0 commit 5b2e373
+(`runs/2026-12-21-release-1.0.rst`); `make signoff` in a checkout of any of
+them builds that release. Releases 1.0 to 1.3 are signed off at 850 MHz
+only.
 
 ## Targets and results
 
-Figures are from the release run unless the source says otherwise. Timing
+Figures are from the release 1.4 run unless the source says otherwise, for
+the base revision at 850 MHz / 1.0 GHz where they differ. The ECO revision's
+figures equal the base's within 0.6 ps and 0.02 mW but where given. Timing
 and power that rest on the typical-only SRAM views are estimates.
 
 | Target (specification) | Base revision | ECO revision | Source |
 |---|---|---|---|
-| `clk_core` 850 MHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +16.8 ps walker, +24.8 ps slice, +92.4 ps top; flat across the levels +70.4 ps | setup +16.8 ps walker, +92.4 ps top; flat +70.1 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
-| hold, 8 ps uncertainty, every mode and corner | +10.9 ps walker, +7.7 ps slice, +5.2 ps top; flat +5.0 (func) and +5.4 (shift) ps | +10.9 ps walker, +5.2 ps top; flat +5.0 ps | same |
+| `clk_core` 850 MHz and 1.0 GHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +23.7 ps walker, +41.1 ps slice at both grades; top +89.0 / +1.0 ps; flat across the levels +91.5 / +3.5 ps | walker +23.7 ps at both grades; flat +94.3 / +6.3 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
+| hold, 8 ps uncertainty, every mode and corner | +7.8 ps walker, +10.0 ps slice, +5.1 ps top; flat +1.9 (func) and +1.5 (shift) ps | +8.0 ps walker; flat +1.9 / +2.1 ps (func) | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met | met | same |
-| port budgets, port registers within 30 ps of their mean | met | met | top sign-off `sdc`, `clocks` |
-| SLVT at most 25% of cells | walker 17.7%, slice 3.5%, top 6.2% | walker 17.7% | `scripts/layout_figures.tcl` (spares left out) |
-| spare cells in every level's base layout | walker 264 (1.86% of its standard-cell area), slice 288 (1.08%), top 271 (2.50%) | 39 of the walker's used by the ECO | placement stage, `scripts/layout_figures.tcl` |
+| port budgets, port registers within 30 ps of their mean | met at both grades | met | partition and top sign-off `sdc`, `clocks` |
+| SLVT at most 25% of cells | walker 22.6%, slice 2.5%, top 7.6% (one layout for both grades) | walker 22.6% | `scripts/layout_figures.tcl` (spares left out) |
+| spare cells in every level's base layout | walker 282 (36.2 um2), slice 288 (35.5 um2), top 271 (33.6 um2) | 49 of the walker's used by the ECO | placement stage, `scripts/layout_figures.tcl` |
 | walker 1 node per cycle | 1,000 nodes per 1,000 cycles | 1,000 | walker bench |
 | 128 copies in 16 cycles for 8 interfaces | 8,000 copies per 1,000 cycles, all splits | same | top bench `+test=workload` |
-| node-loop slack kept for the ECO, at least 30 ps | +411.0 ps after routing | +410.3 ps | `scripts/loop_slack.tcl` |
-| ECO adds or moves at most 200 cells, clock tree frozen | | metal only: 0 cells added, moved, removed or resized, base layers frozen; 37 spare gates and 2 spare flops already on clock leaves, joined to chains 3 and 0 | sign-off `frozen`, `goals` |
+| node-loop slack kept for the ECO, at least 30 ps | +464.3 / +288.3 ps after routing | +463.4 / +287.4 ps | `scripts/loop_slack.tcl` |
+| ECO adds or moves at most 200 cells, clock tree frozen | | metal only: 0 cells added, moved, removed or resized, base layers frozen; 47 spare gates and 2 spare flops already on clock leaves | sign-off `frozen`, `goals` |
 | die area goals: walker 26,400, slice 16,100, top 150,000 um2 | 26,157, 15,957 and 148,795 um2 | same | sign-off `goals` |
-| utilization 50% walker, 54% slice at the start | 52.2% and 60.2% placed | walker 52.2% | sign-off `placement` |
+| utilization 50% walker, 54% slice at the start | 52.2% and 59.9% placed (sign-off) | walker 52.2% | sign-off `placement` |
 | outline about two to one, channels at most 12 um | 575.86 x 258.39 um (2.23 to 1), channels 10.8 um | same | top floorplan |
-| static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.25%, slice 0.70%; top 2.28% VDD and 3.17% VSS in the sign-off command (open, above), 0.51% and 0.75% in the project's check, 1.22% and 1.36% with the worst partition's own | walker 0.25%; top 2.28% and 3.17% in the command | sign-off `ir`, `make ir-partitions` |
-| about 118,000 placed cells (plan) | 86,178 placed: walker 12,590, slices 4 x 15,901, top 9,984 (spares included) | walker 12,590 | sign-off `placement` |
+| static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.49% / 0.58%, slice 0.70% / 0.82%; top 2.28% VDD and 3.18% VSS / 2.67% and 3.72% in the sign-off command (open, above), 0.54% and 0.82% / 0.63% and 0.96% in the project's check, 1.24% and 1.43% / 1.46% and 1.67% with the worst partition's own | walker 0.49% / 0.58%; top as the base in both | sign-off `ir`, `make ir-partitions` |
+| power on the workload | walker 47.67 / 55.82 mW, slice 24.09 / 28.04 mW, top with its partitions 148.52 / 173.23 mW | walker 47.68 / 55.83 mW | sign-off `power` |
+| about 118,000 placed cells (plan) | 85,544 placed: walker 12,417, slices 4 x 15,728, top 10,215 (spares included) | walker 12,417 | sign-off `placement` |
 | coverage and mutants | 100% lines and branches (walker, slice), 100% of mutants at both partitions, 100% of mutants and 95% of control mutants at the top | same on the ECO walker | sign-off `coverage`, `mutants` |
-| scan chains never mix clock domains | 23 chains shifted in simulation | walker chains shifted, chain 0 holds 632 and chain 3 633 | `make scan-shift`, `make eco-scan-shift` |
+| scan chains never mix clock domains | 23 chains shifted in simulation | walker chains shifted | `make scan-shift`, `make eco-scan-shift` |
 
 The top's one surviving mutant (106, the bridge's busy synchronizer stuck at
 0) needs a reset shorter than the 20 ns that the interface requires, so no
