@@ -279,7 +279,7 @@ Commands
 
 ::
 
-   git clone <repository> release && cd release     # beside the locked limits
+   git clone <repository> release && cd release     # where signoff lock finds the locked files
    ln -s /var/cache/kasungu-mre/rel18-build build     # an empty folder
    make signoff
 
