@@ -169,6 +169,7 @@ grade_suffix = $(if $(filter 1ghz,$(1)),_1ghz)
 own-checks:
 	@$(call record_to,$(SIGNOFF_DIR),scan-shift,$(MAKE) --no-print-directory scan-shift)
 	@$(call record_to,$(SIGNOFF_DIR),four-state,$(MAKE) --no-print-directory four-state four-state-netlist)
+	@$(call record_to,$(SIGNOFF_DIR),walk-window,$(MAKE) --no-print-directory walk-window)
 	@for grade in $(GRADES); do \
 	  $(call record_to,$(SIGNOFF_DIR),flat-timing-$$grade,$(MAKE) --no-print-directory -j4 flat-timing GRADE=$$grade); \
 	  $(call record_to,$(SIGNOFF_DIR),loop-walker-$$grade,core_grade=$$grade LOOP_LAYOUT=build/mre_walker/6_final.def LOOP_SPEF=build/mre_walker/6_final.spef $(OPENROAD_SCRIPT) scripts/loop_slack.tcl); \

@@ -152,6 +152,13 @@ eco-checks: eco-scan-shift eco-loop-slack eco-flat-timing eco-floorplan eco-figu
 
 # Floorplan check and layout figures (utilization, SLVT share, clock) of the
 # ECO walker, as the base levels have them in make signoff
+# Walk window of the ECO walker's power, on the patched RTL with the rule on
+.PHONY: eco-walk-window
+eco-walk-window: $(ECO_DIR)/rtl.done
+	@$(MAKE) --no-print-directory walk-window WALK_DIR=$(ECO_DIR)/walk WALK_OPTIONS=--hairpin \
+	  WALK_CONFIGS="signoff/mre_walker_eco.toml=1.176 signoff/mre_walker_eco_1ghz.toml=1.0" \
+	  WALK_RTL="$(call eco_rtl_files,mre_walker)"
+
 .PHONY: eco-floorplan eco-figures
 eco-floorplan: $(ECO_WALKER)/6_final.odb
 	@mkdir -p $(ECO_DIR)
@@ -280,6 +287,7 @@ SIGNOFF_RECORD_mre_top_eco_1ghz ?= $(call record_option,mre_top_eco_1ghz)
 .PHONY: eco-own-checks
 eco-own-checks: signoff-mre_walker_eco signoff-mre_top_eco signoff-mre_top_eco_1ghz
 	@$(call record_to,$(SIGNOFF_DIR),eco-scan-shift,$(MAKE) --no-print-directory eco-scan-shift)
+	@$(call record_to,$(SIGNOFF_DIR),eco-walk-window,$(MAKE) --no-print-directory eco-walk-window)
 	@for grade in $(GRADES); do \
 	  $(call record_to,$(SIGNOFF_DIR),eco-loop-slack-$$grade,$(MAKE) --no-print-directory eco-loop-slack GRADE=$$grade); \
 	  $(call record_to,$(SIGNOFF_DIR),eco-flat-timing-$$grade,$(MAKE) --no-print-directory -j4 eco-flat-timing GRADE=$$grade); \

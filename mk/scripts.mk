@@ -53,6 +53,27 @@ four-state-rtl four-state-netlist: four-state-%:
 	 test $$simulated -eq 0 && grep -q "four_state: passed" $(POST_DIR)/reset/$*/sim.log || \
 	 { echo "four-state: $* FAILED"; exit 1; }
 
+# Walk window of the walker's power
+# The sustain run is simulated at each grade with a probe of the node banks,
+# and the window in each walker configuration must hold exactly the cycles in
+# which the banks read. WALK_CONFIGS=signoff/X.toml=PERIOD checks others.
+WALK_DIR = $(POST_DIR)/walk
+WALK_CONFIGS ?= signoff/mre_walker.toml=1.176 signoff/mre_walker_1ghz.toml=1.0
+WALK_RTL ?= $(call rtl_files,mre_walker)
+walk_bench_files = $(1) model/macros/fakeram_256x128.sv model/macros/fakeram_256x64.sv \
+  model/walker/mre_walker_model.sv tb/walker/mre_walker_tb.sv scripts/walk_window.sv
+
+.PHONY: walk-window
+
+walk-window:
+	@rm -rf $(WALK_DIR)
+	@start=$$(date +%s); \
+	 python3 scripts/walk_window.py --sim "$(call SIM_BENCH,$(WALK_DIR)/files.f,walk_window_probe)" --out $(WALK_DIR) \
+	   --files $(call walk_bench_files,$(WALK_RTL)) --config $(WALK_CONFIGS) $(WALK_OPTIONS); \
+	 status=$$?; \
+	 echo "walk-window: took $$(( $$(date +%s) - start )) s"; \
+	 exit $$status
+
 # Flat timing of the top with the partitions' netlists, one session a run
 flat_runs := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 

@@ -62,5 +62,9 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# Power is judged over the workload's traffic, as printed by the top bench,
+# not over its register set-up and drain.
 [power]
 workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -58,10 +58,18 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# The walker's own bench has no workload run; its sustained walk gives the
-# activity.
+# The walker's own bench has no workload run, so its sustained walk gives
+# the activity. The bench prints no window, so power is judged over the walk
+# alone, from the fixed cycle counts of the sustain run: after reset and the
+# eight lists of 200 nodes, the node banks read in each of the 8,000 cycles
+# from rising edge 14,470 to rising edge 22,469 (counted from the first edge
+# at half a period). The window runs from edge 14,469 to edge 22,469, so it
+# holds exactly those 8,000 cycles, at 1.000 ns a cycle. make walk-window
+# measures these edges and compares them with this table.
 [power]
 workload = "test=sustain"
+from_ns = 14469.5
+to_ns = 22469.5
 
 # What the ECO keeps of the base layout
 # The rule is made of the base walker's spare cells, so every cell, fill and
