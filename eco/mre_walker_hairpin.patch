@@ -10,7 +10,7 @@ Hairpin rule on the walker
  
    // head queue and release
    logic              head_valid;
-@@ -144,6 +145,7 @@
+@@ -145,6 +146,7 @@
      .node_read_data    (node_read_data),
      .node_parity_event (node_parity_event),
      .walk_limit_event  (walk_limit_event),
@@ -18,7 +18,7 @@ Hairpin rule on the walker
      .bcast_valid       (bcast_valid),
      .bcast_data        (bcast_data)
    );
-@@ -188,6 +190,7 @@
+@@ -191,6 +193,7 @@
      .head_parity_event (head_parity_event),
      .node_parity_event (node_parity_event),
      .walk_limit_event  (walk_limit_event),
@@ -64,7 +64,7 @@ Hairpin rule on the walker
  endmodule
 --- a/rtl/walker/mre_walker_regs.sv
 +++ b/rtl/walker/mre_walker_regs.sv
-@@ -37,6 +37,7 @@
+@@ -38,6 +38,7 @@
    input  logic                   head_parity_event,
    input  logic                   node_parity_event,
    input  logic                   walk_limit_event,
@@ -72,7 +72,7 @@ Hairpin rule on the walker
  
    // fence
    input  logic                   accept,
-@@ -66,13 +67,13 @@
+@@ -67,13 +68,13 @@
    logic [31:0]           low_store;
    logic [31:0]           high_keep;
    logic                  fence_pending;
@@ -87,8 +87,8 @@ Hairpin rule on the walker
 +  logic [3:0]            error_clear;
    logic [31:0]           register_value;
  
-   // decode the request as it is taken, so that the loop sees flops
-@@ -121,7 +122,7 @@
+   // gated clocks of the registers that load seldom
+@@ -135,7 +136,7 @@
    // register writes
    assign enable_next = (register_write & (request_address == CONTROL_OFFSET)) ? write_data[0] : enable;
    assign fence_write = register_write & (request_address == FENCE_OFFSET);
@@ -97,16 +97,16 @@ Hairpin rule on the walker
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -145,7 +146,7 @@
-       if (node_read_done) begin
-         high_keep <= node_read_data[63:32];
-       end
+@@ -143,7 +144,7 @@
+       error_bits <= '0;
+     end else begin
+       enable <= enable_next;
 -      error_bits <= (error_bits & ~error_clear) | {walk_limit_event, node_parity_event, head_parity_event};
 +      error_bits <= (error_bits & ~error_clear) | {hairpin_event, walk_limit_event, node_parity_event, head_parity_event};
      end
    end
  
-@@ -154,7 +155,7 @@
+@@ -213,7 +214,7 @@
      case (request_address)
        CONTROL_OFFSET: register_value = {31'b0, enable};
        STATUS_OFFSET: register_value = {31'b0, fence_pending};

@@ -14,8 +14,8 @@
 # walker's layout flow keeps every net named here as synthesis gave it
 # (flow/mre_walker/setup.tcl), so that repair neither renames nor inverts it:
 #   _818727696824_  ~node_good, the base drop cause
-#   _425706961672_  register write to ERROR
-#   _614382077100_  request_address is ERROR
+#   _756533080267_  register write to ERROR
+#   _615842280173_  request_address is ERROR
 # The bank select and node_valid drive wide fanouts, which repair must be free
 # to buffer, so the rule takes them from their registers' QN.
 
@@ -69,7 +69,7 @@ gate NAND2x1  Y=reg:u_loop.bcast_data[30]/D  A=drop_base_n  B=hairpin_drop_n
 # The true write_data[3] net also drives the banks' write data, and a long
 # branch from it broke the slew limit, so the rule inverts the flop's own QN.
 gate INVx1    Y=write_data_3     A=reg:u_regs.write_data[3]/QN
-gate NAND2x1  Y=error_clear_3_n  A=net:_425706961672_  B=write_data_3
+gate NAND2x1  Y=error_clear_3_n  A=net:_756533080267_  B=write_data_3
 gate NAND3x1  Y=error_keep_3_n   A=port:rst_n  B=error_bit_3  C=error_clear_3_n
 gate OAI21x1  Y=error_next_3     A1=hairpin_drop_n  A2=net:_818727696824_  B=error_keep_3_n
 gate INVx1    Y=error_next_3_n   A=error_next_3
@@ -84,4 +84,4 @@ flop u_regs.error_bits[3]  D=error_next_3_n  QN=error_bit_3
 gate INVx1    Y=rdata_base_3_n   A=reg:u_regs.cfg_rdata[3]/D
 gate OAI21x1  Y=reg:u_regs.cfg_rdata[3]/D  A1=error_keep_3_n  A2=error_read_n  B=rdata_base_3_n
 gate INVx1    Y=register_request  A=reg:u_regs.register_request/QN
-gate NAND3x1  Y=error_read_n      A=register_request  B=reg:u_regs.access_write/QN  C=net:_614382077100_
+gate NAND3x1  Y=error_read_n      A=register_request  B=reg:u_regs.access_write/QN  C=net:_615842280173_

@@ -108,6 +108,7 @@ module mre_walker
   mre_walker_lookup u_lookup (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .intake_valid      (intake_valid),
     .intake_data       (intake_data),
     .lookup_issue      (lookup_issue),
@@ -151,6 +152,7 @@ module mre_walker
   mre_walker_release u_release (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .count_valid  (count_valid),
     .count_data   (count_data),
     .start        (start),
@@ -164,6 +166,7 @@ module mre_walker
   mre_walker_regs u_regs (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),

@@ -6,6 +6,7 @@ module mre_walker_fifo #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 push,
   input  logic [WIDTH-1:0]     push_data,
   input  logic                 pop,
@@ -17,6 +18,7 @@ module mre_walker_fifo #(
   localparam int DEPTH = 1 << POINTER_W;
 
   logic [WIDTH-1:0]     storage [DEPTH];
+  logic [DEPTH-1:0]     row_clk;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
 
@@ -40,11 +42,22 @@ module mre_walker_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // storage rows, each on a clock gated by its own push
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
+    logic [WIDTH-1:0] row;
+
+    mre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push & (write_pointer == POINTER_W'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk[i])
+    );
+
+    always_ff @(posedge row_clk[i]) begin
+      row <= push_data;
     end
+
+    assign storage[i] = row;
   end
 
 endmodule

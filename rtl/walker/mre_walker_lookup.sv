@@ -5,6 +5,7 @@ module mre_walker_lookup
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // intake output
   input  logic                 intake_valid,
@@ -143,6 +144,7 @@ module mre_walker_lookup
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (queue_push),
     .push_data (queue_data),
     .pop       (start),

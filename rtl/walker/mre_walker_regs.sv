@@ -5,6 +5,7 @@ module mre_walker_regs
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // register bus
   input  logic                   cfg_req,
@@ -75,6 +76,13 @@ module mre_walker_regs
   logic [2:0]            error_clear;
   logic [31:0]           register_value;
 
+  // gated clocks of the registers that load seldom
+  logic                  request_clk;
+  logic                  head_index_clk;
+  logic                  node_index_clk;
+  logic                  low_store_clk;
+  logic                  high_keep_clk;
+
   // decode the request as it is taken, so that the loop sees flops
   assign table_request = head_request | node_request;
   assign register_write = register_request & access_write;
@@ -99,12 +107,18 @@ module mre_walker_regs
   assign cfg_head = cfg_addr == HEAD_DATA_OFFSET;
   assign cfg_node = ((cfg_addr == NODE_LOW_OFFSET) & ~cfg_write) | ((cfg_addr == NODE_HIGH_OFFSET) & cfg_write);
 
-  always_ff @(posedge clk) begin
-    if (cfg_req) begin
-      access_write <= cfg_write;
-      request_address <= cfg_addr;
-      write_data <= cfg_wdata;
-    end
+  // the request's fields load on a clock gated by the request
+  mre_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (cfg_req),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    access_write <= cfg_write;
+    request_address <= cfg_addr;
+    write_data <= cfg_wdata;
   end
 
   // force a table slot after 16 cycles of waiting
@@ -126,26 +140,71 @@ module mre_walker_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
-      head_index <= '0;
-      node_index <= '0;
-      low_store <= '0;
-      high_keep <= '0;
       error_bits <= '0;
     end else begin
       enable <= enable_next;
-      if (register_write & (request_address == HEAD_INDEX_OFFSET)) begin
-        head_index <= write_data[GROUP_W-1:0];
-      end
-      if (register_write & (request_address == NODE_INDEX_OFFSET)) begin
-        node_index <= write_data[NODE_W-1:0];
-      end
-      if (register_write & (request_address == NODE_LOW_OFFSET)) begin
-        low_store <= write_data;
-      end
-      if (node_read_done) begin
-        high_keep <= node_read_data[63:32];
-      end
       error_bits <= (error_bits & ~error_clear) | {walk_limit_event, node_parity_event, head_parity_event};
+    end
+  end
+
+  // index and data registers, each on a clock gated by its load or the reset
+  mre_clock_gate u_head_index_gate (
+    .clk       (clk),
+    .enable    (~rst_n | (register_write & (request_address == HEAD_INDEX_OFFSET))),
+    .scan_en   (scan_en),
+    .gated_clk (head_index_clk)
+  );
+
+  always_ff @(posedge head_index_clk) begin
+    if (!rst_n) begin
+      head_index <= '0;
+    end else begin
+      head_index <= write_data[GROUP_W-1:0];
+    end
+  end
+
+  mre_clock_gate u_node_index_gate (
+    .clk       (clk),
+    .enable    (~rst_n | (register_write & (request_address == NODE_INDEX_OFFSET))),
+    .scan_en   (scan_en),
+    .gated_clk (node_index_clk)
+  );
+
+  always_ff @(posedge node_index_clk) begin
+    if (!rst_n) begin
+      node_index <= '0;
+    end else begin
+      node_index <= write_data[NODE_W-1:0];
+    end
+  end
+
+  mre_clock_gate u_low_store_gate (
+    .clk       (clk),
+    .enable    (~rst_n | (register_write & (request_address == NODE_LOW_OFFSET))),
+    .scan_en   (scan_en),
+    .gated_clk (low_store_clk)
+  );
+
+  always_ff @(posedge low_store_clk) begin
+    if (!rst_n) begin
+      low_store <= '0;
+    end else begin
+      low_store <= write_data;
+    end
+  end
+
+  mre_clock_gate u_high_keep_gate (
+    .clk       (clk),
+    .enable    (~rst_n | node_read_done),
+    .scan_en   (scan_en),
+    .gated_clk (high_keep_clk)
+  );
+
+  always_ff @(posedge high_keep_clk) begin
+    if (!rst_n) begin
+      high_keep <= '0;
+    end else begin
+      high_keep <= node_read_data[63:32];
     end
   end
 

@@ -5,6 +5,7 @@ module mre_walker_release
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // counts from the slices
   input  logic [3:0]             count_valid,
@@ -39,6 +40,7 @@ module mre_walker_release
       ) u_count (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .push      (count_valid[slice]),
         .push_data (count_data[COUNT_W * slice +: COUNT_W]),
         .pop       (release_pop),
@@ -55,6 +57,7 @@ module mre_walker_release
   ) u_handle (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (start),
     .push_data (start_handle),
     .pop       (release_pop),
