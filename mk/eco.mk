@@ -80,23 +80,26 @@ $(ECO_WALKER)/6_final.odb: $(ECO_WALKER)/eco.stamp
 
 $(ECO_WALKER)/6_final.def $(ECO_WALKER)/6_final.v $(ECO_WALKER)/6_final.spef $(ECO_WALKER)/6_final.sdc $(ECO_WALKER)/6_final_scan.rpt: $(ECO_WALKER)/6_final.odb ;
 
-# Trial of the ECO on the base placement
-# The gate list is mapped onto the placed base's spares as the ECO maps it and
-# timed on the placement's wire estimates, so a change can be tried before
-# the base is routed. The trial reads the base in place and writes only into
-# its own folder.
+# Trial of the ECO on a stage of the base
+# The gate list is mapped onto the base's spares as the ECO maps it and timed
+# on the placement's wire estimates, so a change can be tried before the base
+# is routed. ECO_TRIAL_STAGE names the stage (3_place, 4_cts, 5_route or
+# 6_final) and GRADE the clock. Run it after every stage that resizes or swaps
+# cells, because the rule's ends are not seen in the base. The trial reads the
+# base in place and writes only into its own folder.
 ECO_TRIAL_DIR := $(ECO_DIR)/trial
 .PHONY: eco-trial
 
+ECO_TRIAL_STAGE ?= 3_place
 eco-trial:
-	@test -f $(ECO_BASE)/3_place.odb -a -f $(ECO_BASE)/3_place_scan.rpt || { echo "eco-trial: no $(ECO_BASE)/3_place.odb, place the base walker first"; exit 1; }
+	@test -f $(ECO_BASE)/$(ECO_TRIAL_STAGE).odb -a -f $(ECO_BASE)/3_place_scan.rpt || { echo "eco-trial: no $(ECO_BASE)/$(ECO_TRIAL_STAGE).odb, build the base walker to that stage first"; exit 1; }
 	@mkdir -p $(ECO_TRIAL_DIR)
-	@echo "eco-trial: $(ECO_GATES) on $(ECO_BASE)/3_place.odb"
+	@echo "eco-trial: $(ECO_GATES) on $(ECO_BASE)/$(ECO_TRIAL_STAGE).odb at $(GRADE)"
 	@FLOW_LEVEL=mre_walker FLOW_BUILD=$(ECO_TRIAL_DIR) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_SDC="$(SDC_mre_walker)" FLOW_BLOCKS="" \
-	 ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) ECO_TRIAL=1 \
-	 $(PNR_RUN) -log $(ECO_TRIAL_DIR)/3_place_eco.log flow/lib/eco.tcl > /dev/null 2>&1; \
+	 ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) ECO_TRIAL=1 ECO_TRIAL_STAGE=$(ECO_TRIAL_STAGE) \
+	 $(PNR_RUN) -log $(ECO_TRIAL_DIR)/$(ECO_TRIAL_STAGE)_eco_$(GRADE).log flow/lib/eco.tcl > /dev/null 2>&1; \
 	 status=$$?; \
-	 grep -h "^base:\|^eco:\|^trial:\|^flow:\|check: FAIL\|ERROR\|Error" $(ECO_TRIAL_DIR)/3_place_eco.log; \
+	 grep -h "^base:\|^eco:\|^trial:\|^flow:\|check: FAIL\|ERROR\|Error" $(ECO_TRIAL_DIR)/$(ECO_TRIAL_STAGE)_eco_$(GRADE).log; \
 	 test $$status -eq 0 || { echo "eco-trial: FAILED, exit $$status"; exit 1; }
 
 # Abstract and timing views of the ECO walker, a session for each corner
@@ -226,11 +229,11 @@ HANDOFF_REVISIONS += handoff-eco
 .PHONY: handoff-eco
 
 $(ECO_WALKER)/modes.done: $(ECO_WALKER)/views.done
-	@for mode in $(MODES); do \
-	  echo "views: mre_walker ECO constraints of $$mode"; \
-	  $(eco_env) FLOW_SDC=constraints/mre_walker_$$mode.sdc FLOW_MODE=$$mode $(PNR_RUN) -log $(ECO_WALKER)/mode_$$mode.log flow/lib/mode_sdc.tcl > /dev/null 2>&1 || \
-	   { grep -h "ERROR\|Error" $(ECO_WALKER)/mode_$$mode.log | head -20; exit 1; }; \
-	done
+	@for grade in $(GRADES); do for mode in $(MODES); do \
+	  echo "views: mre_walker ECO constraints of $$mode at $$grade"; \
+	  $(eco_env) FLOW_SDC=constraints/mre_walker_$$mode.sdc FLOW_MODE=$$mode core_grade=$$grade $(PNR_RUN) -log $(ECO_WALKER)/mode_$${mode}_$$grade.log flow/lib/mode_sdc.tcl > /dev/null 2>&1 || \
+	   { grep -h "ERROR\|Error" $(ECO_WALKER)/mode_$${mode}_$$grade.log | head -20; exit 1; }; \
+	done; done
 	@touch $@
 
 handoff-eco: handoff-base $(ECO_WALKER)/6_final.gds $(ECO_WALKER)/modes.done $(ECO_TOP)/6_final.gds $(ECO_TOP)/views.done
@@ -259,11 +262,11 @@ $(ECO_TOP)/views.done: $(ECO_TOP)/views.stamp
 	  $(eco_top_env) FLOW_CORNER=$$corner $(PNR_RUN) -log $(ECO_TOP)/views_$$corner.log flow/lib/views.tcl > /dev/null 2>&1 || \
 	   { grep -h "ERROR\|Error" $(ECO_TOP)/views_$$corner.log | head -20; exit 1; }; \
 	done
-	@for mode in $(MODES); do \
-	  echo "views: mre_top ECO constraints of $$mode"; \
-	  $(eco_top_env) FLOW_SDC=constraints/mre_top_$$mode.sdc FLOW_MODE=$$mode $(PNR_RUN) -log $(ECO_TOP)/mode_$$mode.log flow/lib/mode_sdc.tcl > /dev/null 2>&1 || \
-	   { grep -h "ERROR\|Error" $(ECO_TOP)/mode_$$mode.log | head -20; exit 1; }; \
-	done
+	@for grade in $(GRADES); do for mode in $(MODES); do \
+	  echo "views: mre_top ECO constraints of $$mode at $$grade"; \
+	  $(eco_top_env) FLOW_SDC=constraints/mre_top_$$mode.sdc FLOW_MODE=$$mode core_grade=$$grade $(PNR_RUN) -log $(ECO_TOP)/mode_$${mode}_$$grade.log flow/lib/mode_sdc.tcl > /dev/null 2>&1 || \
+	   { grep -h "ERROR\|Error" $(ECO_TOP)/mode_$${mode}_$$grade.log | head -20; exit 1; }; \
+	done; done
 	@touch $@
 
 # Sign-off of the ECO revision, within make signoff

@@ -9,7 +9,9 @@ source $flow_root/flow/$level/setup.tcl
 load_stage 2_floorplan
 
 # Global placement
+hold_kept_cells 1
 global_placement -density $place_density -routability_driven -timing_driven
+hold_kept_cells 0
 puts "place: global placement done"
 
 # Scan chains by location
@@ -26,8 +28,10 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # Repair and legalize
 # repair_design also gives scan_en its buffer tree.
 estimate_parasitics -placement
+hold_kept_cells 1
 repair_design
 repair_timing -setup
+hold_kept_cells 0
 keep_port_buffers
 detailed_placement
 optimize_mirroring

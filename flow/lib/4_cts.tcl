@@ -28,11 +28,13 @@ foreach clock $tree_clocks {
 }
 
 # Repair setup and hold at both corners
+hold_kept_cells 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {$hold_on_estimates} {
   repair_timing -hold -hold_margin $hold_margin
 }
+hold_kept_cells 0
 keep_port_buffers
 detailed_placement
 optimize_mirroring

@@ -19,16 +19,20 @@ puts "route: global route done without overflow"
 estimate_parasitics -global_routing
 report_corner_slack global_route
 global_route -start_incremental
+hold_kept_cells 1
 repair_design
+hold_kept_cells 0
 keep_port_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
+hold_kept_cells 1
 repair_timing -setup -setup_margin $setup_margin
 if {$hold_on_estimates} {
   repair_timing -hold -hold_margin $hold_margin
 }
+hold_kept_cells 0
 keep_port_buffers
 detailed_placement
 global_route -end_incremental
@@ -64,9 +68,11 @@ set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_
 puts "route: $limit_misses slew and capacitance misses after extraction"
 if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0 || $limit_misses > 0} {
   global_route -start_incremental
+  hold_kept_cells 1
   repair_design
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
+  hold_kept_cells 0
   keep_port_buffers
   detailed_placement
   global_route -end_incremental

@@ -11,8 +11,12 @@ source $flow_root/flow/$level/setup.tcl
 # the base for this one read. A trial reads the base placement instead, with
 # ideal clocks and the placement's wire estimates, and writes nothing back.
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "1"}]
-set base_stage [expr {$trial ? "3_place" : "6_final"}]
-set ::clock_tree_built [expr {!$trial}]
+set trial_stage [expr {[info exists ::env(ECO_TRIAL_STAGE)] ? $::env(ECO_TRIAL_STAGE) : "3_place"}]
+if {$trial_stage ni {3_place 4_cts 5_route 6_final}} {
+  error "eco: ECO_TRIAL_STAGE is 3_place, 4_cts, 5_route or 6_final, not $trial_stage"
+}
+set base_stage [expr {$trial ? $trial_stage : "6_final"}]
+set ::clock_tree_built [expr {!$trial || $trial_stage ne "3_place"}]
 set eco_build $build_dir
 set base_build $::env(ECO_BASE)
 set build_dir $base_build
@@ -428,7 +432,8 @@ proc link_name {link} {
 # so the shift hop sees no skew, and takes that flop's scan enable net.
 proc chain_flops {} {
   global base_build trial
-  set file [open $base_build/[expr {$trial ? "3_place_scan.rpt" : "4_cts_scan.rpt"}]]
+  global trial_stage
+  set file [open $base_build/[expr {$trial && $trial_stage eq "3_place" ? "3_place_scan.rpt" : "4_cts_scan.rpt"}]]
   set lines [lrange [split [string trim [read $file]] "\n"] 1 end]
   close $file
   set members {}
@@ -523,12 +528,14 @@ proc eco_end_pins {} {
   return $ends
 }
 
-# Time a trial at placement and stop
-# Hold is only reported, since clocks are ideal until the tree is built.
+# Time a trial and stop
+# Every stage is timed on the placement's wire estimates, since the rule's new
+# nets have no extracted wires. Hold is only reported, since clocks are ideal
+# until the tree is built.
 if {$trial} {
   estimate_parasitics -placement
   set eco_ends [eco_end_pins]
-  set report $build_dir/3_place_eco.rpt
+  set report $build_dir/${trial_stage}_eco_$::env(core_grade).rpt
   set period [get_property [get_clocks clk_core] period]
   set figures {}
   foreach corner $repair_corners {
@@ -552,8 +559,8 @@ if {$trial} {
         -fields {fanout capacitance slew} -digits 1 >> $report
     }
   }
-  puts [format "trial: %d gates and flops on the spares of %s/3_place.odb, clock %.0f ps, ECO's ends at %s ([file tail $report])" \
-    [dict size $used] $base_build $period [join $figures ", "]]
+  puts [format "trial: %d gates and flops on the spares of %s/%s.odb, clock %.0f ps, ECO's ends at %s ([file tail $report])" \
+    [dict size $used] $base_build $trial_stage $period [join $figures ", "]]
   finish_checks trial
   exit
 }

@@ -567,3 +567,65 @@ proc keep_listed_nets {file} {
   }
   puts "flow: kept [llength $names] nets of [file tail $file] from repair"
 }
+
+# Hold the cells that an ECO joins through every repair
+# A metal-only ECO can resize nothing, and the rule's ends are not seen in the
+# base netlist, so placement and repair must neither size nor swap the
+# registers that the rule reads, the drivers of the nets that it joins or the
+# drivers of the D pins that it takes over. Left free, timing-driven
+# placement took the drop cause's driver down to INVxp33, which the rule's
+# load then drove at a slew of 418 ps. The cells are held only around
+# placement and the repairs, because a held register stops the tree builder
+# and the scan stitching.
+proc hold_kept_cells {state} {
+  global kept_cell_prefixes kept_driver_pins kept_net_file flow_root
+  if {![info exists kept_cell_prefixes]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $kept_cell_prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend held $inst
+        break
+      }
+    }
+  }
+
+  # Add the drivers of the kept nets and of the taken-over D pins
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  foreach {prefix pin_name} $kept_driver_pins {
+    set found 0
+    foreach inst $held {
+      if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      check_fail "no held register $prefix has a net on $pin_name"
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend held [$iterm getInst]
+      }
+    }
+  }
+  set held [lsort -unique $held]
+  foreach inst $held {
+    $inst setDoNotTouch $state
+  }
+  puts "flow: [expr {$state ? "held" : "released"}] [llength $held] cells that the ECO joins"
+}

@@ -35,6 +35,17 @@ set spare_node_groups 6
 # Nets that the hairpin ECO joins, kept from repair
 set kept_net_file eco/mre_walker_hairpin_gates.txt
 
+# Cells that the hairpin ECO joins, held through each repair
+# These are the registers whose outputs the gate list reads, and the drivers
+# of the D pins whose logic it takes over (the drop bit and the error
+# read-back). The drivers of the kept nets are held with them.
+set kept_cell_prefixes {
+  u_loop.node_data u_loop.node_context u_loop.read_bank u_loop.node_valid
+  {u_loop.bcast_data[30]} {u_regs.cfg_rdata[3]} {u_regs.write_data[3]}
+  u_regs.register_request u_regs.access_write
+}
+set kept_driver_pins {{u_loop.bcast_data[30]} D {u_regs.cfg_rdata[3]} D}
+
 # Paths reported on their own
 # The node loop runs from a node bank's read data to the next bank's address
 # and enable in one cycle.
