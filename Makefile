@@ -220,11 +220,11 @@ endef
 # Constraints of every mode, as resolved on the routed level
 MODES := func shift
 $(BUILD)/%/modes.done: $(BUILD)/%/views.stamp
-	@for mode in $(MODES); do \
-	  echo "views: $* constraints of $$mode"; \
-	  $(call flow_env,$*) FLOW_SDC=constraints/$*_$$mode.sdc FLOW_MODE=$$mode $(PNR_RUN) -log $(BUILD)/$*/mode_$$mode.log flow/lib/mode_sdc.tcl > /dev/null 2>&1 || \
-	   { grep -h "ERROR\|Error" $(BUILD)/$*/mode_$$mode.log | head -20; exit 1; }; \
-	done
+	@for grade in $(GRADES); do for mode in $(MODES); do \
+	  echo "views: $* constraints of $$mode at $$grade"; \
+	  $(call flow_env,$*) FLOW_SDC=constraints/$*_$$mode.sdc FLOW_MODE=$$mode core_grade=$$grade $(PNR_RUN) -log $(BUILD)/$*/mode_$${mode}_$$grade.log flow/lib/mode_sdc.tcl > /dev/null 2>&1 || \
+	   { grep -h "ERROR\|Error" $(BUILD)/$*/mode_$${mode}_$$grade.log | head -20; exit 1; }; \
+	done; done
 	@touch $@
 
 # Hand-off views of one level of one revision
@@ -235,7 +235,7 @@ define handoff_copy
 	@cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	@cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
 	@cp $(3)/6_final.spef $(HANDOFF)/$(1)/$(2)/$(2).spef
-	@for mode in $(MODES); do cp $(3)/6_final_$$mode.sdc $(HANDOFF)/$(1)/$(2)/$(2)_$$mode.sdc; done
+	@for grade in $(GRADES); do for mode in $(MODES); do cp $(3)/6_final_$${mode}_$$grade.sdc $(HANDOFF)/$(1)/$(2)/$(2)_$${mode}_$$grade.sdc; done; done
 	@cp $(3)/$(2).lef $(HANDOFF)/$(1)/$(2)/
 	@for corner in $(VIEW_CORNERS); do cp $(3)/$(2)_$$corner.lib $(HANDOFF)/$(1)/$(2)/; done
 	@echo "handoff: $(2), $(1) revision, in $(HANDOFF)/$(1)/$(2)"

@@ -7,7 +7,8 @@ source $flow_root/flow/$level/setup.tcl
 # The constraints are written out as the tool resolved them, so that the
 # hand-off copy needs none of the project's helper scripts.
 set mode $::env(FLOW_MODE)
+set grade $::env(core_grade)
 set ::clock_tree_built 1
 load_stage 6_final [list slow]
-write_sdc $build_dir/6_final_$mode.sdc
-puts "views: wrote 6_final_$mode.sdc"
+write_sdc $build_dir/6_final_${mode}_$grade.sdc
+puts "views: wrote 6_final_${mode}_$grade.sdc"
