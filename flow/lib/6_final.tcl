@@ -38,18 +38,25 @@ save_stage 6_final
 write_verilog $build_dir/6_final.v
 puts "final: wrote 6_final.odb, .def and .v"
 
-# Extract and time each corner
+# Extract the routed wires
 extract_corners $build_dir/6_final.spef
-report_corner_slack final
+
+# Time each corner on its own
+# Sign-off times one corner a session, so at each corner the output delays
+# count from the reference registers' arrivals at that corner, in setup and
+# in hold alike.
+foreach corner $repair_corners {
+  align_output_delays $corner $corner
+  report_corner_slack final [list $corner]
+  report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build_dir/6_final_${corner}_setup.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build_dir/6_final_${corner}_hold.rpt
+}
+align_output_delays [lindex $repair_corners 0] [lindex $repair_corners end]
 foreach clock $tree_clocks {
   foreach corner $repair_corners {
     report_tree $clock $corner
     report_macro_clocks $clock $corner
   }
-}
-foreach corner $repair_corners {
-  report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build_dir/6_final_${corner}_setup.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build_dir/6_final_${corner}_hold.rpt
 }
 foreach {name arguments} $key_paths {
   set path [find_timing_paths -path_delay max {*}[expand_pin_arguments $arguments]]
@@ -67,5 +74,8 @@ if {$limit_misses > 0} {
 report_design_area
 report_vt_share
 report_cell_count
+
+# Write the constraints as read
+read_extracted $build_dir/6_final.spef
 write_sdc $build_dir/6_final.sdc
 finish_checks final

@@ -77,10 +77,14 @@ proc read_views {{corners slow}} {
 }
 
 # Read the constraints and record every query that matches nothing
+# Output delays that name a reference pin are recorded as well, for
+# align_output_delays.
 set unmatched_queries {}
+set output_references {}
 
 proc read_constraints {sdc_files} {
-  global unmatched_queries
+  global unmatched_queries output_references
+  set output_references {}
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename $query flow_original_$query
@@ -92,14 +96,149 @@ proc read_constraints {sdc_files} {
       return $result
     }]
   }
+  rename set_output_delay flow_original_set_output_delay
+  proc set_output_delay {args} {
+    if {[lsearch -exact $args -reference_pin] >= 0} {
+      lappend ::output_references $args
+    }
+    return [flow_original_set_output_delay {*}$args]
+  }
   foreach sdc $sdc_files {
     puts "flow: reading constraints $sdc"
     read_sdc $sdc
   }
-  foreach query $queries {
+  foreach query [concat $queries set_output_delay] {
     rename $query {}
     rename flow_original_$query $query
   }
+}
+
+# Clock arrival at a pin, early or late, from the clock's edge
+proc clock_arrival {pin clock corner side {edge rise}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head [expr {$edge eq "rise" ? "($clock ^) r " : "($clock v) f "}]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "flow: no $edge arrival of $clock at [get_full_name $pin] at the $corner corner"
+  }
+  set edge_time [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+  return [expr {($side eq "late" ? $late : $early) - $edge_time}]
+}
+
+# Worst slack of each port, by name
+proc port_slacks {ports side corner} {
+  set slacks {}
+  foreach path [find_timing_paths -to $ports -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
+# Read output delays as sign-off reads them
+# The sign-off timer counts an output delay from its reference register's
+# late clock arrival in setup and its early one in hold, with no
+# reconvergence credit. The router counts from the opposite side and credits
+# the shared tree, which read the top's scan_out[19] 42.9 ps worse than
+# sign-off at 1.0 GHz. Each port's delay is moved by the gap between the two
+# readings, taken at the setup corner in setup and at the hold corner in
+# hold. The gaps are frozen, so read the constraints again before write_sdc.
+proc align_output_delays {setup_corner hold_corner} {
+  global output_references
+
+  # Split each recorded call into its parts
+  set delays {}
+  foreach arguments $output_references {
+    set options {}
+    set sides {}
+    set edge rise
+    set words {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+      set word [lindex $arguments $index]
+      switch -- $word {
+        -reference_pin { set reference [lindex $arguments [incr index]] }
+        -clock { set clock [lindex $arguments [incr index]] }
+        -max - -min { lappend sides [string range $word 1 end] }
+        -clock_fall { lappend options $word; set edge fall }
+        -rise - -fall - -add_delay { lappend options $word }
+        -source_latency_included - -network_latency_included {}
+        default { lappend words $word }
+      }
+    }
+    if {[llength $sides] == 0} {
+      set sides {min max}
+    }
+    lappend delays [list $clock $reference $edge $options $sides {*}$words]
+  }
+  if {[llength $delays] == 0} {
+    return
+  }
+
+  # Set the delays back as the constraints give them
+  foreach arguments $output_references {
+    set_output_delay {*}$arguments
+  }
+
+  # Read the ports as the router counts them
+  set corners [list max $setup_corner min $hold_corner]
+  foreach {side corner} $corners {
+    set ports($side) {}
+    foreach item $delays {
+      if {$side in [lindex $item 4]} {
+        lappend ports($side) {*}[lindex $item 6]
+      }
+    }
+    set router($side) [port_slacks $ports($side) $side $corner]
+  }
+
+  # Read them as sign-off counts them
+  # Hold goes first, because a setup value under the hold value of a port
+  # draws a warning.
+  foreach side {min max} {
+    foreach item $delays {
+      lassign $item clock reference edge options sides delay port_list
+      if {$side ni $sides} {
+        continue
+      }
+      set arrival [expr {$side eq "max" ? [clock_arrival $reference $clock $setup_corner late $edge] : [clock_arrival $reference $clock $hold_corner early $edge]}]
+      set_output_delay -clock $clock -$side {*}$options -source_latency_included -network_latency_included \
+        [expr {$delay - $arrival}] $port_list
+    }
+  }
+  foreach {side corner} $corners {
+    set signoff($side) [port_slacks $ports($side) $side $corner]
+  }
+
+  # Move each delay from its reference register by the gap
+  # The reference register stays, because the router pads hold at a port
+  # timed against the clock alone as though no tree were shared. A larger
+  # setup delay and a smaller hold delay both take slack away.
+  set moved 0
+  set widest 0.0
+  foreach side {max min} {
+    foreach item $delays {
+      lassign $item clock reference edge options sides delay port_list
+      if {$side ni $sides} {
+        continue
+      }
+      foreach port $port_list {
+        set name [get_full_name $port]
+        set gap 0.0
+        if {[dict exists $router($side) $name] && [dict exists $signoff($side) $name]} {
+          set gap [expr {[dict get $signoff($side) $name] - [dict get $router($side) $name]}]
+          set widest [expr {max($widest, abs($gap))}]
+          incr moved
+        }
+        set moved_delay [expr {$side eq "max" ? $delay - $gap : $delay + $gap}]
+        set_output_delay -clock $clock -reference_pin $reference -$side {*}$options $moved_delay $port
+      }
+    }
+  }
+  puts [format "flow: %d port delays moved to sign-off's reading, setup at %s, hold at %s, by up to %.1f ps" \
+    $moved $setup_corner $hold_corner $widest]
 }
 
 proc set_wire_values {} {
@@ -325,9 +464,12 @@ proc expand_pin_arguments {arguments} {
 }
 
 # Setup and hold slack at each corner, in ps
-proc report_corner_slack {stage} {
+proc report_corner_slack {stage {corners {}}} {
   global repair_corners
-  foreach corner $repair_corners {
+  if {[llength $corners] == 0} {
+    set corners $repair_corners
+  }
+  foreach corner $corners {
     puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
@@ -387,9 +529,10 @@ proc report_cell_count {} {
 # sign-off does. The router's own extraction read 9.6% more capacitance on
 # the same rules, which gave the top's desc_data[0] hold path 5.4 ps more
 # slack than sign-off. The kit has one set of extraction rules, which every
-# corner reads.
+# corner reads. Repair after extraction then reads the output delays as
+# sign-off does, setup at the first repair corner and hold at the last.
 proc extract_corners {spef} {
-  global flow_root platform_dir repair_corners tech_lef macro_masters block_views sdc_files
+  global flow_root platform_dir repair_corners tech_lef macro_masters block_views
   set stem [file rootname $spef]
   write_def ${stem}_extract.def
   set lefs [concat [list $tech_lef] [cell_lefs]]
@@ -405,16 +548,21 @@ proc extract_corners {spef} {
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -no_splash -exit $flow_root/flow/lib/extract.tcl >& ${stem}_extract.log
   puts "flow: extracted $spef"
+  read_extracted $spef
+  align_output_delays [lindex $repair_corners 0] [lindex $repair_corners end]
+}
+
+# Read the extracted wires and the constraints on them
+# The port budgets count from the register nearest the mean clock arrival
+# when the constraints are read, and sign-off reads them on extracted
+# wires. Read before extraction, the top's took a register 1.9 ps after
+# that mean. The parasitics are read once more, as sign-off reads them,
+# because a load set after them is timed wrongly until they are read again.
+proc read_extracted {spef} {
+  global repair_corners sdc_files
   foreach corner $repair_corners {
     read_spef -corner $corner $spef
   }
-
-  # Read the constraints again on the extracted wires
-  # The port budgets count from the register nearest the mean clock arrival
-  # when the constraints are read, and sign-off reads them on extracted
-  # wires. Read before extraction, the top's took a register 1.9 ps after
-  # that mean. The parasitics are read once more, as sign-off reads them,
-  # because a load set after them is timed wrongly until they are read again.
   read_constraints $sdc_files
   foreach corner $repair_corners {
     read_spef -corner $corner $spef

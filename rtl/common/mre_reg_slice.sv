@@ -5,6 +5,7 @@ module mre_reg_slice #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -17,6 +18,7 @@ module mre_reg_slice #(
   logic [WIDTH-1:0] skid_data;
   logic             main_free;
   logic             take_input;
+  logic             skid_clk;
 
   assign main_free = out_ready | ~out_valid;
   assign take_input = in_valid & in_ready;
@@ -42,11 +44,19 @@ module mre_reg_slice #(
     if (main_free) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    // Load the skid whenever it is empty. Its contents count only once
-    // skid_valid is set, and out_ready then stays off these enables.
-    if (in_ready) begin
-      skid_data <= in_data;
-    end
+  end
+
+  // Load the skid only with a word that is taken. Its contents count only
+  // once skid_valid is set, which needs a word taken in the same cycle.
+  mre_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (take_input),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

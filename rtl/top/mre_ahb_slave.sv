@@ -4,6 +4,7 @@ module mre_ahb_slave (
   input  logic        clk_fabric,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -45,6 +46,11 @@ module mre_ahb_slave (
   logic        transfer;
   logic        unsupported;
   logic        start;
+  logic        start_clk;
+  logic        hrdata_load;
+  logic        hrdata_clk;
+  logic        address_load;
+  logic        address_clk;
   logic [13:0] access_addr;
   logic        access_write;
 
@@ -119,21 +125,38 @@ module mre_ahb_slave (
     end
   end
 
-  // read data
-  always_ff @(posedge clk_fabric) begin
+  // Open the read data gate in reset as well, so that the reset still clears
+  // ahb_hrdata.
+  assign hrdata_load = ~rst_n | ((state == WAITING) & (next_state == DONE));
+
+  mre_clock_gate u_hrdata_gate (
+    .clk       (clk_fabric),
+    .enable    (hrdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (hrdata_clk)
+  );
+
+  always_ff @(posedge hrdata_clk) begin
     if (!rst_n) begin
       ahb_hrdata <= '0;
-    end else if (state == WAITING && next_state == DONE) begin
+    end else begin
       ahb_hrdata <= bridge_rdata;
     end
   end
 
   // address phase
-  always_ff @(posedge clk_fabric) begin
-    if (next_state == PENDING && state != PENDING) begin
-      access_addr <= ahb_haddr[15:2];
-      access_write <= ahb_hwrite;
-    end
+  assign address_load = (next_state == PENDING) & (state != PENDING);
+
+  mre_clock_gate u_address_gate (
+    .clk       (clk_fabric),
+    .enable    (address_load),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    access_addr <= ahb_haddr[15:2];
+    access_write <= ahb_hwrite;
   end
 
   // Start only outside the fabric reset, because the bridge itself ignores
@@ -153,12 +176,17 @@ module mre_ahb_slave (
   end
 
   // held request, stable while bridge_req is high
-  always_ff @(posedge clk_fabric) begin
-    if (start) begin
-      bridge_addr <= access_addr;
-      bridge_write <= access_write;
-      bridge_wdata <= ahb_hwdata;
-    end
+  mre_clock_gate u_start_gate (
+    .clk       (clk_fabric),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    bridge_addr <= access_addr;
+    bridge_write <= access_write;
+    bridge_wdata <= ahb_hwdata;
   end
 
 endmodule

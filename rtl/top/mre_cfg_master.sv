@@ -5,6 +5,7 @@ module mre_cfg_master
 (
   input  logic                      clk_core,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // bridge from the fabric domain
   input  logic                      bridge_req,
@@ -34,7 +35,9 @@ module mre_cfg_master
 
   logic                    req_sync;
   logic                    take;
+  logic                    take_clk;
   logic                    issue;
+  logic                    issue_clk;
   logic                    waiting;
   logic [13:0]             access_addr;
   logic                    access_write;
@@ -43,12 +46,17 @@ module mre_cfg_master
   logic [4:0]              target;
   logic                    local_access;
   logic                    control_write;
+  logic                    scratch_load;
+  logic                    scratch_clk;
   logic [31:0]             scratch;
   logic [31:0]             local_rdata;
   logic [4:0]              ack_in;
+  logic                    ack_clk;
   logic [5*CFG_DATA_W-1:0] rdata_in;
   logic                    answer;
   logic [31:0]             answer_rdata;
+  logic                    rdata_load;
+  logic                    rdata_clk;
 
   // request from the fabric domain
   mre_sync u_req_sync (
@@ -60,12 +68,17 @@ module mre_cfg_master
   assign take = req_sync & ~bridge_busy;
 
   // copy the held request
-  always_ff @(posedge clk_core) begin
-    if (take) begin
-      access_addr <= bridge_addr;
-      access_write <= bridge_write;
-      access_wdata <= bridge_wdata;
-    end
+  mre_clock_gate u_take_gate (
+    .clk       (clk_core),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    access_addr <= bridge_addr;
+    access_write <= bridge_write;
+    access_wdata <= bridge_wdata;
   end
 
   // decode the region
@@ -90,10 +103,20 @@ module mre_cfg_master
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // Open the scratch gate in reset as well, so that the reset still clears it.
+  assign scratch_load = ~rst_n | (issue & access_write & (access_addr == SCRATCH_WORD));
+
+  mre_clock_gate u_scratch_gate (
+    .clk       (clk_core),
+    .enable    (scratch_load),
+    .scan_en   (scan_en),
+    .gated_clk (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
     if (!rst_n) begin
       scratch <= '0;
-    end else if (issue && access_write && access_addr == SCRATCH_WORD) begin
+    end else begin
       scratch <= access_wdata;
     end
   end
@@ -123,7 +146,16 @@ module mre_cfg_master
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // Load the request words only when a request is issued. A partition
+  // reads them only under cfg_req, which rises on the same edge.
+  mre_clock_gate u_issue_gate (
+    .clk       (clk_core),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     for (int p = 0; p < 5; p++) begin
       cfg_write[p] <= access_write;
       cfg_addr[p*CFG_ADDR_W +: CFG_ADDR_W] <= {access_addr[9:0], 2'b00};
@@ -138,6 +170,18 @@ module mre_cfg_master
     end else begin
       ack_in <= cfg_ack;
     end
+  end
+
+  // Take the read data only with an acknowledge, because it is read only
+  // through an answer.
+  mre_clock_gate u_ack_gate (
+    .clk       (clk_core),
+    .enable    (|cfg_ack),
+    .scan_en   (scan_en),
+    .gated_clk (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
     rdata_in <= cfg_rdata;
   end
 
@@ -169,10 +213,19 @@ module mre_cfg_master
 
   // Keep the read data out of reset. It must stay still while the fabric
   // side samples it, even when a core reset drops bridge_ack meanwhile.
-  always_ff @(posedge clk_core) begin
+  assign rdata_load = (issue & local_access) | (waiting & answer);
+
+  mre_clock_gate u_rdata_gate (
+    .clk       (clk_core),
+    .enable    (rdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (issue && local_access) begin
       bridge_rdata <= local_rdata;
-    end else if (waiting && answer) begin
+    end else begin
       bridge_rdata <= answer_rdata;
     end
   end

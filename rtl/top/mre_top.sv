@@ -83,6 +83,7 @@ module mre_top
   logic                       walker_bcast_valid;
   logic [BCAST_W-1:0]         walker_bcast_data;
   logic [SLICES-1:0]          bcast_valid;
+  logic                       bcast_clk;
   logic [SLICES*BCAST_W-1:0]  bcast_data;
   logic [SLICES-1:0]          slice_credit_node;
   logic [SLICES-1:0]          slice_credit_packet;
@@ -91,12 +92,16 @@ module mre_top
   logic [SLICES-1:0]          credit_node;
   logic [SLICES-1:0]          credit_packet;
   logic [SLICES-1:0]          count_valid;
+  logic [SLICES-1:0]          count_clk;
   logic [SLICES*COUNT_W-1:0]  count_data;
 
   // ready and lanes
   logic [63:0]                ready_capture;
   logic [7:0]                 slice_lane_valid;
   logic [8*COPY_W-1:0]        slice_lane_data;
+  logic [SLICES-1:0]          lane_rst_n;
+  logic [7:0]                 lane_load;
+  logic [7:0]                 lane_clk;
 
   // scan
   logic [WALKER_CHAINS-1:0]   walker_scan_out;
@@ -132,6 +137,7 @@ module mre_top
     .clk_fabric    (clk_fabric),
     .rst_n         (fabric_rst_n),
     .core_rst_n    (core_rst_fabric_n),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -155,6 +161,7 @@ module mre_top
   mre_cfg_master u_cfg_master (
     .clk_core     (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .bridge_req   (bridge_req),
     .bridge_addr  (bridge_addr),
     .bridge_write (bridge_write),
@@ -198,6 +205,7 @@ module mre_top
   ) u_desc_slice (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (desc_take),
     .in_data   (desc_data),
     .in_ready  (desc_slice_ready),
@@ -212,6 +220,7 @@ module mre_top
   ) u_rel_slice (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (walker_rel_valid),
     .in_data   (walker_rel_data),
     .in_ready  (walker_rel_ready),
@@ -227,6 +236,18 @@ module mre_top
     end else begin
       bcast_valid <= {SLICES{walker_bcast_valid}};
     end
+  end
+
+  // Hold the broadcast words while no node is sent. A slice takes them
+  // only under bcast_valid.
+  mre_clock_gate u_bcast_gate (
+    .clk       (clk_core),
+    .enable    (walker_bcast_valid),
+    .scan_en   (scan_en),
+    .gated_clk (bcast_clk)
+  );
+
+  always_ff @(posedge bcast_clk) begin
     bcast_data <= {SLICES{walker_bcast_data}};
   end
 
@@ -241,7 +262,21 @@ module mre_top
       credit_packet <= slice_credit_packet;
       count_valid <= slice_count_valid;
     end
-    count_data <= slice_count_data;
+  end
+
+  // Hold each slice's count until its next one. The walker takes it only
+  // under count_valid.
+  for (genvar s = 0; s < SLICES; s++) begin : g_count
+    mre_clock_gate u_gate (
+      .clk       (clk_core),
+      .enable    (slice_count_valid[s]),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk[s])
+    );
+
+    always_ff @(posedge count_clk[s]) begin
+      count_data[s*COUNT_W +: COUNT_W] <= slice_count_data[s*COUNT_W +: COUNT_W];
+    end
   end
 
   // port ready capture
@@ -256,7 +291,30 @@ module mre_top
     end else begin
       lane_valid <= slice_lane_valid;
     end
-    lane_data <= slice_lane_data;
+  end
+
+  // Follow each slice's reset one cycle late. A slice reset can end a
+  // departure with its valid low, and the pins must still take the word
+  // that it left on the lane.
+  always_ff @(posedge clk_core) begin
+    lane_rst_n <= slice_rst_n;
+  end
+
+  // Load each lane's word only after a departure or a slice reset, the
+  // only cycles in which a slice changes it.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign lane_load[lane] = slice_lane_valid[lane] | ~lane_rst_n[lane / 2];
+
+    mre_clock_gate u_gate (
+      .clk       (clk_core),
+      .enable    (lane_load[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane]) begin
+      lane_data[lane*COPY_W +: COPY_W] <= slice_lane_data[lane*COPY_W +: COPY_W];
+    end
   end
 
   // walker

@@ -85,6 +85,7 @@ module mre_walker
   ) u_intake (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (accept),
     .in_data   (desc_data),
     .in_ready  (intake_in_ready),

@@ -76,6 +76,7 @@ module mre_walker_release
   ) u_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (release_pop),
     .in_data   (release_word),
     .in_ready  (slice_ready),
