@@ -28,6 +28,8 @@ foreach clock $tree_clocks {
 }
 
 # Repair setup and hold at both corners
+# The output delays are first counted as sign-off counts them.
+align_output_delays [lindex $repair_corners 0] [lindex $repair_corners end]
 hold_kept_cells 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin

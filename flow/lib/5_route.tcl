@@ -16,7 +16,9 @@ global_route -congestion_report_file $build_dir/5_route_congestion.rpt -congesti
 puts "route: global route done without overflow"
 
 # Repair on the global routes
+# The output delays are counted as sign-off counts them.
 estimate_parasitics -global_routing
+align_output_delays [lindex $repair_corners 0] [lindex $repair_corners end]
 report_corner_slack global_route
 global_route -start_incremental
 hold_kept_cells 1

@@ -690,6 +690,7 @@ if {$limit_misses > 0} {
 report_design_area
 report_vt_share
 report_cell_count
+read_extracted $build_dir/6_final.spef
 write_sdc $build_dir/6_final.sdc
 
 # Write the chains as they stand
