@@ -60,7 +60,7 @@ four-state-rtl four-state-netlist: four-state-%:
 WALK_DIR = $(POST_DIR)/walk
 WALK_CONFIGS ?= signoff/mre_walker.toml=1.176 signoff/mre_walker_1ghz.toml=1.0
 WALK_RTL ?= $(call rtl_files,mre_walker)
-walk_bench_files = $(1) model/macros/fakeram_256x128.sv model/macros/fakeram_256x64.sv \
+walk_bench_files = $(1) model/cells/ICGx1_ASAP7_75t_L.sv model/macros/fakeram_256x128.sv model/macros/fakeram_256x64.sv \
   model/walker/mre_walker_model.sv tb/walker/mre_walker_tb.sv scripts/walk_window.sv
 
 .PHONY: walk-window
@@ -123,3 +123,32 @@ hold-buffers:
 # repair, by register group, at each repair corner
 hold-ends:
 	@python3 scripts/hold_ends.py $(foreach corner,slow fast,$(BUILD)/mre_top/5_route_hold_ends_$(corner).rpt)
+
+# Flow against sign-off on one level's final layout
+# path-agreement-LEVEL reads the worst endpoints of the level's final stage as
+# the router reads them, before and after the output delays are counted as
+# sign-off counts them, beside the sign-off run of the same layout and grade
+# (AGREEMENT_SIGNOFF). It writes build/post/agreement/LEVEL_GRADE.txt.
+AGREEMENT_DIR = $(POST_DIR)/agreement
+
+path-agreement-%:
+	@mkdir -p $(AGREEMENT_DIR)
+	@run=$${AGREEMENT_SIGNOFF:-build/signoff/$*$(call grade_suffix,$(GRADE))}; \
+	 test -f $$run/report.json || { echo "path-agreement: no sign-off run $$run"; exit 1; }; \
+	 $(call flow_env,$*) AGREEMENT_SIGNOFF=$$run AGREEMENT_OUT=$(AGREEMENT_DIR)/$*_$(GRADE).txt \
+	 $(PNR_RUN) -log $(AGREEMENT_DIR)/$*_$(GRADE).log scripts/path_agreement.tcl > /dev/null 2>&1; \
+	 status=$$?; \
+	 grep -h "^agreement:\|ERROR\|Error" $(AGREEMENT_DIR)/$*_$(GRADE).log; \
+	 test $$status -eq 0 || { echo "path-agreement: FAILED, exit $$status"; exit 1; }
+
+# Power of the top and its partitions by class, register group, net and repair
+# POWER_RUN names the top's sign-off run, by default the one of the grade; the
+# partitions' runs are its siblings of the same grade. The cell slacks come
+# from the timer on each run's own netlist and parasitics at the slow corner.
+POWER_RUN ?= build/signoff/mre_top$(call grade_suffix,$(GRADE))
+POWER_OUT ?= $(POST_DIR)/power/$(GRADE)
+.PHONY: power-breakdown
+
+power-breakdown:
+	@python3 scripts/power_breakdown.py --run $(POWER_RUN) --layout $(BUILD) --lib-search $(BUILD) \
+	   --sta "$(FLAT_STA)" --out $(POWER_OUT)

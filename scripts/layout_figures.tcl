@@ -39,6 +39,7 @@ set slvt 0
 set used 0.0
 set spare_cells 0
 set spare_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
@@ -56,6 +57,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
@@ -65,6 +67,8 @@ report_figure cells $cells ""
 report_figure utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}] %
 set share [expr {$cells ? double($slvt) / $cells : 0.0}]
 report_figure slvt_share [expr {100.0 * $share}] %
+report_figure slvt_cells $slvt ""
+report_figure cell_area [expr {$cell_area / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}] um2
 if {$share > $slvt_limit} {
   report_fail [format "SLVT is %.1f%% of the cells, at most %.0f%%" [expr {100.0 * $share}] [expr {100.0 * $slvt_limit}]]
 }
@@ -79,6 +83,61 @@ foreach cell [get_cells -quiet spare_*] {
 report_figure spare_cells $spare_cells ""
 report_figure spare_area [expr {$spare_area / $dbu_per_um / $dbu_per_um}] um2
 report_figure spare_leakage [expr {$spare_leakage * 1e6}] uW
+
+# Count the clock network: the clock gates, the flip-flops behind them, and
+# the buffers and inverters between the clock ports and the registers' and
+# memories' clock pins
+proc clock_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set clock_gates 0
+set gated_flops 0
+set flops 0
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    incr clock_gates
+    continue
+  }
+  if {[$master isBlock] || ![$master isSequential] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  incr flops
+  set net [$clock getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      incr gated_flops
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $name]} {
+      break
+    }
+    dict set clock_cells [$driver getName] 1
+    set net [[$driver findITerm A] getNet]
+  }
+}
+report_figure clock_gates $clock_gates ""
+report_figure gated_flops $gated_flops ""
+report_figure flops $flops ""
+report_figure clock_buffers [dict size $clock_cells] ""
 
 # Read the constraints
 # The tree counts as built once no register or macro clock pin hangs on a
