@@ -32,6 +32,25 @@ a miss, on a missing input and on a run that ends without a verdict.
      - the top's ``6_final.v``, the cell and partition LEFs
      - over 500 hold buffers on the top's partition paths, or over 4% of
        its cell area in hold buffers
+   * - ``make walk-window``
+     - the walker's RTL, bench and model, with a probe of the node banks
+     - the window in a walker configuration (``from_ns`` to ``to_ns``)
+       does not hold exactly the ``sustain`` run's 8,000 node-reading
+       cycles at its grade; ``make eco-walk-window`` does the same on the
+       patched RTL
+   * - ``make power-breakdown``
+     - a top's sign-off run and its partitions' runs of the same grade
+       (``POWER_RUN``), the layouts' synthesis netlists
+     - a run, its power, activity or netlist is missing, an instance of
+       the power table is not in the netlist, or the timer fails; it
+       writes the power by class, register group, net and repaired cell to
+       ``build/post/power/GRADE/``
+   * - ``make path-agreement-LEVEL``
+     - the level's final layout and its sign-off run of the grade
+       (``AGREEMENT_SIGNOFF``)
+     - the sign-off run or its timing table is missing; it writes the
+       worst 20 endpoints of setup and hold as the flow and sign-off read
+       them to ``build/post/agreement/``
 
 ``make post-checks`` runs the first, second and fourth. The flat timing run
 times the grade that ``GRADE`` names, ``1ghz`` by default, and writes under
@@ -279,6 +298,12 @@ Each check was run once on a bad input:
   RTL reset run report ``ahb_hresp`` unknown and fail.
 * ``FLAT_SDC`` with ``clk_core`` at 1000 ps gave a setup WNS of -124.6 ps and
   TNS of -1048.2 ps at the slow corner, and the run failed.
+* ``make walk-window WALK_CONFIGS="signoff/mre_walker.toml=1.0"`` judged
+  the 850 MHz window at the 1.0 GHz period: the reads fell outside the
+  configured window and the check failed.
+* ``make power-breakdown POWER_RUN=/tmp/none`` and
+  ``make path-agreement-mre_walker AGREEMENT_SIGNOFF=/tmp/none`` named
+  runs that do not exist, and both failed.
 
 Not covered
 -----------

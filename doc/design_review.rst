@@ -11,7 +11,9 @@ four-state simulation of the routed design found R14, the study of the
 top's IR drop found R15, the top's hold-buffer count found R16, and the
 plan for shipping the base stepping ahead of the hairpin rule found R17 and
 R18. The plan for a 1.0 GHz grade of the same layouts found G1 to G4, and
-timing release 1.3's layouts at 1.0 GHz found R19 to R22.
+timing release 1.3's layouts at 1.0 GHz found R19 to R22. The plan for
+recovering power at both grades found P1 to P3, and the power record of
+release 1.4's layouts gives the rows C1 to C7, one for each class of power.
 Later work that changes the architecture is reviewed in the same way.
 
 A finding is high when it loses, repeats or corrupts a transfer or a table in
@@ -343,3 +345,52 @@ are given in
        by ``designs/generate.py`` with the others, with ``clk_core`` at
        1.0 ns.
      - the ``power`` check of each ``_1ghz`` configuration
+   * - P1
+     - Found in the plan for recovering power. The partitions were judged
+       over their whole bench runs and the top's own cells over the traffic
+       window alone. The slice's run is the top bench's ``workload``, whose
+       traffic fills 9,830 to 17,629 ns of it (44%); the walker's ``sustain``
+       run builds eight lists of 200 nodes over the register bus before it
+       walks. A gate on a register group that loads in every walk cycle
+       would save its clock power over the list building only, and the
+       partitions' IR checks read low by the same share.
+     - high
+     - Each partition is judged over its traffic: the slice over the
+       window that the bench prints (``traffic_start_ns`` to
+       ``traffic_end_ns``), the walker over the walk, from the bench's fixed
+       edge counts at each grade, written with the derivation in its
+       configuration. Release 1.4 was measured again over the same windows
+       as the baseline, and no saving is counted outside them.
+     - ``make walk-window`` and ``make eco-walk-window`` (the window holds
+       exactly the walk's 8,000 node reads), the ``power`` and ``ir``
+       checks of every partition configuration, and the power record's
+       baseline
+   * - P2
+     - Found in the plan for recovering power. The flow kept only the three
+       nets that the hairpin rule's gate list names. The rule also reads the
+       node data, node context, bank select and ``node_valid`` registers and
+       joins the drop bit's logic; in the base these drivers have no load of
+       the rule and wide slack, so downsizing and threshold swaps pick them,
+       and the metal-only ECO can resize nothing. Timing-driven placement
+       had already taken the drop cause's driver down to ``INVxp33``, which
+       the ECO then drove at 418 ps of slew.
+     - high
+     - The rule's source registers, the drivers of the nets that it joins
+       and the drivers of the D pins that it takes over are held (dont-touch)
+       through timing-driven placement and every repair, listed beside the
+       kept nets (Hairpin ECO). The trial mapping runs on any stage at
+       either grade.
+     - ``make eco-trial`` after placement, clock tree, routing and the
+       final stage at both grades; the ECO stage's check of the rule's ends;
+       the ``mre_walker_eco`` and ``mre_walker_eco_1ghz`` sign-off
+   * - P3
+     - Found in the plan for recovering power. The SLVT share is counted
+       over all cells, so removing LVT cells (hold buffers, enable logic)
+       raises it with no SLVT cell added, and an aim of a share no higher
+       than before could fail, or be met by adding cells.
+     - medium
+     - The aim counts SLVT cells, spares left out, at no more than release
+       1.4's at every level, and keeps every level's share within 25%.
+     - the layout figures of every level (``figures-*`` of
+       ``make signoff``) at both grades, against release 1.4's in the
+       power record

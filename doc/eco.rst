@@ -46,11 +46,14 @@ make rules are in ``mk/eco.mk``.
      - ``build/mre_top_eco/6_final.gds``, merged from the base top's DEF, the
        ECO walker's layout and the base slice's layout
    * - ``make eco-trial``
-     - a trial mapping of the gate list onto the spares of the placed base
-       (``build/mre_walker/3_place.odb``), timed at the grade's clock with
-       placement estimates and ideal clocks, in ``build/eco/trial/``; it
-       fails on a gate that can't be mapped or an end that misses setup, and
-       writes nothing over the base
+     - a trial mapping of the gate list onto the spares of a stage of the
+       base, the placed one (``build/mre_walker/3_place.odb``) unless
+       ``ECO_TRIAL_STAGE`` names ``4_cts``, ``5_route`` or ``6_final``,
+       timed at the clock of the grade that ``GRADE`` names, with placement
+       estimates and ideal clocks on the placed base and the stage's own
+       clocks and parasitics after it, in ``build/eco/trial/``
+       (``STAGE_eco_GRADE.rpt``); it fails on a gate that can't be mapped
+       or an end that misses setup, and writes nothing over the base
    * - ``make eco-checks``
      - ``eco-scan-shift``, ``eco-loop-slack``, ``eco-flat-timing``,
        ``eco-floorplan`` and ``eco-figures``, at the grade that ``GRADE``
@@ -126,7 +129,19 @@ that repair neither renames nor inverts them. A net of the list that
 synthesis no longer gives fails the walker's floorplan stage. The bank
 select and ``node_valid`` drive wide fanouts that repair must be free to
 buffer, so the rule takes them from their registers' QN through spare
-inverters. Before that, two rebuilds of the base for the 1.0 GHz grade had
+inverters. The rule's ends are not seen in the base netlist, and the ECO
+can resize nothing, so the flow also holds the cells that the rule reads or
+joins (``kept_cell_prefixes`` in ``flow/mre_walker/setup.tcl``, held by
+``hold_kept_cells`` in ``flow/lib/procs.tcl``) through timing-driven
+placement and every repair of the placement, clock-tree and route stages:
+the registers ``u_loop.node_data``, ``node_context``, ``read_bank`` and
+``node_valid``, ``u_loop.bcast_data[30]``, ``u_regs.cfg_rdata[3]``,
+``write_data[3]``, ``register_request`` and ``access_write``, the drivers
+of the kept nets, and the drivers of the D nets of ``u_loop.bcast_data[30]``
+and ``u_regs.cfg_rdata[3]``, which the rule takes over. Repair may still
+buffer their fanouts, but never resize or swap the held cells. Timing-driven
+placement had taken the drop cause's driver down to ``INVxp33``, which the
+ECO then drove at 418 ps of slew. Before that, two rebuilds of the base for the 1.0 GHz grade had
 renamed ``rst_n & node_valid`` and replaced the inverter on one bank select.
 
 How the ECO is made

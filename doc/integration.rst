@@ -43,18 +43,24 @@ File in each folder                 Contents
 ``LEVEL_fast.lib``
 ``LEVEL.v``                         the final netlist, with scan stitched
 ``LEVEL.spef``                      parasitics extracted from the routed layout
-``LEVEL_func.sdc``,                 the constraints of each mode, as the timer resolved
-``LEVEL_shift.sdc``                 them on the routed level
+``LEVEL_func_850mhz.sdc``,          the constraints of each mode at the 850 MHz bin, as the
+``LEVEL_shift_850mhz.sdc``          timer resolved them on the routed level
+``LEVEL_func_1ghz.sdc``,            the constraints of each mode at the 1.0 GHz bin, from
+``LEVEL_shift_1ghz.sdc``            the same routed level
 ==================================  ==========================================================
 
 The layouts are the same at both speed grades (Kasungu-MRE specification,
-Speed grades), so the GDS, LEF, Liberty, netlist and SPEF serve both. The
-two SDC files are written at the grade that the build was made for, the
-1.0 GHz grade by default (``clk_core`` at 1,000 ps). For the 850 MHz grade,
-read the same constraint text, ``constraints/LEVEL_MODE.sdc``, with the
-variable ``core_grade`` unset or set to ``850mhz`` (in Tcl or in the
-environment), as the sign-off configurations without ``_1ghz`` do; only the core period and the budgets
-that follow from it differ (`Timing constraints <constraints.rst>`__).
+Speed grades), so the GDS, LEF, Liberty, netlist and SPEF serve both bins.
+Only the SDC files differ, and ``make handoff`` writes all four from the one
+build: parts binned at 850 MHz take ``LEVEL_func_850mhz.sdc`` and
+``LEVEL_shift_850mhz.sdc`` (``clk_core`` at 1,176 ps), parts binned at
+1.0 GHz take ``LEVEL_func_1ghz.sdc`` and ``LEVEL_shift_1ghz.sdc``
+(``clk_core`` at 1,000 ps). Each is the constraint text
+``constraints/LEVEL_MODE.sdc`` read with ``core_grade`` set to the bin, as
+the sign-off configurations of that grade read it, and written back by the
+timer on the routed level; only the core period and the budgets that follow
+from it differ (`Timing constraints <constraints.rst>`__). The shift mode's
+100 MHz scan clock is the same in both bins.
 
 For the chip you need only ``mre_top``. The partitions' folders serve a flat
 timing run, which reads each level's netlist and parasitics. The SRAM
