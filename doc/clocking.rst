@@ -57,6 +57,27 @@ The memories' read and write data, address and enable pins need about 50 ps
 of hold at every corner. The hold repair pads these inputs after the tree,
 and again on the global routes and on the extracted wires.
 
+Clock gates in the trees
+------------------------
+
+All three levels gate the clock of registers that load seldom, through the
+``mre_clock_gate`` wrapper, an integrated clock gate (``ICGx1_ASAP7_75t_L``
+after synthesis) whose test enable is ``scan_en`` (Walker, Slice and Top
+level, Clock gating). The gates are in the netlist before placement, so
+placement puts each gate among the registers that it drives, and the tree
+builder builds the tree with them in it: the gates are sinks of the trunk,
+and each gate's output net gets a subtree of its own to its registers. The
+memories' leaf buffers hang only on leaves that reach the root through
+buffers alone, never behind a gate.
+
+The enable of a gate is timed as the gate's setup and hold check against the
+gate's own clock arrival, at every corner of both grades, in the flow's
+repairs and in sign-off; no exception touches it. In scan shift every gate
+is open, so every chain shifts through the gates at 100 MHz (``make
+scan-shift``). The port budgets and the clocks check take the flip-flops
+behind a gate with the others, since a gate's delay is part of their
+insertion delay.
+
 Figures
 -------
 

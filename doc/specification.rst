@@ -790,11 +790,12 @@ Top
        ``waiting`` on, which are reset
    * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``mre_cfg_master``
-     - loaded in every cycle, and taken by a partition only with its
-       ``cfg_req``, which is reset
+     - loaded with each access issued, and taken by a partition only with
+       its ``cfg_req``, which is reset
    * - ``rdata_in``
      - ``mre_cfg_master``
-     - loaded in every cycle, and used only with ``ack_in``, which is reset
+     - loaded in each cycle with a ``cfg_ack``, and used only with
+       ``ack_in``, which is reset
    * - ``bridge_rdata``
      - ``mre_cfg_master``
      - kept out of the reset on purpose, so that it stays still while the

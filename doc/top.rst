@@ -227,10 +227,46 @@ later. An access is therefore never ended by the answer to an older one, and
 an access cut by a reset is never performed twice. An access that has ended
 with OKAY has always taken effect.
 
+Clock gating
+------------
+
+Registers that load in few cycles take their clock through a gate of their
+own, the ``mre_clock_gate`` wrapper, whose enable is the condition that
+already decided the load. No cycle's outputs change, idle cycles included.
+
+==========================================  ============  =====  ==========================================
+Register group                              Clock         Gates  Enable
+==========================================  ============  =====  ==========================================
+AHB-Lite read data (``HRDATA``)             clk_fabric    1      the answer's arrival, or reset
+AHB-Lite address and write bit              clk_fabric    1      the step into PENDING
+bridge address, write bit and write data    clk_fabric    1      the bridge request's start
+master's access (address, write, data)      clk_core      1      an access taken from the bridge
+SCRATCH                                     clk_core      1      its write, or reset
+partition request fields (5 partitions)     clk_core      1      an access issued
+returned read data                          clk_core      1      any partition's ``cfg_ack``
+answer to the bridge (``bridge_rdata``)     clk_core      1      a top register's access issued, or a
+                                                                 partition's answer taken
+broadcast words, one per slice              clk_core      1      the walker's ``bcast_valid``
+count words, one per slice                  clk_core      4      the slice's ``count_valid``
+descriptor and release register slices'     clk_core      2      the slice takes a word into its skid
+skid registers
+==========================================  ============  =====  ==========================================
+
+The broadcast and count words are read only under their valid, so holding
+them while the valid is low changes no output. The lane words stay on the
+free clock: in the traffic of the ``workload`` run every lane departs in
+nearly every cycle, so a gate would save nothing there, and it put the lane
+registers behind an extra cell of delay on the slices' hold paths. Every gate
+opens while ``scan_en`` is high, and each enable is timed against the gate's
+own clock arrival at every corner of both grades, with no exception. The
+walker's and the slices' gates are
+described with their levels.
+
 Scan
 ----
 
-``scan_en`` goes to both partitions. The top has no clock gates. Chains 0 to 3
+``scan_en`` goes to both partitions and opens every clock gate of the top
+(Clock gating), so every chain shifts at 100 MHz. Chains 0 to 3
 pass the walker and chains 4s+4 to 4s+7 pass slice s. The top's own chains
 (20 to 22) are stitched in the layout, so the RTL drives ``scan_out[22:20]``
 low and leaves ``scan_in[22:20]`` unconnected.

@@ -309,6 +309,48 @@ their contents. A table write whose row is written in the first cycle of the
 reset is made (a NODE_DATA_HI write granted in that cycle), and one whose row
 would be written later is dropped whole, as the interface document states.
 
+Clock gating
+------------
+
+Registers that load in few cycles take their clock through a gate of their
+own, the ``mre_clock_gate`` wrapper, whose enable is the condition that
+already decided the load. No cycle's outputs change: a gated register holds
+in exactly the cycles in which its ungated form kept its value.
+
+==================================  =====  ======  =======================================
+Register group                      Gates  Flops   Enable
+==================================  =====  ======  =======================================
+release unit, count FIFO rows       64     1,088   the slice's ``count_valid`` and the
+(4 FIFOs of 16 rows of 17 bits)                    write pointer at the row
+release unit, handle FIFO rows      16     304     the start push and the write pointer
+(16 rows of 19 bits)                               at the row
+lookup queue rows (4 rows of        4      256     the checked head's push and the write
+64 bits)                                           pointer at the row
+register-bus request (write bit,    1      45      ``cfg_req``
+address, write data)
+HEAD_INDEX, NODE_INDEX, NODE_LOW    3      55      the register's write, or reset
+(12, 11 and 32 bits)
+HIGH keep register                  1      32      a node read's end, or reset
+intake and release register         2      100     the slice takes a word into its skid
+slices' skid registers (64 and
+36 bits)
+==================================  =====  ======  =======================================
+
+The FIFOs' pointers and counts, the node loop's registers (node data,
+context, bank select, ``node_valid``), the broadcast register, the credits
+and the error and fence registers stay on the free clock: they load in most
+walk cycles, or their load is a small part of a large cone. 1,880 of the
+walker's 2,526 flops sit behind 91 gates (the layout figures of
+``make signoff`` give the counts of the routed netlist).
+
+Every gate opens while ``scan_en`` is high, so every chain shifts at
+100 MHz. The enable is timed against the gate's own clock arrival at every
+corner of both grades, with no exception. The hairpin rule's two new flops
+are spare flops on the clock port's tree and are never gated; the rule
+reads ``write_data``, ``access_write`` and ``register_request``, whose gate
+opens in every cycle of a request, so the rule's function is the same under
+the gate (Hairpin ECO).
+
 Timing of the node loop
 -----------------------
 

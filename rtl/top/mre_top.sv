@@ -99,9 +99,6 @@ module mre_top
   logic [63:0]                ready_capture;
   logic [7:0]                 slice_lane_valid;
   logic [8*COPY_W-1:0]        slice_lane_data;
-  logic [SLICES-1:0]          lane_rst_n;
-  logic [7:0]                 lane_load;
-  logic [7:0]                 lane_clk;
 
   // scan
   logic [WALKER_CHAINS-1:0]   walker_scan_out;
@@ -291,30 +288,7 @@ module mre_top
     end else begin
       lane_valid <= slice_lane_valid;
     end
-  end
-
-  // Follow each slice's reset one cycle late. A slice reset can end a
-  // departure with its valid low, and the pins must still take the word
-  // that it left on the lane.
-  always_ff @(posedge clk_core) begin
-    lane_rst_n <= slice_rst_n;
-  end
-
-  // Load each lane's word only after a departure or a slice reset, the
-  // only cycles in which a slice changes it.
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    assign lane_load[lane] = slice_lane_valid[lane] | ~lane_rst_n[lane / 2];
-
-    mre_clock_gate u_gate (
-      .clk       (clk_core),
-      .enable    (lane_load[lane]),
-      .scan_en   (scan_en),
-      .gated_clk (lane_clk[lane])
-    );
-
-    always_ff @(posedge lane_clk[lane]) begin
-      lane_data[lane*COPY_W +: COPY_W] <= slice_lane_data[lane*COPY_W +: COPY_W];
-    end
+    lane_data <= slice_lane_data;
   end
 
   // walker
