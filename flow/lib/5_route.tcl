@@ -68,19 +68,38 @@ foreach corner $repair_corners {
 }
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "route: $limit_misses slew and capacitance misses after extraction"
-if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0 || $limit_misses > 0} {
-  global_route -start_incremental
+# A repair's new wires can break a slew limit again, so a slew or
+# capacitance miss that the first round leaves gets a second round.
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round == 2 && $limit_misses == 0} {
+    break
+  }
+  if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0 || $limit_misses > 0} {
+    global_route -start_incremental
+    hold_kept_cells 1
+    repair_design
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
+    hold_kept_cells 0
+    keep_port_buffers
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    extract_corners $build_dir/5_route.spef
+    report_corner_slack repaired_route
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "route: $limit_misses slew and capacitance misses after repair round $round"
+  }
+}
+
+# Cell choice on the routed wires
+# A level that gives vt_recover_margin swaps its SLVT cells back to LVT
+# where the extracted wires leave that much setup slack.
+if {[info exists vt_recover_margin]} {
   hold_kept_cells 1
-  repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
+  recover_vt $vt_recover_margin
   hold_kept_cells 0
-  keep_port_buffers
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  extract_corners $build_dir/5_route.spef
-  report_corner_slack repaired_route
+  report_corner_slack vt_recovered
 }
 
 set violations [router_violations $build_dir/5_route_drc.rpt]

@@ -777,3 +777,81 @@ proc hold_kept_cells {state} {
   }
   puts "flow: [expr {$state ? "held" : "released"}] [llength $held] cells that the ECO joins"
 }
+
+# Worst setup slack over a cell's pins, in ps, or "" where no path passes
+proc cell_setup_slack {cell} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Swap SLVT cells back to LVT where the routed wires leave the margin
+# Repair on the global routes reads the levels tens of ps worse than the
+# extracted wires do, so cells that it made SLVT there can keep far more
+# setup slack once routed. Each SLVT cell whose worst setup slack is above
+# the margin is swapped to its LVT twin, which has the same footprint and
+# pins, so the wires stay, and is swapped back when the timing after the swap
+# puts it under the margin. Cells held by dont_touch stay as they are, and
+# the clock network uses no SLVT. The swaps are all taken back if the worst
+# setup slack ends under both the margin and its value before, or if any
+# slew or capacitance limit is broken.
+proc recover_vt {margin} {
+  set block [ord::get_db_block]
+  set worst_before [worst_slack -max]
+  set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set candidates {}
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      continue
+    }
+    incr slvt
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+    if {[llength $twin] == 0} {
+      continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1} {
+      set cell [get_cells -quiet [string map {\[ \\[ \] \\]} [$inst getName]]]
+    }
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set slack [cell_setup_slack $cell]
+    if {$slack eq "" || $slack > $margin} {
+      lappend candidates [list [expr {$slack eq "" ? 1e9 : $slack}] $cell $master [lindex $twin 0]]
+    }
+  }
+  set swapped {}
+  foreach item [lsort -real -decreasing -index 0 $candidates] {
+    lassign $item slack cell master twin
+    replace_cell $cell $twin
+    set after [cell_setup_slack $cell]
+    if {$after ne "" && $after < $margin} {
+      replace_cell $cell [get_lib_cells */$master]
+    } else {
+      lappend swapped [list $cell $master]
+    }
+  }
+  set worst_after [worst_slack -max]
+  set limits_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {($worst_after < $margin && $worst_after < $worst_before - 0.05) || $limits_after > $limits_before} {
+    foreach item $swapped {
+      lassign $item cell master
+      replace_cell $cell [get_lib_cells */$master]
+    }
+    puts "flow: SLVT swap taken back: worst setup [format %.1f $worst_after] ps against [format %.1f $worst_before], limit misses $limits_after against $limits_before"
+    return 0
+  }
+  puts "flow: [llength $swapped] of $slvt SLVT cells swapped back to LVT with setup slack above [format %.1f $margin] ps; worst setup [format %.1f $worst_before] -> [format %.1f $worst_after] ps"
+  return [llength $swapped]
+}

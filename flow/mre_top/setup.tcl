@@ -52,6 +52,10 @@ set hold_on_estimates 0
 # meet it took 2,604 buffers on the routed layout of release 1.1, where 338
 # bring every end to the margin (Doc: Clocking, Hold margins).
 set hold_padding margin_only
+# Repair on the global routes reads the top up to about 75 ps worse than the
+# extracted wires, and leaves SLVT cells with hundreds of ps of setup slack
+# once routed; those are swapped back to LVT down to the repair's margin.
+set vt_recover_margin $setup_margin
 
 # Routing
 set layer_adjustment 0.25
