@@ -624,3 +624,4 @@ Records
 - `Release 1.3 at 1.0 GHz <2026-12-21-1ghz-baseline.rst>`__
 - `Closing the layouts at 1.0 GHz <2026-12-21-1ghz-closure.rst>`__
 - `Release 1.4 <2026-12-22-release-1.4.rst>`__
+- `Power recovery at both grades: progress (not a release) <2026-12-22-power-recovery-progress.rst>`__

@@ -19,6 +19,25 @@ the hairpin rule by a metal-only ECO on the base walker's spare cells
 
 ![Top level after routing](runs/mre_top_final.png)
 
+## Work toward release 1.5 (open)
+
+The power recovery of release 1.5 is not finished and not signed off; the
+released design is release 1.4 below, and every figure in this README is
+release 1.4's unless it names another run. Commits after 62ea50e judge the
+partitions' power over their traffic windows, gate the clocks of the
+walker's and the top's seldom-loading registers, align the flow's reading
+of output delays with sign-off's, and swap the top's SLVT cells back to LVT
+on the routed wires. A development sign-off run on commit 2b3aef3 passed
+the walker, the slice and the ECO walker at both grades and measured the
+standard cells of the top with its partitions 10.4% (850 MHz) and 10.3%
+(1.0 GHz) below the re-measured release 1.4 baseline, but the four tops
+failed: setup at 1.0 GHz (-3.2 ps), the top's hold buffers over their
+budgets, and the top's leakage and SLVT count above release 1.4's. The
+later commits are judged by flow builds only, and the top's hold buffers
+remain over budget. `runs/2026-12-22-power-recovery-progress.rst` gives the
+baseline, the power breakdown (`runs/reports/power-1.4/`), the figures and
+what is open.
+
 ## Release 1.4
 
 Release 1.4 is commit aea704d. Its figures are those of one `make signoff`
