@@ -26,7 +26,7 @@ a miss, on a missing input and on a run that ends without a verdict.
      - ``6_final.v`` of every level and the same bench
      - as above, on the final netlists
    * - ``make flat-timing``
-     - ``6_final.v`` and ``6_final.spef`` of every level, the SDC files
+     - ``6_final.v`` and ``6_final.spef`` of every level, the top's hand-off SDC
      - negative setup or hold slack, or a loaded net without parasitics
    * - ``make hold-buffers``
      - the top's ``6_final.v``, the cell and partition LEFs
@@ -121,9 +121,11 @@ Flat timing
 corner. It reads the corner's LVT and SLVT libraries (SS for ``slow``, FF for
 ``fast``) and the memories' typical views, links ``mre_top`` with the
 partitions' final netlists, and reads the top's SPEF and each partition's
-SPEF with ``read_spef -path``. It then reads the top's SDC of the mode with
-the clocks propagated, which sets the 5% derates, and takes the memories'
-10% derates from the partitions' SDC files. The run fails on negative setup
+SPEF with ``read_spef -path``. It then reads the top's hand-off SDC of the
+mode and grade (``build/handoff/REVISION/mre_top/mre_top_MODE_GRADE.sdc``,
+which ``make handoff`` writes), with the clocks propagated and the 5%
+derates, and takes the memories' 10% derates from the partitions' SDC
+files. The run fails on negative setup
 or hold slack, and on any net with loads that lacks parasitics. Outputs that
 drive no net are counted and pass. For every partition instance it lists the
 worst register-to-register setup and hold paths that cross its pins.
@@ -133,9 +135,20 @@ You can run one session with, for example::
     FLAT_MODE=func FLAT_CORNER=slow sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 ``FLAT_SDC`` names another constraint file and ``FLAT_PATHS`` the number of
-listed paths. Note that ``at_mean_arrival`` finds the mean clock arrival over every
-register of the flat design, the partitions' included, so the top's port
-budgets can differ by a few ps from the top's own runs.
+listed paths. The hand-off SDC gives each port budget the reference register
+that the top's own layout gives it, as the sign-off command and the chip's
+integration read it. Until release 1.5 the run read the top's source SDC,
+whose ``at_mean_arrival`` then found the mean clock arrival over every
+register of the flat design, the partitions' included. That moved the top's
+port budgets with the partitions' clocks: once each partition's clock pin
+was delayed (Clocking, Partition clock pins), it took a slice register
+638 ps late at SS as the reference of every ``clk_core`` port, and read the
+top's ``scan_in[16]`` path into slice 3 at -23.1 ps at 1.0 GHz, against
++13.1 ps with the hand-off SDC on the same layout and +13.4 ps in the top's
+own final report. With ``FLAT_SDC=constraints/mre_top_func.sdc`` the run
+still reads the source SDC, and fails so on that layout
+(``runs/2026-12-22-release-1.5.rst``). The run fails with a missing hand-off
+SDC, so ``make handoff`` comes first.
 
 Latest results
 --------------

@@ -216,6 +216,7 @@ eco-flat-timing-%: $(ECO_WALKER)/6_final.odb $(ECO_LEVELS)/.done
 	@echo "flat-timing: $* with the ECO walker at $(GRADE)"
 	@start=$$(date +%s); \
 	 FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(ECO_LEVELS) \
+	 FLAT_SDC=$(call flat_sdc,eco,$(word 1,$(subst -, ,$*))) \
 	 $(FLAT_STA) scripts/flat_timing.tcl > $(ECO_FLAT_DIR)/$*.log 2>&1; \
 	 status=$$?; \
 	 echo "flat-timing: $* with the ECO walker at $(GRADE) took $$(( $$(date +%s) - start )) s, exit $$status"; \

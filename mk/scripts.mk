@@ -79,6 +79,13 @@ flat_runs := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 
 FLAT_DIR = $(POST_DIR)/flat/$(GRADE)
 
+# The port budgets are those that the top hands off: the SDC of each mode and
+# grade that make handoff writes from the top's layout, where each budget's
+# reference register is resolved as sign-off resolves it. The top's source
+# SDC, read in the flat netlist, would resolve it again over every register
+# of the partitions as well (FLAT_SDC names another file).
+flat_sdc = $(or $(FLAT_SDC),$(HANDOFF)/$(1)/mre_top/mre_top_$(2)_$(GRADE).sdc)
+
 flat-timing: $(addprefix flat-timing-,$(flat_runs))
 	@grep -h "^flat_timing: \(mode\|setup\|hold\|passed\|FAIL\)" $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).log)
 
@@ -87,6 +94,7 @@ flat-timing-%:
 	@echo "flat-timing: $* at $(GRADE)"
 	@start=$$(date +%s); \
 	 FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
+	 FLAT_SDC=$(call flat_sdc,base,$(word 1,$(subst -, ,$*))) \
 	 $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	 status=$$?; \
 	 echo "flat-timing: $* at $(GRADE) took $$(( $$(date +%s) - start )) s, exit $$status"; \
