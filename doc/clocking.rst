@@ -6,7 +6,9 @@ slice each build one ``clk_core`` tree from their own ``clk_core`` pin, and
 their memories hang on that register tree. The top builds one tree for
 ``clk_core`` and one for ``clk_fabric``. Its ``clk_core`` tree drives the
 clock pins of the walker and the four slices and the top's own registers, and
-it is balanced to the insertion delay that the partitions' timing views carry.
+it is balanced to the insertion delay that the partitions' timing views carry;
+each partition's clock pin is then delayed by buffers of its own (Partition
+clock pins).
 Each level's tree is set up in ``flow/LEVEL/clock.tcl``, and the shared steps
 are in ``flow/lib/tree.tcl``.
 
@@ -153,6 +155,55 @@ The partitions' views are written from the routed layouts, one corner in
 each session, from constraints without ``set_driving_cell``. With several
 corners loaded, every view would take the slow corner's clock to output,
 which hides hold misses at the top.
+
+Partition clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+The builder balances the top's registers to the partitions' latest
+flip-flops at best (the ``max_clock_tree_path`` arc), and where a
+partition's branch is short it leaves the pin earlier still. A partition's
+outputs, though, leave from its earliest flip-flops: the slice's lane
+flip-flops sit at its ``min_clock_tree_path`` (145 ps at FF, against 182 ps
+for its latest). Every path from a partition into a top register therefore
+began up to about 110 ps (SS) ahead of its capture, and on the development
+builds of release 1.5, after the walker's own clock gates had lengthened its
+tree, the top took 940 hold buffers on partition paths, 7.96% of its cell
+area.
+
+Once the tree stands, the clock stage now delays each partition's clock pin
+(``balance_block_clocks`` in ``flow/mre_top/clock.tcl``): it puts a
+``BUFx4_ASAP7_75t_L`` in front of the pin, one at a time, and keeps each only
+while it brings the partition's earliest flip-flops (pin arrival plus the
+view's ``min_clock_tree_path``) nearer to the mean arrival at the top's
+registers at SS. The partition's latest flip-flops then come up to about
+60 ps (SS) after the top's registers, which the paths from the top into the
+partitions can spare: their functional paths keep 18 ps or more of hold at FF and over 270 ps
+of setup at SS, and the tightest of them, the ``scan_in`` ports into the
+slices' first scan flops, gain what the pins lose. The other way, the
+partition's ``scan_out`` paths to the top's ports, lose it, and repair
+after the tree mends them.
+
+=========================================  ===================  ===================
+Figure (release 1.5 run, ``mre_top``)      Before the buffers   After
+=========================================  ===================  ===================
+clock pins at SS, estimated (ps)           slices 285.5 to      slices 357.8 to
+                                           311.9, walker 290.9  375.4, walker 363.5
+delay buffers (slices 0 to 3, walker)      none                 2, 3, 3, 2, 3
+clock pins at SS / FF, routed (ps)         --                   334.7 to 358.0 /
+                                                                214.5 to 236.3
+top registers' mean at SS / FF, routed     --                   556.4 / 367.3
+hold buffers on partition paths            940 (development     44
+                                           build of 97b4a8d)
+hold buffers, share of the cell area       7.96%                2.60%
+flow's setup at 1.0 GHz, SS                +13.6 ps             +13.4 ps
+=========================================  ===================  ===================
+
+Aiming the partitions' latest flip-flops at the registers' mean instead left
+587 hold buffers on partition paths (5.39% of the area), and aiming the
+midpoint of the two arcs left 400 (4.61%), both on development builds with
+the same partitions; the lane paths of the second and third slices still
+missed by up to 12 ps at FF there. The walker's and the slices' own layouts
+are unchanged by this: only the top's clock nets to their pins change.
 
 Hold across the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -394,3 +394,92 @@ are given in
      - the layout figures of every level (``figures-*`` of
        ``make signoff``) at both grades, against release 1.4's in the
        power record
+   * - C1
+     - Power class: the clock network. In release 1.4's layouts, over the
+       traffic windows at 850 MHz, the tree buffers drew 8.75 mW and the
+       slice's clock gates 0.41 mW of the 31.03 mW of standard cells of the
+       top with its partitions (28% and 1%); the walker and the top had no
+       gate, so their trees ran to every register in every cycle.
+     - medium
+     - Clock gates in the walker and the top, placed among their registers
+       and built into the trees (Clocking, Clock gates in the trees); each
+       partition's clock pin in the top is delayed by buffers of its own
+       (Clocking, Partition clock pins), which adds 13 buffers to the top's
+       tree.
+     - ``make power-breakdown`` on the release 1.5 runs at both grades
+       (``runs/reports/power-1.5/``) against ``runs/reports/power-1.4/``;
+       the ``power`` check of every configuration
+   * - C2
+     - Power class: the registers' clock pins, 11.06 mW (36%). The
+       walker's count and handle FIFOs (1,392 flops) loaded in under 0.03%
+       of the walk's cycles and the lookup queue (256 flops) in 0.13%; the
+       top's register-bus master's fields (about 500 flops) never loaded in
+       traffic, and its count words (68 flops) in 0.02% of its cycles.
+     - medium
+     - Each seldom-loading group takes its clock through the
+       ``mre_clock_gate`` wrapper, with the enable that already decided its
+       load (Walker and Top level, Clock gating); the top's lane words,
+       which load in nearly every traffic cycle, stay on the free clock. No
+       cycle's outputs change: the benches, coverage and mutants run as
+       released, and ``equiv`` proves each gated netlist.
+     - the same, with the register-group tables of the breakdown; the
+       ``rtl``, ``equiv``, ``bench``, ``coverage`` and ``mutants`` checks
+       of every configuration; ``make scan-shift``
+   * - C3
+     - Power class: the registers' data and outputs, 0.66 mW, and the data
+       switching behind them. The slice's shared 128-bit bank write bus
+       follows every lookup's row although the banks write only in table
+       writes; its 348 driving cells drew 0.91 mW in each slice.
+     - medium
+     - None in this release. Holding the bus still outside table writes
+       was made in two forms; both passed the slice's bench, coverage and
+       mutants, but one left a router violation and 0.2 ps of setup and the
+       other 3 and then 33 slew misses on detoured nets, so neither is in
+       the sources (power record of release 1.5).
+     - the development builds named in the power record; open
+   * - C4
+     - Power class: logic and the cells that repair added or upsized. The
+       slices' rebuffers drew 5.04 mW and their logic 3.23 mW; in the top
+       and the walker, 3,113 upsized or SLVT cells kept more than 10% of
+       the period of setup slack at SS at 1.0 GHz.
+     - medium
+     - The flow counts output delays as the sign-off command does, so that
+       repair works on the figures that sign-off judges, and the top swaps
+       its SLVT cells back to LVT on the routed wires where they keep more
+       than the repair's 20 ps setup margin. The hairpin rule's sources and
+       the drop bit's logic keep their cells (Hairpin ECO). The slices'
+       rebuffers serve the write bus of C3 and stay.
+     - ``make path-agreement-LEVEL`` at both grades; the upsized and SLVT
+       tables of the breakdown; ``make eco-trial`` after every resizing
+       stage at both grades
+   * - C5
+     - Power class: hold buffers, 0.21 mW. They are a record and not a
+       power item, but the top's rose from 168 on partition paths in release
+       1.3 to 319 in 1.4, and to 940 on the development builds with the
+       walker's gates.
+     - medium
+     - Each partition's clock pin in the top is delayed until its earliest
+       flip-flops meet the top's registers (Clocking, Partition clock pins);
+       the repair margins are unchanged.
+     - ``make hold-buffers`` in ``make signoff``, against the 500 and 4%
+       budgets
+   * - C6
+     - Power class: port buffers (0.42 mW) and spare cells (0.10 mW, the
+       spare flops' clock pins).
+     - medium
+     - None: every port keeps a buffer, which the sign-off command's
+       ``electrical`` check needs, and the spares are the hairpin ECO's and
+       stay on the free clock, since a spare flop that the ECO takes must
+       load in every cycle.
+     - the ``electrical`` check; the spare counts of the layout figures
+   * - C7
+     - Power class: leakage of the standard cells, 0.20 mW at the typical
+       corner (top 0.026, walker 0.043 and each slice 0.033 mW); the top had
+       760 SLVT cells and the walker 2,747.
+     - medium
+     - The top's SLVT cells go back to LVT where the routed wires leave them
+       the slack for it, and no level may have more SLVT cells than in
+       release 1.4 (P3).
+     - the ``power`` check's ``leakage_power_mw`` and the layout figures of
+       every level at both grades, against release 1.4's in the power
+       record

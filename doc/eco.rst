@@ -178,24 +178,27 @@ The script uses OpenROAD commands and database calls only.
 Results
 -------
 
-These figures are from the ECO on the base walker of release 1.4, built at
-1.0 GHz, with the sign-off command's figures from its ``mre_walker``,
-``mre_walker_1ghz``, ``mre_walker_eco`` and ``mre_walker_eco_1ghz`` runs on
-the same layouts.
+These figures are from the ECO on the base walker of release 1.5, built at
+1.0 GHz with the walker's clock gates (Walker, Clock gating), with the
+sign-off command's figures from its ``mre_walker``, ``mre_walker_1ghz``,
+``mre_walker_eco`` and ``mre_walker_eco_1ghz`` runs on the same layouts
+(``runs/2026-12-22-release-1.5.rst``). The gate list was mapped again onto
+the new base netlist with no change to its file: every net and register
+that it names is in the new base.
 
 ===================================  =====  ================================
 Spare cell                           Used   Left in the six node groups
 ===================================  =====  ================================
-INVx1                                14     3 of 6
+INVx1                                14     2 of 6
 XOR2x2                               12     14 of 24
 NAND2x1                              6      15 of 18
-NOR3x1                               5      9 of 12
-AOI22x1                              4      9 of 12
+NOR3x1                               5      10 of 12
+AOI22x1                              4      10 of 12
 NAND3x1                              3      6 of 6
 OAI21x1                              2      6 of 6
 NOR2x1                               1      6 of 6
 SDFHx1                               2      5 of 6
-all                                  49     73 of 96
+all                                  49     74 of 96
 ===================================  =====  ================================
 
 Each gate took the nearest free spare of its cell, and the counts leave the
@@ -204,58 +207,76 @@ and the regular groups beside the node registers, and the ``ERROR`` logic
 in the regular groups beside ``u_regs``. Most of the 14 inverters came from
 the regular groups. The node groups keep three quarters of their cells, with
 enough of every type but the inverters for a second change of the same size
-on the node-read path.
+on the node-read path. The base walker of release 1.5 has 264 spare cells
+(33.9 um2) against 282 in release 1.4: the spare plan is the same, and the
+extra group that release 1.4 placed for a register out of reach of every
+group was not needed on the new placement.
 
 =====================================  ==========
 ECO figure                             Value
 =====================================  ==========
 cells added, moved, removed, resized   0, 0, 0, 0
 spares used (47 gates, 2 flops)        49
-nets changed (flow count)              114
-nets rerouted (sign-off figure)        203
-wire on the changed nets before        1,346.6 um
-wire on the changed nets after         4,084.3 um
+nets changed (flow count)              115
+wire on the changed nets before        1,099.4 um
+wire on the changed nets after         3,789.9 um
 router violations                      0
 antennas                               not judged (no rules)
 =====================================  ==========
 
 ``build/mre_walker_eco/6_final_eco_wires.rpt`` lists each changed net with
-its wire before and after. The longest new nets are the ``ERROR`` bit's keep
-term (95.2 um, from the regular group beside the error logic to the one
-beside ``cfg_rdata``), two bank read-data nets that gained 86.3 um each and
-the hairpin match (72.1 um).
+its wire before and after.
 
 The new flops join the chain of the nearest chained flop on their own clock
-leaf: ``node_data[51]`` (``spare_n02_flop``) follows a flop of chain 3 on
-``clknet_leaf_194_clk_core``, 0.6 um away, and ``error_bits[3]``
-(``spare_r01_flop``) one of chain 0 on ``clknet_leaf_10_clk_core``, 1.2 um
-away. Chain 0 grows from 631 to 632 flops and chain 3 from 632 to 633.
+leaf: ``node_data[51]`` (``spare_n02_flop``) follows a flop of chain 2 on
+``clknet_leaf_26_clk_core``, 17.1 um away, and ``error_bits[3]``
+(``spare_r01_flop``) one of chain 0 on ``clknet_leaf_42_clk_core``, 0.3 um
+away. Chains 0 and 2 grow from 631 to 632 flops. Both leaves reach the
+walker's ``clk_core`` pin through buffers alone (``ungated_leaf`` of
+``flow/lib/tree.tcl``, read on the ECO walker's database), so neither flop
+sits behind any of the walker's 91 clock gates, and each loads in every
+cycle as the rule needs.
 
-==========================  ============  ============
-Slack (ps), sign-off        Base          ECO
-==========================  ============  ============
-setup, func, SS             23.7          23.7
-setup, func, TT             91.6          91.1
-setup, func, FF             121.6         121.7
-hold, SS                    23.3          23.4
-hold, TT                    14.0          13.4
-hold, FF                    7.8           8.0
-==========================  ============  ============
+==========================  ======================  ======================
+Slack (ps), sign-off        Base                    ECO
+==========================  ======================  ======================
+setup, func, SS             9.2                     7.3
+setup, func, TT             80.3                    78.3
+setup, func, FF             111.6                   111.6
+hold, SS                    17.4                    15.3
+hold, TT                    12.9                    10.9
+hold, FF                    9.2                     9.2
+==========================  ======================  ======================
 
-The figures, from the release 1.4 run, are the same at both grades, because the worst setup path of
+The figures are the same at both grades, because the worst setup path of
 each corner is a port path, whose time inside the partition is the same at
 850 MHz and at 1.0 GHz (Timing constraints, Partition ports).
 
 At the ECO's own ends the flow's extraction at 1.0 GHz gives setup slack of
-54.2 ps at the slow corner and 273.7 ps at the fast one, and hold slack of
-42.1 ps and 16.1 ps, so no end needed repair, which a metal-only change
-could only make with spare buffers. The trial mapping on the placed base
-(``make eco-trial``) read 10.7 ps of setup at the slow corner with ideal
-clocks. In the release 1.4 run the node loop (``scripts/loop_slack.tcl`` on
-the routed layouts and their parasitics) keeps 288.3 ps in the base walker
-and 287.4 ps after the ECO at 1.0 GHz, and 464.3 ps and 463.4 ps at
-850 MHz, against 30 ps (``runs/2026-12-22-release-1.4.rst``). The ECO
-stage took 19 s.
+77.6 ps at the slow corner and 266.9 ps at the fast one, and hold slack of
+44.9 ps and 18.1 ps, so no end needed repair, which a metal-only change
+could only make with spare buffers. The node loop keeps 157.4 ps in the base
+walker and 156.4 ps after the ECO at 1.0 GHz in the flow's final stage,
+against 30 ps; the walker's clock gates took it from release 1.4's 288.3 ps.
+
+The trial mapping (``make eco-trial``) was run on every stage of the base
+walker that resizes or swaps cells, at both grades, on a build whose
+``6_final.def`` has the release's MD5 (``c7a1f2c9``); every trial mapped all
+49 cells and passed its checks (``runs/reports/eco-trials-1.5.txt``):
+
+=========  ==============================  ==============================
+Stage      1.0 GHz: setup SS / hold FF at   850 MHz: setup SS / hold FF at
+           the ECO's ends (ps)              the ECO's ends (ps)
+=========  ==============================  ==============================
+3_place    67.3 / 18.2                      67.3 / 18.2
+4_cts      36.1 / 18.2                      44.3 / 18.2
+5_route    40.5 / 18.2                      40.5 / 18.2
+6_final    40.5 / 18.2                      40.5 / 18.2
+=========  ==============================  ==============================
+
+The trial times the ideal clock at placement and the stage's own clocks
+after it, so its figures at the ECO's ends differ from the ECO stage's own,
+which times the routed ECO with its extracted wires.
 
 Checks of the revision
 ----------------------
