@@ -37,6 +37,11 @@ set tree_clocks {clk_core}
 set setup_margin 20
 set hold_margin 8
 set hold_on_estimates 1
+# Repair at 1.0 GHz left the slice with more SLVT cells than release 1.4's
+# (425 against about 380), most of them on paths that keep far more setup
+# slack once routed, so they are swapped back to LVT down to the repair's
+# margin, as in the top.
+set vt_recover_margin $setup_margin
 
 # Routing
 set layer_adjustment 0.25
