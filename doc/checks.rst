@@ -153,31 +153,37 @@ SDC, so ``make handoff`` comes first.
 Latest results
 --------------
 
-The release 1.4 run (``make signoff`` on a fresh checkout of commit aea704d,
-``runs/2026-12-22-release-1.4.rst``) ran every check on the final layouts of
+The release 1.5 run (``make signoff`` on a fresh checkout of commit f5314d2,
+``runs/2026-12-22-release-1.5.rst``) ran every check on the final layouts of
 both revisions, and the checks that time the design at both grades. Scan
 shift passed on every chain, the four-state runs on RTL and netlist found no
-unknown control output, the floorplan checks and layout figures passed on
-every level and on the ECO walker, flat timing passed in both revisions at
-both grades, and the top's hold buffers stayed within their budgets. The
-ECO revision's runs read the ECO walker with the base slice and top.
+unknown control output, the walk windows held the walk, the floorplan checks
+and layout figures passed on every level and on the ECO walker, flat timing
+passed in both revisions at both grades, and the top's hold buffers stayed
+within their budgets (4 on partition paths, 2.29% of its area). The ECO
+revision's flat runs read the same figures as the base's. Setup / hold:
 
-=====  ======  ===============  ===============  ===============  ===============
-Mode   Corner  Base, 850 MHz    ECO, 850 MHz     Base, 1.0 GHz    ECO, 1.0 GHz
-=====  ======  ===============  ===============  ===============  ===============
-func   slow    91.5 / 23.9 ps   94.3 / 24.9 ps   3.5 / 23.9 ps    6.3 / 24.9 ps
-func   fast    238.9 / 1.9 ps   238.9 / 1.9 ps   177.2 / 1.9 ps   177.3 / 2.1 ps
-shift  slow    913.9 / 24.9 ps  913.9 / 24.9 ps  737.9 / 24.9 ps  737.9 / 24.9 ps
-shift  fast    1036.3 / 1.5 ps  1036.3 / 1.7 ps  860.3 / 1.5 ps   860.3 / 1.5 ps
-=====  ======  ===============  ===============  ===============  ===============
+=====  ======  ===============  ===============
+Mode   Corner  850 MHz          1.0 GHz
+=====  ======  ===============  ===============
+func   slow    90.4 / 28.0 ps   6.1 / 28.0 ps
+func   fast    226.6 / 5.5 ps   165.0 / 5.5 ps
+shift  slow    855.7 / 28.0 ps  679.7 / 28.0 ps
+shift  fast    1009.8 / 8.7 ps  833.8 / 8.7 ps
+=====  ======  ===============  ===============
 
 Each entry is setup / hold. The worst setup path at the slow corner at
-1.0 GHz runs from the top's ``scan_in[16]`` into the first flop of a chain of
-slice 3, in the functional mode; the worst hold path at the fast corner is
-the top's input path from ``port_ready[41]`` to ``ready_capture[41]``. The
-node loop (``scripts/loop_slack.tcl``) keeps 464.3 ps at 850 MHz and
-288.3 ps at 1.0 GHz in the base walker, and 463.4 ps and 287.4 ps in the ECO
-walker. Release 1.3 (commit bc4026a) read func slow 70.4 / 23.3 ps, func
+1.0 GHz runs from the last flop of a chain of slice 3 (``node_word[51]``) to
+the top's ``scan_out[19]``, in the functional mode; the worst hold path at
+the fast corner is the top's input path from ``desc_data[13]`` into the
+descriptor pin slice. The node loop (``scripts/loop_slack.tcl``) keeps
+333.3 ps at 850 MHz and 157.3 ps at 1.0 GHz in the base walker, and
+331.8 ps and 156.3 ps in the ECO walker.
+
+Release 1.4 (commit aea704d) read func slow 91.5 / 23.9 ps, func fast
+238.9 / 1.9 ps, shift slow 913.9 / 24.9 ps and shift fast 1036.3 / 1.5 ps
+at 850 MHz, and func slow 3.5 / 23.9 ps at 1.0 GHz, with the top's source
+SDC (Flat timing above). Release 1.3 (commit bc4026a) read func slow 70.4 / 23.3 ps, func
 fast 216.4 / 5.0 ps, shift slow 880.9 / 23.3 ps and shift fast 1025.5 /
 5.4 ps in the base revision at 850 MHz; timed at 1.0 GHz on the same build
 it read func slow -105.6 / 23.3 ps, func fast 150.1 / 5.0 ps, shift slow

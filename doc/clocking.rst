@@ -177,25 +177,27 @@ while it brings the partition's earliest flip-flops (pin arrival plus the
 view's ``min_clock_tree_path``) nearer to the mean arrival at the top's
 registers at SS. The partition's latest flip-flops then come up to about
 60 ps (SS) after the top's registers, which the paths from the top into the
-partitions can spare: their functional paths keep 18 ps or more of hold at FF and over 270 ps
-of setup at SS, and the tightest of them, the ``scan_in`` ports into the
-slices' first scan flops, gain what the pins lose. The other way, the
-partition's ``scan_out`` paths to the top's ports, lose it, and repair
-after the tree mends them.
+partitions can spare: on a development build of the same design their
+functional paths kept 18 ps or more of hold at FF and over 270 ps of setup
+at SS, and the tightest of them, the ``scan_in`` ports into the slices'
+first scan flops, gain what the pins lose. The other way, the partitions'
+``scan_out`` paths to the top's ports lose it, and repair after the tree
+mends them: they are the top's thinnest setup paths at 1.0 GHz.
 
 =========================================  ===================  ===================
 Figure (release 1.5 run, ``mre_top``)      Before the buffers   After
 =========================================  ===================  ===================
-clock pins at SS, estimated (ps)           slices 285.5 to      slices 357.8 to
-                                           311.9, walker 290.9  375.4, walker 363.5
-delay buffers (slices 0 to 3, walker)      none                 2, 3, 3, 2, 3
-clock pins at SS / FF, routed (ps)         --                   334.7 to 358.0 /
-                                                                214.5 to 236.3
-top registers' mean at SS / FF, routed     --                   556.4 / 367.3
-hold buffers on partition paths            940 (development     44
+clock pins at SS, estimated (ps)           slices 307.1 to      slices 367.6 to
+                                           319.3, walker 308.2  379.7, walker 380.6
+delay buffers (slices 0 to 3, walker)      none                 2, 2, 3, 2, 3
+clock pins at SS / FF, routed (ps)         --                   330.7 to 345.0 /
+                                                                216.4 to 225.4
+top registers' mean at SS / FF, routed     --                   538.6 / 348.9
+hold buffers on partition paths            940 (development     4
                                            build of 97b4a8d)
-hold buffers, share of the cell area       7.96%                2.60%
-flow's setup at 1.0 GHz, SS                +13.6 ps             +13.4 ps
+hold buffers, share of the cell area       7.96%                2.29%
+setup at 1.0 GHz, SS, sign-off             --                   +2.4 ps
+hold at FF, sign-off                       --                   +4.2 ps
 =========================================  ===================  ===================
 
 Aiming the partitions' latest flip-flops at the registers' mean instead left

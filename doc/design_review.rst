@@ -460,7 +460,7 @@ are given in
      - medium
      - Each partition's clock pin in the top is delayed until its earliest
        flip-flops meet the top's registers (Clocking, Partition clock pins);
-       the repair margins are unchanged.
+       the repair margins are unchanged. Release 1.5 has 4.
      - ``make hold-buffers`` in ``make signoff``, against the 500 and 4%
        budgets
    * - C6
@@ -477,9 +477,11 @@ are given in
        corner (top 0.026, walker 0.043 and each slice 0.033 mW); the top had
        760 SLVT cells and the walker 2,747.
      - medium
-     - The top's SLVT cells go back to LVT where the routed wires leave them
-       the slack for it, and no level may have more SLVT cells than in
-       release 1.4 (P3).
+     - The top's and the slice's SLVT cells go back to LVT where the routed
+       wires leave them the slack for it, and no level may have more SLVT
+       cells than in release 1.4 (P3). Release 1.5 has 1,801 in the walker,
+       none in the slice and 36 in the top, and 0.165 mW of leakage in the
+       top with its partitions.
      - the ``power`` check's ``leakage_power_mw`` and the layout figures of
        every level at both grades, against release 1.4's in the power
        record

@@ -446,7 +446,12 @@ Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 LVT is the base flavour and gives the flip-flops and clock buffers. SLVT may
-be used on at most 25% of the cells of each level.
+be used on at most 25% of the cells of each level. From release 1.5 the top
+and the slice swap their SLVT cells back to LVT on the routed wires wherever
+a cell keeps more than the repair's 20 ps of setup slack
+(``vt_recover_margin`` in ``flow/LEVEL/setup.tcl``), and no level has more
+SLVT cells than in release 1.4. The walker keeps the cells that its repair
+chose, on which the hairpin ECO's trial mapping was judged.
 
 Floorplan and clocking
 ----------------------

@@ -2,8 +2,9 @@ Power recovery at both speed grades: progress record
 ====================================================
 
 This record gives the work toward release 1.5 (power recovery on the same
-layouts) as far as it went, from runs on this machine on 2026-12-22. It is
-not a release: no ``make signoff`` run was made from a fresh checkout, the
+layouts) as far as it went before the release, from runs on this machine on
+2026-12-22; `Release 1.5 <2026-12-22-release-1.5.rst>`__ gives what was
+released and its figures. At the time of this record it was not a release: no ``make signoff`` run was made from a fresh checkout, the
 power aim is not signed off, and release 1.4 (commit aea704d) stays the
 released design. Every figure names the build and run that made it; the
 builds themselves are not committed.

@@ -601,6 +601,96 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - same layout
+   * - `release 1.5 <2026-12-22-release-1.5.rst>`__
+     - f5314d2
+     - mre_walker
+     - whole sign-off at 850 MHz, PASS, 91 clock gates, 264 spare cells
+     - +9.2 / 0 (sign-off)
+     - +9.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,660, 9,549 placed, 264 spares (sign-off)
+   * - release 1.5
+     - f5314d2
+     - mre_walker_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +9.2 / 0 (sign-off)
+     - +9.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.5
+     - f5314d2
+     - mre_slice
+     - whole sign-off at 850 MHz, PASS, no SLVT cell
+     - +28.6 / 0 (sign-off)
+     - +9.0 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 3,284, 15,709 placed (sign-off)
+   * - release 1.5
+     - f5314d2
+     - mre_slice_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +28.6 / 0 (sign-off)
+     - +9.0 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.5
+     - f5314d2
+     - mre_top
+     - whole sign-off at 850 MHz, OPEN on IR only (2.17%, 3.02%)
+     - +90.4 / 0 (sign-off)
+     - +4.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,389, 10,220 placed (sign-off)
+   * - release 1.5
+     - f5314d2
+     - mre_top_1ghz
+     - whole sign-off at 1.0 GHz, OPEN on IR only (2.54%, 3.54%)
+     - +2.4 / 0 (sign-off)
+     - +4.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.5
+     - f5314d2
+     - mre_walker_eco
+     - whole sign-off at 850 MHz, PASS, metal only (``base_layers`` frozen, 0 cells added, moved, removed or resized)
+     - +7.3 / 0 (sign-off)
+     - +9.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,660, 9,549 placed, 49 spares used (sign-off)
+   * - release 1.5
+     - f5314d2
+     - mre_walker_eco_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +7.3 / 0 (sign-off)
+     - +9.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.5
+     - f5314d2
+     - mre_top_eco
+     - whole sign-off at 850 MHz, OPEN on IR only (2.17%, 3.03%)
+     - +90.4 / 0 (sign-off)
+     - +4.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,389, 10,220 placed (sign-off)
+   * - release 1.5
+     - f5314d2
+     - mre_top_eco_1ghz
+     - whole sign-off at 1.0 GHz, OPEN on IR only (2.54%, 3.54%)
+     - +2.4 / 0 (sign-off)
+     - +4.2 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
 
 Records
 -------
@@ -624,4 +714,5 @@ Records
 - `Release 1.3 at 1.0 GHz <2026-12-21-1ghz-baseline.rst>`__
 - `Closing the layouts at 1.0 GHz <2026-12-21-1ghz-closure.rst>`__
 - `Release 1.4 <2026-12-22-release-1.4.rst>`__
-- `Power recovery at both grades: progress (not a release) <2026-12-22-power-recovery-progress.rst>`__
+- `Power recovery at both grades: progress before the release <2026-12-22-power-recovery-progress.rst>`__
+- `Release 1.5 <2026-12-22-release-1.5.rst>`__

@@ -19,36 +19,19 @@ the hairpin rule by a metal-only ECO on the base walker's spare cells
 
 ![Top level after routing](runs/mre_top_final.png)
 
-## Work toward release 1.5 (open)
+## Release 1.5
 
-The power recovery of release 1.5 is not finished and not signed off; the
-released design is release 1.4 below, and every figure in this README is
-release 1.4's unless it names another run. Commits after 62ea50e judge the
-partitions' power over their traffic windows, gate the clocks of the
-walker's and the top's seldom-loading registers, align the flow's reading
-of output delays with sign-off's, and swap the top's SLVT cells back to LVT
-on the routed wires. A development sign-off run on commit 2b3aef3 passed
-the walker, the slice and the ECO walker at both grades and measured the
-standard cells of the top with its partitions 10.4% (850 MHz) and 10.3%
-(1.0 GHz) below the re-measured release 1.4 baseline, but the four tops
-failed: setup at 1.0 GHz (-3.2 ps), the top's hold buffers over their
-budgets, and the top's leakage and SLVT count above release 1.4's. The
-later commits are judged by flow builds only, and the top's hold buffers
-remain over budget. `runs/2026-12-22-power-recovery-progress.rst` gives the
-baseline, the power breakdown (`runs/reports/power-1.4/`), the figures and
-what is open.
-
-## Release 1.4
-
-Release 1.4 is commit aea704d. Its figures are those of one `make signoff`
-run from a fresh checkout of that commit with an empty build folder
-(`runs/2026-12-22-release-1.4.rst`, 91 minutes), which built both revisions
-to GDS and hand-off views, ran the sign-off command on all ten
-configurations, five at each grade, and ran the project's 24 own checks,
-all passing, at both grades. Later commits add only records and documents,
-and the picture above is the release's top (`make run-picture`). A grade is
-a bin of the same silicon (Kasungu-MRE specification, Speed grades): every
-level has one layout, judged at both periods.
+Release 1.5 is commit f5314d2: the power recovery of release 1.4's design at
+both grades, on the same outline, die areas, top pins, partition places,
+spare plan, hold-repair margins, constraints and benches. Its figures are
+those of one `make signoff` run from a fresh checkout of that commit with an
+empty build folder and nothing else running (`runs/2026-12-22-release-1.5.rst`,
+87 minutes), which built both revisions to GDS and hand-off views, ran the
+sign-off command on all ten configurations, five at each grade, and ran the
+project's 27 own checks, all passing, at both grades. Later commits add only
+records and documents, and one build dependency that changes no fresh build
+(the top's placement now follows its partitions' timing views). The
+picture above is the release's top (`make run-picture`).
 
 850 MHz (`clk_core` 1.176 ns):
 
@@ -66,110 +49,124 @@ level has one layout, judged at both periods.
 | `mre_slice` | SIGNOFF PASS (`mre_slice_1ghz`) | same layout as the base |
 | `mre_top` | SIGNOFF OPEN (`mre_top_1ghz`): 28 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco_1ghz`): 29 checks pass, IR drop open |
 
-**The top is not signed off in either revision at either grade.** Its static
-IR drop item fails in the sign-off command and stands in `signoff/pending`
-with a reason that starts with `tool:`. The command draws each hardened
-partition's whole current at one node tied to the centre of each of its
-supply pin shapes, so the walker's current enters on one line down its
-middle, and it reads 2.28% on VDD and 3.18% on VSS at 850 MHz, and 2.67% and
-3.72% at 1.0 GHz, against the top's 2%. The project's own check
-`scripts/ir_partitions.tcl`, with a point every 5.4 um along each pin, where
-the partitions' own straps feed their pins, reads 0.54% and 0.82% at
-850 MHz and 0.63% and 0.96% at 1.0 GHz, and with the worst partition's own
-drop added 1.24% and 1.43%, and 1.46% and 1.67%, against the specification's
-3%. Every other check of the tops passes; each top names the partition runs
-of its own grade and revision, and its levels check shows which it took.
+**The top is still not signed off in either revision at either grade.** Its
+static IR drop item fails in the sign-off command and stands in
+`signoff/pending` with a reason that starts with `tool:`: the command draws
+each partition's whole current at the centre line of its supply pins, and
+reads 2.17% on VDD and 3.02% on VSS at 850 MHz and 2.54% and 3.54% at
+1.0 GHz against the top's 2% (release 1.4: 2.28% and 3.18%, 2.67% and
+3.72%). The project's own check `scripts/ir_partitions.tcl`, with a point
+every 5.4 um along each pin, reads 0.53% and 0.69% at 850 MHz and 0.62% and
+0.81% at 1.0 GHz, and with the worst partition's own drop 1.24% and 1.30%,
+and 1.45% and 1.53%, against the specification's 3%. Every other check of
+the tops passes.
 
-The thinnest margins at 1.0 GHz are the top's functional-mode paths from its
-`scan_in` pins into slice 3's first scan flops: +1.0 ps in the
-`mre_top_1ghz` sign-off and +3.5 ps in flat timing. The flow's own final
-report read that top at -3.9 ps on another path, which sign-off reads at
-+39.0 ps (`runs/2026-12-22-release-1.4.rst`).
+### Power before and after
 
-### Changes since release 1.3
+Standard cells of the top with its walker and four slices, over the traffic
+windows (the walker over the `sustain` run's walk, the slice and the top over
+the `workload` run's traffic), from `make power-breakdown` on the sign-off
+runs (`runs/reports/power-1.4/`, `runs/reports/power-1.5/`). Release 1.4 is
+its layouts rebuilt and measured over the same windows; over the whole runs
+it read walker 47.67 / 55.82 mW and slice 24.09 / 28.04 mW.
 
-- The 1.0 GHz grade (Kasungu-MRE specification, Speed grades): each mode's
-  constraints are written once and take the period from
-  `constraints/grades.tcl`; a partition keeps the 294 ps (ports) and 588 ps
-  (reset) inside that it had at 850 MHz, so the top gets the rest of the
-  shorter period (Timing constraints, Partition ports). Five `_1ghz`
-  configurations judge the same build files with the grade's locked limits
-  and design files, and every top names its partitions' runs of its grade
-  and revision by report.
-- Every level is synthesized, placed and repaired at the 1.0 ns period
-  (`make GRADE=1ghz`, the default); release 1.3's walker missed 1.0 GHz by
-  105.6 ps on the release count path and the slice by 40.7 ps on the lookup
-  parity check, both on netlists mapped for 1.176 ns
-  (`runs/2026-12-21-1ghz-baseline.rst`). One layout serves both grades, so
-  it is built for the shorter period; the walker's SLVT share rose from 17.7%
-  to 22.6%, within 25%. The RTL is unchanged: two restructures were timed
-  and left out, one for 68 more flops and a mutant that the locked bench
-  can't reach, one for 531 more cells and a worse slice WNS
-  (`runs/2026-12-21-1ghz-closure.rst`).
-- The walker's and the slice's cores are held at their released sizes, so
-  every die area, partition place and top pin is as released: synthesis at
-  1.0 ns had narrowed the walker's die by 0.216 um.
-- The slice's scan pins moved to 2 to 20 um along its north edge and each
-  chain is cut open where its ends lie nearest its scan pins: the top's scan
-  inputs into the eastern slices had missed 1.0 GHz by up to 67.2 ps.
-- Every port keeps a buffer through timing repair, and the route and final
-  stages fail on a port that meets logic: repair at 1.0 GHz had hung a gate
-  on the walker's `count_valid[3]` and taken the buffers off two top inputs,
-  which the sign-off command's `electrical` check fails. The route stage
-  repairs slew and capacitance on the extracted wires and the final stage
-  fails on any miss: two turned scan hops of the slice had reached 400 ps of
-  slew against 320.
-- A sparse square gets its own spare group when one of its registers is out
-  of reach of every group (walker `spare_r10`): two walker registers had lain
-  45.1 um from the nearest group, over the 40 um reach.
-- Synthesis names made-up nets by what they compute; the walker's flow keeps
-  the three decode nets that the hairpin gate list joins from repair, and
-  the rule takes the bank selects and `node_valid` from their registers
-  through spare inverters, because rebuilding the base had renamed or
-  inverted nets that the gate list named. The hairpin ECO is made again in
-  metal only on the new base: 47 gates and 2 flops on spares, 114 nets.
-- The ECO stage says that antennas are not judged, since the kit has no
-  antenna rules, where it had counted a check that could never fail among
-  those that passed.
-- Own checks that time the design (flat timing, node loop, ir-partitions)
-  run at both grades, with their results apart, and `ir-partitions` names
-  the top's and the partitions' runs of its grade, since it had taken the
-  850 MHz partitions' power by default.
-- `runs/signoff.csv` holds the rows that the release run wrote for all ten
-  configurations.
+| Figure | 850 MHz | 1.0 GHz |
+|---|---|---|
+| top with its partitions, standard cells | 31.031 -> 27.444 mW (-11.6%) | 36.601 -> 32.408 mW (-11.5%) |
+| aim, 10% below | 27.928 mW, met | 32.941 mW, met |
+| walker cells | 4.611 -> 2.384 mW | 5.415 -> 2.798 mW |
+| slice cells, each | 5.487 -> 5.425 mW | 6.488 -> 6.418 mW |
+| top's own cells | 4.472 -> 3.358 mW | 5.234 -> 3.938 mW |
+| registers' clock pins | 11.06 -> 8.43 mW | 13.00 -> 9.91 mW |
+| clock buffers and gates | 9.16 -> 8.46 mW | 10.77 -> 9.94 mW |
+| leakage, typical (all standard cells) | 0.203 -> 0.165 mW | 0.203 -> 0.165 mW |
+| walker power (`power_mw`, traffic window) | 47.633 -> 45.406 mW | 55.772 -> 53.156 mW |
+| slice power (`power_mw`, traffic window) | 26.439 -> 26.377 mW | 31.011 -> 30.941 mW |
 
-Release 1.3 is commit bc4026a (`runs/2026-12-21-release-1.3.rst`), release
-1.2 commit 8a7596f (`runs/2026-12-21-release-1.2.rst`), release 1.1 commit
-af2465a (`runs/2026-12-21-release-1.1.rst`) and release 1.0 commit 5b2e373
+No level's leakage rose (walker 1.588 -> 1.580 mW, slice 0.679 -> 0.674 mW,
+top 0.026 -> 0.015 mW, as the command reports them), and no level has more
+SLVT cells than in release 1.4: walker 2,676 -> 1,801 (19.4%), slice
+382 -> 0, top 759 -> 36 (0.4%).
+
+### Changes since release 1.4
+
+- Power is judged over sustained traffic: the slice over the top bench's
+  traffic window and the walker over the `sustain` run's walk, a window
+  derived from the locked bench's cycle counts and checked by
+  `make walk-window` (review row P1). Release 1.4 was measured again so as
+  the baseline.
+- The walker gates the clocks of its seldom-loading register groups through
+  the `mre_clock_gate` wrapper (91 gates over 1,880 of 2,526 flops: the
+  release unit's count and handle FIFOs, the lookup queue, the register-bus
+  request, three index registers, the HIGH keep register and the pin slices'
+  skid registers, Walker, Clock gating), and the top those of its register-bus
+  fields, count words, broadcast words and the pin slices' skid registers
+  (15 gates over 1,090 flops, Top level, Clock gating). The top's lane
+  words stay on the free clock, since they load in nearly every traffic
+  cycle. No cycle's outputs change; benches, coverage, mutants and `equiv`
+  run as released.
+- The flow counts output delays as the sign-off command does, so the top's
+  worst paths agree with sign-off within 0.4 ps (51.0 ps before), and
+  `make path-agreement-LEVEL` shows it.
+- The top and the slice swap their SLVT cells back to LVT on the routed
+  wires where a cell keeps more than the repair's 20 ps of setup slack.
+- Each partition's clock pin in the top is delayed by buffers until the
+  partition's earliest flip-flops meet the top's registers (Clocking,
+  Partition clock pins): the walker's gates had lengthened its tree, and
+  the top's hold buffers on partition paths had risen to 940 on development
+  builds (319 in release 1.4); they are now 4.
+- Flat timing reads the top's hand-off SDC, so that the port budgets are
+  those that the top hands off and sign-off judges (Checks, Flat timing).
+- The hairpin ECO is made again on the new base walker with the same gate
+  list, metal only, its two flops on ungated clock leaves, and the trial
+  mapping runs after every resizing stage at both grades (Hairpin ECO). The
+  cells that the rule reads are held through every repair (review row P2).
+- `make handoff` writes each mode's SDC for both grades, named by grade
+  (Integration notes); `make power-breakdown` breaks a top's power down by
+  class, register group, net and repaired cell.
+- The slice's bank write bus, which follows every lookup's row (0.91 mW per
+  slice), is unchanged: both ways of holding it still failed at layout
+  (review row C3).
+- Review rows C1 to C7 (classes of power) and P1 to P3 (Design review).
+
+The node loop keeps 157.3 ps at 1.0 GHz (288.3 ps in release 1.4) and
+333.3 ps at 850 MHz against 30 ps; the thinnest margins at 1.0 GHz are the
+top's `scan_out[19]` output path (+2.4 ps of setup in sign-off) and its
+`desc_data[13]` input path (+4.2 ps of hold at FF, 5.1 ps in release 1.4).
+
+Release 1.4 is commit aea704d (`runs/2026-12-22-release-1.4.rst`), release
+1.3 commit bc4026a (`runs/2026-12-21-release-1.3.rst`), release 1.2 commit
+8a7596f (`runs/2026-12-21-release-1.2.rst`), release 1.1 commit af2465a
+(`runs/2026-12-21-release-1.1.rst`) and release 1.0 commit 5b2e373
 (`runs/2026-12-21-release-1.0.rst`); `make signoff` in a checkout of any of
 them builds that release. Releases 1.0 to 1.3 are signed off at 850 MHz
 only.
 
 ## Targets and results
 
-Figures are from the release 1.4 run unless the source says otherwise, for
+Figures are from the release 1.5 run unless the source says otherwise, for
 the base revision at 850 MHz / 1.0 GHz where they differ. The ECO revision's
-figures equal the base's within 0.6 ps and 0.02 mW but where given. Timing
+figures equal the base's within 2.1 ps and 0.03 mW but where given. Timing
 and power that rest on the typical-only SRAM views are estimates.
 
 | Target (specification) | Base revision | ECO revision | Source |
 |---|---|---|---|
-| `clk_core` 850 MHz and 1.0 GHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +23.7 ps walker, +41.1 ps slice at both grades; top +89.0 / +1.0 ps; flat across the levels +91.5 / +3.5 ps | walker +23.7 ps at both grades; flat +94.3 / +6.3 ps | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
-| hold, 8 ps uncertainty, every mode and corner | +7.8 ps walker, +10.0 ps slice, +5.1 ps top; flat +1.9 (func) and +1.5 (shift) ps | +8.0 ps walker; flat +1.9 / +2.1 ps (func) | same |
+| `clk_core` 850 MHz and 1.0 GHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +9.2 ps walker, +28.6 ps slice at both grades; top +90.4 / +2.4 ps; flat across the levels +90.4 / +6.1 ps | walker +7.3 ps at both grades; flat as the base | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
+| hold, 8 ps uncertainty, every mode and corner | +9.2 ps walker, +9.0 ps slice, +4.2 ps top; flat +5.5 (func) and +8.7 (shift) ps | +9.2 ps walker; flat as the base | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met | met | same |
 | port budgets, port registers within 30 ps of their mean | met at both grades | met | partition and top sign-off `sdc`, `clocks` |
-| SLVT at most 25% of cells | walker 22.6%, slice 2.5%, top 7.6% (one layout for both grades) | walker 22.6% | `scripts/layout_figures.tcl` (spares left out) |
-| spare cells in every level's base layout | walker 282 (36.2 um2), slice 288 (35.5 um2), top 271 (33.6 um2) | 49 of the walker's used by the ECO | placement stage, `scripts/layout_figures.tcl` |
+| SLVT at most 25% of cells | walker 19.4% (1,801 cells), slice 0%, top 0.4% (36 cells), one layout for both grades | walker 19.4% | `scripts/layout_figures.tcl` (spares left out) |
+| spare cells in every level's base layout | walker 264 (33.9 um2), slice 288 (35.5 um2), top 288 (35.5 um2) | 49 of the walker's used by the ECO | placement stage, `scripts/layout_figures.tcl` |
 | walker 1 node per cycle | 1,000 nodes per 1,000 cycles | 1,000 | walker bench |
 | 128 copies in 16 cycles for 8 interfaces | 8,000 copies per 1,000 cycles, all splits | same | top bench `+test=workload` |
-| node-loop slack kept for the ECO, at least 30 ps | +464.3 / +288.3 ps after routing | +463.4 / +287.4 ps | `scripts/loop_slack.tcl` |
+| node-loop slack kept for the ECO, at least 30 ps | +333.3 / +157.3 ps after routing | +331.8 / +156.3 ps | `scripts/loop_slack.tcl` |
 | ECO adds or moves at most 200 cells, clock tree frozen | | metal only: 0 cells added, moved, removed or resized, base layers frozen; 47 spare gates and 2 spare flops already on clock leaves | sign-off `frozen`, `goals` |
 | die area goals: walker 26,400, slice 16,100, top 150,000 um2 | 26,157, 15,957 and 148,795 um2 | same | sign-off `goals` |
-| utilization 50% walker, 54% slice at the start | 52.2% and 59.9% placed (sign-off) | walker 52.2% | sign-off `placement` |
+| utilization 50% walker, 54% slice at the start | 51.4% and 59.9% placed (sign-off) | walker 51.4% | sign-off `placement` |
 | outline about two to one, channels at most 12 um | 575.86 x 258.39 um (2.23 to 1), channels 10.8 um | same | top floorplan |
-| static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.49% / 0.58%, slice 0.70% / 0.82%; top 2.28% VDD and 3.18% VSS / 2.67% and 3.72% in the sign-off command (open, above), 0.54% and 0.82% / 0.63% and 0.96% in the project's check, 1.24% and 1.43% / 1.46% and 1.67% with the worst partition's own | walker 0.49% / 0.58%; top as the base in both | sign-off `ir`, `make ir-partitions` |
-| power on the workload | walker 47.67 / 55.82 mW, slice 24.09 / 28.04 mW, top with its partitions 148.52 / 173.23 mW | walker 47.68 / 55.83 mW | sign-off `power` |
-| about 118,000 placed cells (plan) | 85,544 placed: walker 12,417, slices 4 x 15,728, top 10,215 (spares included) | walker 12,417 | sign-off `placement` |
+| static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.47% / 0.55%, slice 0.71% / 0.83% (at traffic power); top 2.17% VDD and 3.02% VSS / 2.54% and 3.54% in the sign-off command (open, above), 0.53% and 0.69% / 0.62% and 0.81% in the project's check, 1.24% and 1.30% / 1.45% and 1.53% with the worst partition's own | walker 0.47% / 0.56%; top as the base in both | sign-off `ir`, `make ir-partitions` |
+| power on the workload | over the traffic windows: walker 45.41 / 53.16 mW, slice 26.38 / 30.94 mW, top with its partitions 154.27 / 180.86 mW; standard cells 11.6% / 11.5% below release 1.4 (above) | walker 45.43 / 53.18 mW | sign-off `power` |
+| about 118,000 placed cells (plan) | 82,605 placed: walker 9,549, slices 4 x 15,709, top 10,220 (spares included) | walker 9,549 | sign-off `placement` |
 | coverage and mutants | 100% lines and branches (walker, slice), 100% of mutants at both partitions, 100% of mutants and 95% of control mutants at the top | same on the ECO walker | sign-off `coverage`, `mutants` |
 | scan chains never mix clock domains | 23 chains shifted in simulation | walker chains shifted | `make scan-shift`, `make eco-scan-shift` |
 
