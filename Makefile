@@ -109,7 +109,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 
 # Floorplan, scan swap and grid
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
-	$(call content_stamp,$(BUILD)/$*/1_synth.v $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/2_floorplan.tcl $(call level_scripts,$*) $(call block_lefs,$*),$(GRADE))
+	$(call content_stamp,$(BUILD)/$*/1_synth.v $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/2_floorplan.tcl $(call level_scripts,$*) $(call block_views,$*),$(GRADE))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 	@echo "floorplan: $*"
@@ -119,7 +119,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 
 # Global placement, scan stitching, repair and detailed placement
 $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call content_stamp,$(BUILD)/$*/2_floorplan.def $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/3_place.tcl $(call level_scripts,$*),$(GRADE))
+	$(call content_stamp,$(BUILD)/$*/2_floorplan.def $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/3_place.tcl $(call level_scripts,$*) $(call block_views,$*),$(GRADE))
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.v: $(BUILD)/%/place.stamp
 	@echo "place: $*"
