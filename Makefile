@@ -1,6 +1,7 @@
 # Kasungu-MRE implementation
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 BUILD := build
