@@ -29,8 +29,10 @@ empty build folder and nothing else running (`runs/2026-12-22-release-1.5.rst`,
 87 minutes), which built both revisions to GDS and hand-off views, ran the
 sign-off command on all ten configurations, five at each grade, and ran the
 project's 27 own checks, all passing, at both grades. Later commits add only
-records and documents, and one build dependency that changes no fresh build
-(the top's placement now follows its partitions' timing views). The
+records and documents, one build dependency that changes no fresh build
+(the top's placement now follows its partitions' timing views), and the
+export of `FLOW_HOME` to the checks' scripts, which `make test` with a bare
+environment needed (commit 1ba0b81). The
 picture above is the release's top (`make run-picture`).
 
 850 MHz (`clk_core` 1.176 ns):
