@@ -98,9 +98,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[22]}]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # Skip hold on the core reset pin, because its synchronizers take an edge in any phase.
 set_false_path -hold -from [get_ports rst_core_n]
-# Bound the fabric reset pin to one clk_fabric period, as it reaches only its
-# synchronizer's first stage and the slave's own sample of the pin.
-set_max_delay -ignore_clock_latency $fabric_period -from [get_ports rst_fabric_n]
+# Bound the fabric reset pin to 50 ps. It reaches only its synchronizer's
+# first stage and the bridge's sample of the pin, which is taken at the edge
+# that takes the write data. A master reset with the pin may drive other
+# write data from the fall itself, so the sample must see a fall no later
+# than the write-data flops see that data: 50 ps lies below the write data's
+# shortest input path that the hold repair leaves.
+set_max_delay -ignore_clock_latency 50 -from [get_ports rst_fabric_n]
 # Skip hold on the fabric reset pin, because both flops that take it sample it in any phase.
 set_false_path -hold -from [get_ports rst_fabric_n]
 

@@ -249,9 +249,11 @@ same. No path inside one clock has a false path or a multicycle path.
    * - ``set_max_delay 1176`` and ``set_false_path -hold``
      - from ``rst_core_n``
      - asynchronous pin into synchronizers of both domains
-   * - ``set_max_delay 2500`` and ``set_false_path -hold``
+   * - ``set_max_delay 50`` and ``set_false_path -hold``
      - from ``rst_fabric_n``
-     - asynchronous pin into the fabric synchronizer
+     - asynchronous pin into the fabric synchronizer and the bridge's sample
+       of the pin, which must see a fall no later than the write-data flops
+       see the data that a master reset by the pin drives from the fall
    * - ``set_max_delay 1176`` and ``set_false_path -hold``
      - ``clk_fabric`` to ``clk_core``
      - request into its synchronizer, and held address and data taken behind it

@@ -509,8 +509,8 @@ are given in
        data that no master drove (18 of 22 cut writes), and made a cut
        NODE_DATA_LO read.
      - high
-     - The slave samples the pin in a flop of its own and starts no access
-       from the second edge after the fall (Top, Resets).
+     - The core half performs no access whose request the slave raised at
+       an edge at which its sample of the pin reads low (F4; Top, Resets).
      - ``+test=fabric_reset`` (the fall swept across the data phase for a
        SCRATCH write, an IF_DATA write and a NODE_DATA_LO read)
    * - F3
@@ -523,3 +523,19 @@ are given in
        the walker's core is 244.944 um wide (Floorplan).
      - ``scripts/check_floorplan.tcl`` in ``make test`` and ``make
        signoff``
+   * - F4
+     - A write waits in its data phase behind a read, and ``rst_fabric_n``
+       falls in the ``clk_fabric`` cycle before the edge at which the slave
+       raises the write's request, with a master whose registers are reset
+       asynchronously and so drive IDLE and their reset value on HWDATA from
+       the fall itself. The slave's pin sample, taken one edge before the
+       write data, read the pin high, and the write was made with the
+       master's reset value (10 of the bench sweep's 40 cut writes at each
+       grade).
+     - high
+     - The bridge samples the pin in ``bridge_live`` at the edge that takes
+       the write data, and the core half performs no access whose sample
+       reads the pin low. The pin's path to the sample is bounded to 50 ps
+       (Top, Bridge and Resets; Constraints).
+     - ``+test=fabric_reset`` (the master reset at the fall, swept in steps of
+       0.25 ns over a SCRATCH write and an IF_DATA write)

@@ -123,7 +123,11 @@ received. ``CONTROL.enable`` and all ``PORT_ENABLE`` registers read 0 afterwards
 and software must set them again. The tables are kept.
 
 A fabric reset in operation affects only the AHB-Lite slave. Traffic,
-registers and tables are not disturbed.
+registers and tables are not disturbed. The fabric's masters may drive IDLE
+and other write data from the fall itself: an access whose request the slave
+raises at an edge at which it sees ``rst_fabric_n`` low is not performed. For
+this, route the fall to ``rst_fabric_n`` so that it reaches the engine's pin no
+later than the write data of a master reset by it reaches ``ahb_hwdata``.
 
 AHB-Lite
 --------

@@ -601,7 +601,15 @@ and that ``lane_valid[2s+1]`` is never high without ``lane_valid[2s]``.
        reset, and the reset's fall is swept across the second data-phase
        cycle of a SCRATCH write, an IF_DATA write and a NODE_DATA_LO read
        waiting behind a read, each of which must leave the old value or be
-       made with its own data
+       made with its own data. A second sweep resets the master
+       asynchronously, so that it drives IDLE and its write-data register's
+       reset value (0 or another value) from the fall itself, and moves the
+       fall in steps of 0.25 ns from 0.15 to 9.9 ns after the address phase
+       of a SCRATCH write and of an IF_DATA write waiting behind a read,
+       across the cycle before the write's request would rise and the cycle
+       after it. Each cut write must leave the old value or be made with its
+       own data, and once made at one fall it must be made at every later
+       one
    * - ``+test=order``
      - copy order and lane order after one-cycle ready stalls on random ports
    * - ``+test=random``
@@ -787,16 +795,11 @@ Top
    * - ``out_data``, ``skid_data``
      - ``mre_reg_slice`` (descriptor and release pin slices)
      - qualified by ``out_valid`` and ``skid_valid``, which are reset
-   * - ``pin_seen_n``
-     - ``mre_ahb_slave``
-     - the slave's own sample of ``rst_fabric_n``, which follows the pin at
-       every edge, and gates a start only together with the synchronized
-       fabric reset
    * - ``access_addr``, ``access_write``
      - ``mre_ahb_slave``
      - loaded on the way into ``PENDING``, and used only in ``PENDING`` and
        ``WAITING``, which the reset leaves
-   * - ``bridge_addr``, ``bridge_write``, ``bridge_wdata``
+   * - ``bridge_addr``, ``bridge_write``, ``bridge_wdata``, ``bridge_live``
      - ``mre_ahb_slave``
      - loaded at each start and held while ``bridge_req`` is high, and the
        core side copies them only when it takes a request
@@ -805,7 +808,7 @@ Top
      - kept out of the fabric reset on purpose, so that a fabric reset lets a
        started handshake finish. The synchronized core reset clears it, and
        both resets are asserted together at power-up.
-   * - ``access_addr``, ``access_write``, ``access_wdata``
+   * - ``access_addr``, ``access_write``, ``access_wdata``, ``access_live``
      - ``mre_cfg_master``
      - loaded when a request is taken, and used only from ``issue`` and
        ``waiting`` on, which are reset

@@ -122,10 +122,13 @@ Bridge
 ------
 
 The bridge is a four-phase handshake. The fabric half raises
-``bridge_req`` with the word address (``ahb_haddr[15:2]``), the write flag and
-the write data in held registers. The core half sees the request through a
-two-stage synchronizer, copies the held registers, sets ``bridge_busy``, and
-serves the access. It then loads ``bridge_rdata`` and raises ``bridge_ack``.
+``bridge_req`` with the word address (``ahb_haddr[15:2]``), the write flag,
+the write data and ``bridge_live`` in held registers. ``bridge_live`` is
+``rst_fabric_n`` as sampled at the edge that takes the write data. The core
+half sees the request through a two-stage synchronizer, copies the held
+registers, sets ``bridge_busy``, and serves the access. An access whose
+``bridge_live`` is 0 goes to no partition and changes no register, and the
+core half answers it at once. It then loads ``bridge_rdata`` and raises ``bridge_ack``.
 The fabric half sees the acknowledge through its own synchronizer, takes
 ``bridge_rdata`` and ends the AHB-Lite data phase. It drops the request, and
 the core half drops ``bridge_ack`` and ``bridge_busy`` once it sees the request
@@ -137,11 +140,15 @@ Signal                                                  From          To        
 ``bridge_req``                                          clk_fabric    clk_core      two-stage synchronizer
 ``bridge_addr``, ``bridge_write``, ``bridge_wdata``     clk_fabric    clk_core      held while the request is high, taken on
                                                                                     the synchronized request
+``bridge_live``                                         clk_fabric    clk_core      held while the request is high, taken on
+                                                                                    the synchronized request
 ``bridge_ack``, ``bridge_busy``                         clk_core      clk_fabric    two-stage synchronizer
 ``bridge_rdata``                                        clk_core      clk_fabric    held while the acknowledge is high, taken
                                                                                     on the synchronized acknowledge
 ``rst_core_n``                                          pin           both          reset synchronizer in each domain
-``rst_fabric_n``                                        pin           clk_fabric    reset synchronizer
+``rst_fabric_n``                                        pin           clk_fabric    reset synchronizer, and ``bridge_live``,
+                                                                                    which the core half takes on the
+                                                                                    synchronized request
 ======================================================  ============  ============  ==========================================
 
 The fabric half raises a new request only when its own request is low and
@@ -169,12 +176,16 @@ reaches each partition through one more flop. ``rst_core_n`` also passes a
 synchronizer of its own in ``clk_fabric``, which gives the slave its view of
 the core reset.
 
-The slave also samples ``rst_fabric_n`` in one flop of its own and starts no
-access while the sample is low. The fabric's masters are reset with the pin,
-so from the second edge after it falls they no longer drive the access that
-the slave holds, and the synchronized reset would stop the slave only at the
-third. The sample has most of a ``clk_fabric`` cycle to settle before the
-request takes it.
+The synchronized fabric reset stops the slave only at the third
+``clk_fabric`` edge after the pin falls, while a master reset with the pin
+may drive other write data from the fall itself. So the bridge samples
+``rst_fabric_n`` in ``bridge_live`` at the edge that takes the write data,
+and the core half performs no access whose sample reads the pin low. A write
+is therefore dropped or made with the data that the master drove before the
+fall. The sample settles for the request's two synchronizer stages before the
+core half copies it. The pin's path to the sample is bounded to 50 ps, so that
+the sample sees a fall no later than the write-data registers see data that
+changes with it (Constraints).
 
 ======================  ===================================================
 Pin event               Effect, counted in edges after the pin changes
@@ -186,9 +197,9 @@ Pin event               Effect, counted in edges after the pin changes
                         edge, partitions from the fourth, and the slave
                         sees the core domain out of reset from the third
                         ``clk_fabric`` edge
-``rst_fabric_n`` falls  no access started from the second ``clk_fabric``
-                        edge, slave cleared at the third, ``ahb_hreadyout``
-                        low after it
+``rst_fabric_n`` falls  no access performed whose request is raised from
+                        the first ``clk_fabric`` edge, slave cleared at the
+                        third, ``ahb_hreadyout`` low after it
 ``rst_fabric_n`` rises  ``ahb_hreadyout`` high after the third
                         ``clk_fabric`` edge
 ======================  ===================================================
@@ -211,8 +222,9 @@ A fabric reset clears the slave but not the fabric half of the bridge. The
 bridge finishes the handshake it has started, and its answer is dropped. A
 core reset clears both halves of the bridge, the fabric half from the moment
 the slave sees the reset. The table follows one access through the handshake.
-For a fabric reset, the point is where the access stands at the first
-``clk_fabric`` edge after the pin falls.
+For a fabric reset, the point is where the access stands just before the
+first ``clk_fabric`` edge after the pin falls, so an access whose request
+that edge raises counts as not yet raised.
 
 ==========================================  ===============================  ===============================
 Point of the handshake                      Fabric reset alone               Core reset alone
@@ -251,8 +263,8 @@ Register group                              Clock         Gates  Enable
 ==========================================  ============  =====  ==========================================
 AHB-Lite read data (``HRDATA``)             clk_fabric    1      the answer's arrival, or reset
 AHB-Lite address and write bit              clk_fabric    1      the step into PENDING
-bridge address, write bit and write data    clk_fabric    1      the bridge request's start
-master's access (address, write, data)      clk_core      1      an access taken from the bridge
+bridge address, write bit, data, live bit   clk_fabric    1      the bridge request's start
+master's access and its live bit            clk_core      1      an access taken from the bridge
 SCRATCH                                     clk_core      1      its write, or reset
 partition request fields (5 partitions)     clk_core      1      an access issued
 returned read data                          clk_core      1      any partition's ``cfg_ack``

@@ -77,16 +77,16 @@ reason = "request, acknowledge and busy of the bridge each pass a two-stage sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.bridge_addr*", "u_ahb_slave.bridge_write*", "u_ahb_slave.bridge_wdata*", "u_cfg_master.bridge_rdata*"]
+from = ["u_ahb_slave.bridge_addr*", "u_ahb_slave.bridge_write*", "u_ahb_slave.bridge_wdata*", "u_ahb_slave.bridge_live*", "u_cfg_master.bridge_rdata*"]
 reason = "address and data are held while the request is high and read data while the acknowledge is high, and each side takes them only behind its synchronized handshake"
 
-# The slave's own sample of the fabric reset pin
+# The bridge's sample of the fabric reset pin
 [[crossing]]
 scheme = "other"
 from = ["rst_fabric_n"]
-to = ["u_ahb_slave.pin_seen_n*"]
+to = ["u_ahb_slave.bridge_live*"]
 modes = ["func"]
-reason = "one flop samples the fabric reset pin so that the slave starts no access from the second clk_fabric edge after the pin falls, before its two-stage synchronizer has cleared it; the sample has most of a clk_fabric cycle to settle before the request and the held access take it, and the synchronizer clears the slave one edge later whatever the sample read"
+reason = "one flop of the held request samples the fabric reset pin at the edge that takes the write data, and the core half performs the access only if the sample read the pin high, so that a write is never made with data that a master reset by the pin drives from the fall; the sample is held with the request and settles for the request's two synchronizer stages before the core half copies it, and the synchronizer clears the slave at the third clk_fabric edge whatever the sample read"
 
 # Reset pins
 [[crossing]]

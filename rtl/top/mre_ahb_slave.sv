@@ -24,6 +24,7 @@ module mre_ahb_slave (
   output logic [13:0] bridge_addr,
   output logic        bridge_write,
   output logic [31:0] bridge_wdata,
+  output logic        bridge_live,
   input  logic        bridge_ack,
   input  logic        bridge_busy,
   input  logic [31:0] bridge_rdata
@@ -47,7 +48,6 @@ module mre_ahb_slave (
   logic        transfer;
   logic        unsupported;
   logic        start;
-  logic        pin_seen_n;
   logic        start_clk;
   logic        hrdata_load;
   logic        hrdata_clk;
@@ -161,19 +161,9 @@ module mre_ahb_slave (
     access_write <= ahb_hwrite;
   end
 
-  // One flop of its own samples the fabric reset pin, so that no access
-  // starts from the second clk_fabric edge after the pin falls. The
-  // synchronized reset clears the slave only at the third, and by then the
-  // fabric's masters, reset with the pin, no longer drive the access's
-  // write data. The sample settles for most of a clk_fabric cycle before
-  // the request and the held access take it.
-  always_ff @(posedge clk_fabric) begin
-    pin_seen_n <= rst_pin_n;
-  end
-
   // Start only outside the fabric reset, because the bridge itself ignores
   // that reset and would otherwise run an access that the slave has dropped.
-  assign start = rst_n && pin_seen_n && (state == PENDING) && (next_state == WAITING);
+  assign start = rst_n && (state == PENDING) && (next_state == WAITING);
 
   // Only a core reset clears the request. A fabric reset leaves the bridge to
   // finish its handshake, so that the core side never takes a stale request.
@@ -187,7 +177,13 @@ module mre_ahb_slave (
     end
   end
 
-  // held request, stable while bridge_req is high
+  // Held request, stable while bridge_req is high. bridge_live samples the
+  // fabric reset pin at the edge that takes the write data. The
+  // synchronized reset clears the slave only at the third clk_fabric edge
+  // after the pin falls, and a master reset with the pin may drive other
+  // write data from the fall itself, so the core half performs the access
+  // only if the pin was still high at that edge. The sample settles for
+  // the request's two synchronizer stages before the core half takes it.
   mre_clock_gate u_start_gate (
     .clk       (clk_fabric),
     .enable    (start),
@@ -199,6 +195,7 @@ module mre_ahb_slave (
     bridge_addr <= access_addr;
     bridge_write <= access_write;
     bridge_wdata <= ahb_hwdata;
+    bridge_live <= rst_pin_n;
   end
 
 endmodule

@@ -12,6 +12,7 @@ module mre_cfg_master
   input  logic [13:0]               bridge_addr,
   input  logic                      bridge_write,
   input  logic [31:0]               bridge_wdata,
+  input  logic                      bridge_live,
   output logic                      bridge_ack,
   output logic                      bridge_busy,
   output logic [31:0]               bridge_rdata,
@@ -42,6 +43,7 @@ module mre_cfg_master
   logic [13:0]             access_addr;
   logic                    access_write;
   logic [31:0]             access_wdata;
+  logic                    access_live;
   logic [3:0]              region;
   logic [4:0]              target;
   logic                    local_access;
@@ -79,14 +81,17 @@ module mre_cfg_master
     access_addr <= bridge_addr;
     access_write <= bridge_write;
     access_wdata <= bridge_wdata;
+    access_live <= bridge_live;
   end
 
-  // decode the region
+  // Decode the region. An access that the fabric half raised after its
+  // reset pin fell goes to no partition, is answered at once and has no
+  // effect.
   assign region = access_addr[13:10];
 
   always_comb begin
     for (int p = 0; p < 5; p++) begin
-      target[p] = (region == 4'(p + 1));
+      target[p] = access_live & (region == 4'(p + 1));
     end
   end
 
@@ -104,7 +109,7 @@ module mre_cfg_master
   end
 
   // Open the scratch gate in reset as well, so that the reset still clears it.
-  assign scratch_load = ~rst_n | (issue & access_write & (access_addr == SCRATCH_WORD));
+  assign scratch_load = ~rst_n | (issue & access_live & access_write & (access_addr == SCRATCH_WORD));
 
   mre_clock_gate u_scratch_gate (
     .clk       (clk_core),
@@ -125,7 +130,7 @@ module mre_cfg_master
   // pin can hold desc_ready low while the engine is disabled. The copy
   // clears when a disabling write is sent and sets only when the walker has
   // answered an enabling one, so it is never high while the walker's bit is 0.
-  assign control_write = access_write & (access_addr == CONTROL_WORD);
+  assign control_write = access_live & access_write & (access_addr == CONTROL_WORD);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

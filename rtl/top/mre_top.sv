@@ -55,6 +55,7 @@ module mre_top
   logic [13:0]                bridge_addr;
   logic                       bridge_write;
   logic [31:0]                bridge_wdata;
+  logic                       bridge_live;
   logic                       bridge_ack;
   logic                       bridge_busy;
   logic [31:0]                bridge_rdata;
@@ -150,6 +151,7 @@ module mre_top
     .bridge_addr   (bridge_addr),
     .bridge_write  (bridge_write),
     .bridge_wdata  (bridge_wdata),
+    .bridge_live   (bridge_live),
     .bridge_ack    (bridge_ack),
     .bridge_busy   (bridge_busy),
     .bridge_rdata  (bridge_rdata)
@@ -164,6 +166,7 @@ module mre_top
     .bridge_addr  (bridge_addr),
     .bridge_write (bridge_write),
     .bridge_wdata (bridge_wdata),
+    .bridge_live  (bridge_live),
     .bridge_ack   (bridge_ack),
     .bridge_busy  (bridge_busy),
     .bridge_rdata (bridge_rdata),

@@ -155,6 +155,8 @@ module mre_top_tb;
   int          sw_if_index[SLICES];
   int          table_waits_most;
   int          table_waits_least;
+  bit          master_async;
+  logic [31:0] master_reset_data;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -573,7 +575,9 @@ module mre_top_tb;
   // because stimulus driven from a task at a clock edge reaches the design at that same edge.
   // The master is reset with rst_fabric_n, so from the first clk_fabric edge after the pin falls
   // it drives IDLE and inverted write data, and a slave that still takes ahb_hwdata then takes
-  // data that no master meant to write.
+  // data that no master meant to write. With master_async set, the master's registers are reset
+  // asynchronously instead: cut_access drives IDLE and master_reset_data from the fall itself,
+  // and the master holds them.
   task automatic bus_run(int limit = 4000);
     if (bus_busy) abort("two bus sequences at once");
     bus_busy = 1'b1;
@@ -597,7 +601,7 @@ module mre_top_tb;
         if (bus_in_data >= 0) bus_list[bus_in_data].aborted = 1'b1;
         for (int i = bus_next; i < bus_list.size(); i++) bus_list[i].aborted = 1'b1;
         bus_present(bus_list.size());
-        ahb_hwdata <= ~ahb_hwdata;
+        ahb_hwdata <= master_async ? master_reset_data : ~ahb_hwdata;
         bus_active = 1'b0;
       end else if (ahb_hreadyout) begin
         if (bus_in_data >= 0) bus_complete(bus_in_data);
@@ -2252,6 +2256,7 @@ module mre_top_tb;
     wait_cycles(300);
     settle();
     cut_access_sweep();
+    async_master_sweep();
     check_no_errors();
   endtask
 
@@ -2276,8 +2281,10 @@ module mre_top_tb;
 
   // Read ID, then at once make the cut access, which waits in its data phase for the read's
   // handshake to return to idle. rst_fabric_n falls fall ns after the cut access's address phase
-  // and stays low for nine clk_fabric cycles.
-  task automatic cut_access(bus_transfer_t cut, realtime start_time, realtime fall);
+  // and stays low for nine clk_fabric cycles. With async_master set, the master is reset
+  // asynchronously: from the fall itself it drives IDLE and reset_data on ahb_hwdata.
+  task automatic cut_access(bus_transfer_t cut, realtime start_time, realtime fall, bit async_master = 1'b0,
+                            logic [31:0] reset_data = '0);
     if ($realtime > start_time) abort("the cut accesses of one step overrun their slots");
     #(start_time - $realtime);
     bus_list.delete();
@@ -2290,11 +2297,20 @@ module mre_top_tb;
         wait (bus_active && bus_in_data == 1);
         #(bus_list[1].issued + fall - $realtime);
         rst_fabric_n = 1'b0;
+        if (async_master) begin
+          master_async = 1'b1;
+          master_reset_data = reset_data;
+          ahb_hsel = 1'b0;
+          ahb_htrans = IDLE;
+          ahb_hwrite = 1'b0;
+          ahb_hwdata = reset_data;
+        end
         repeat (9) @(posedge clk_fabric);
         #(fabric_period / 2.0);
         rst_fabric_n = 1'b1;
       end
     join
+    master_async = 1'b0;
     if (bus_list[0].error || bus_list[0].rdata !== ID_VALUE) begin
       fail($sformatf("ID ahead of the cut access reads %08h", bus_list[0].rdata));
     end
@@ -2320,10 +2336,9 @@ module mre_top_tb;
   endfunction
 
   // A fabric reset whose pin falls in the second data-phase cycle of an access that waits for the
-  // bridge. The slave may still raise the request at the first clk_fabric edge after the fall, with
-  // the master's own write data, and must drop the access from the second edge on, when the master
-  // in reset drives other data. A cut write therefore leaves the old value or its own, and a cut
-  // read of NODE_DATA_LO changes the kept bits only if its request was raised.
+  // bridge, with a master that drives other data from the first clk_fabric edge after the fall. A
+  // cut write must leave the old value or its own, and a cut read of NODE_DATA_LO changes the kept
+  // bits only where the cut writes of the same clock phase were made.
   //
   // The edge at which the request would be raised depends on the phase of clk_core, not on where
   // the pin falls within the cycle. The three accesses of a step start whole periods of both clocks
@@ -2402,6 +2417,88 @@ module mre_top_tb;
       anchor += 3 * spacing + fabric_period;
     end
     note($sformatf("of 11 steps, %0d made every cut access and %0d dropped every one", made_steps, dropped_steps));
+  endtask
+
+  // A fabric reset of a master whose registers are reset asynchronously: from the fall itself it
+  // drives IDLE and its write-data register's reset value, which is 0 or another value. The fall
+  // is swept from 0.15 to 9.9 ns after the address phase of a write that waits in its data phase
+  // for the bridge, in steps of 0.25 ns, alternately over a SCRATCH write and a write of slice 2's
+  // interface entry 0x345. The steps start whole periods of both clocks apart, so the write would
+  // raise its request at the same edge in every step, and the sweep crosses the clk_fabric cycle
+  // before that edge and the cycle after it. A cut write must leave the old value or write its own data, never the
+  // master's reset value. Since the write would start at one edge in every step, each write is
+  // dropped for every fall up to some point and made for every fall after it.
+  task automatic async_master_sweep();
+    realtime repeat_ns;
+    realtime spacing;
+    realtime anchor;
+    logic [31:0] data;
+    int last_dropped[2];
+    int first_made[2];
+    int made_count[2];
+    string names[2];
+
+    repeat_ns = clock_repeat();
+    if (repeat_ns > 3000.0) begin
+      fail($sformatf("the clocks repeat their phase only every %0.3f ns, too long for the reset sweep", repeat_ns));
+      return;
+    end
+    spacing = repeat_ns * $ceil(400.0 / repeat_ns);
+    names[0] = "SCRATCH";
+    names[1] = "slice 2 interface 0x345";
+    for (int kind = 0; kind < 2; kind++) begin
+      last_dropped[kind] = -1;
+      first_made[kind] = -1;
+      made_count[kind] = 0;
+    end
+    bus_write(slice_base(2) + IF_INDEX, 32'h345);
+    @(negedge clk_fabric);
+    anchor = $realtime + 300.0;
+
+    for (int step = 0; step < 40; step++) begin
+      realtime fall;
+      int kind;
+      logic [15:0] address;
+      logic [31:0] old_value;
+      logic [31:0] own_value;
+      logic [31:0] reset_value;
+      int outcome;
+      fall = 0.15 + 0.25 * step;
+      kind = step % 2;
+      address = kind == 0 ? TOP_SCRATCH : slice_base(2) + IF_DATA;
+      old_value = kind == 0 ? 32'h1111_1111 : 32'h0ABC_DEF0;
+      own_value = 32'h2222_0000 + step;
+      reset_value = (step % 4) < 2 ? 32'h0 : 32'h085F_BB50 ^ step;
+
+      bus_write(address, old_value);
+      cut_access(make_transfer(1'b1, address, own_value), anchor, fall, 1'b1, reset_value);
+      bus_read(address, data);
+      if (data === reset_value) begin
+        fail($sformatf("%s reads %08h, the master's reset value, after the cut write of %08h with the pin falling %0.2f ns into it",
+                       names[kind], data, own_value, fall));
+        outcome = -1;
+      end else begin
+        outcome = cut_outcome(names[kind], data, old_value, own_value);
+      end
+      note($sformatf("master reset at the fall %0.2f ns into the cut %s write, reset value %08h: %s", fall, names[kind],
+                     reset_value, outcome_text(outcome)));
+      if (outcome == 0) last_dropped[kind] = step;
+      if (outcome == 1) begin
+        made_count[kind]++;
+        if (first_made[kind] < 0) first_made[kind] = step;
+      end
+      anchor += spacing;
+    end
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (first_made[kind] >= 0 && last_dropped[kind] > first_made[kind]) begin
+        fail($sformatf("the cut %s write is made with the pin falling %0.2f ns into it and dropped at %0.2f ns",
+                       names[kind], 0.15 + 0.25 * first_made[kind], 0.15 + 0.25 * last_dropped[kind]));
+      end
+      if (first_made[kind] < 0) note($sformatf("the cut %s write was made in none of its 20 steps", names[kind]));
+      else note($sformatf("the cut %s write was made in %0d of its 20 steps, from the fall %0.2f ns on", names[kind],
+                          made_count[kind], 0.15 + 0.25 * first_made[kind]));
+    end
   endtask
 
   // run random lists, entries and readies with table writes in flight
@@ -2504,6 +2601,8 @@ module mre_top_tb;
     table_waits_most = 0;
     table_waits_least = 1000;
     for (int s = 0; s < SLICES; s++) sw_if_index[s] = 0;
+    master_async = 1'b0;
+    master_reset_data = '0;
 
     desc_valid = 1'b0;
     desc_data = '0;
