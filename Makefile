@@ -181,7 +181,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.stamp
 # Each corner is written in a session of its own.
 VIEW_CORNERS := slow typical fast
 $(BUILD)/%/views.stamp: $(BUILD)/%/6_final.spef FORCE
-	$(call content_stamp,$(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.spef $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/views.tcl $(call level_scripts,$*),$(GRADE))
+	$(call content_stamp,$(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.spef $(SDC_$*) $(GRADE_FILE) $(FLOW_LIB) flow/lib/views.tcl flow/lib/mode_sdc.tcl $(call level_scripts,$*),$(GRADE))
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.stamp
 	@for corner in $(VIEW_CORNERS); do \

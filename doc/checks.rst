@@ -137,7 +137,15 @@ You can run one session with, for example::
 ``FLAT_SDC`` names another constraint file and ``FLAT_PATHS`` the number of
 listed paths. The hand-off SDC gives each port budget the reference register
 that the top's own layout gives it, as the sign-off command and the chip's
-integration read it. Until release 1.5 the run read the top's source SDC,
+integration read it. It is written with the constraints read on the
+extracted wires, as sign-off reads them. Written on the estimated wires, as
+until release 1.6, it named ``u_cfg_master.access_addr[0]`` on a
+development layout of release 1.7, where sign-off took
+``u_rel_slice.out_data[22]``, and the run read that layout's ``scan_in[19]``
+path into slice 3 at -6.3 ps at 1.0 GHz, which sign-off read at +21.6 ps;
+written on the extracted wires, it named ``u_rel_slice.out_data[13]`` and
+the run passed on the same layout (``runs/2026-12-23-release-1.7.rst``).
+Until release 1.5 the run read the top's source SDC,
 whose ``at_mean_arrival`` then found the mean clock arrival over every
 register of the flat design, the partitions' included. That moved the top's
 port budgets with the partitions' clocks: once each partition's clock pin

@@ -66,6 +66,10 @@ detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bot
 extract_corners $build_dir/5_route.spef
 report_corner_slack detailed_route
 set routed_hold_margin [expr {$hold_on_estimates ? $hold_margin / 2.0 : $hold_margin}]
+# A level may ask this round for setup slack above zero (routed_setup_margin).
+if {![info exists routed_setup_margin]} {
+  set routed_setup_margin 0
+}
 set hold_repair_options {}
 run_hook hold_repair
 # List the ends under the hold margin at each corner, before the repair
@@ -85,7 +89,7 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     hold_kept_cells 1
     with_scan_en_free {repair_design}
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
     hold_kept_cells 0
     keep_port_buffers

@@ -67,6 +67,10 @@ set hold_padding margin_only
 # extracted wires, and leaves SLVT cells with hundreds of ps of setup slack
 # once routed; those are swapped back to LVT down to the repair's margin.
 set vt_recover_margin $setup_margin
+# The round on the extracted wires repairs setup to 15 ps. At zero it left
+# the slices' scan outputs at +0.2 ps at 1.0 GHz; at 15 ps the worst end is
+# +5.6 ps, as far as the repair reaches on those long port wires.
+set routed_setup_margin 15
 
 # Routing
 set layer_adjustment 0.25
