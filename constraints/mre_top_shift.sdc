@@ -68,7 +68,7 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Bound the reset pins
 # The reset pins stay asynchronous in shift, so they keep the functional
-# bounds of one clk_core and one clk_fabric period to their synchronizers.
+# bounds: one clk_core period for the core reset pin, 50 ps for the fabric's.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # Skip hold on the core reset pin, because its synchronizers take an edge in any phase.
 set_false_path -hold -from [get_ports rst_core_n]
