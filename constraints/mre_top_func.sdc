@@ -102,8 +102,10 @@ set_false_path -hold -from [get_ports rst_core_n]
 # first stage and the bridge's sample of the pin, which is taken at the edge
 # that takes the write data. A master reset with the pin may drive other
 # write data from the fall itself, so the sample must see a fall no later
-# than the write-data flops see that data: 50 ps lies below the write data's
-# shortest input path that the hold repair leaves.
+# than the write-data flops see that data. The bound keeps the pin's path
+# short; the write data's paths are held from below only by their hold
+# checks, so the order of the two is measured on each layout (Top level,
+# Resets).
 set_max_delay -ignore_clock_latency 50 -from [get_ports rst_fabric_n]
 # Skip hold on the fabric reset pin, because both flops that take it sample it in any phase.
 set_false_path -hold -from [get_ports rst_fabric_n]

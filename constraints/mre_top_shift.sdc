@@ -73,8 +73,8 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # Skip hold on the core reset pin, because its synchronizers take an edge in any phase.
 set_false_path -hold -from [get_ports rst_core_n]
 # Bound the fabric reset pin to 50 ps, as in functional mode: it reaches only
-# its synchronizer's first stage and the bridge's sample of the pin, which
-# must see a fall no later than the write-data flops see a master's reset data.
+# its synchronizer's first stage and the bridge's sample of the pin, whose
+# path the bound keeps short.
 set_max_delay -ignore_clock_latency 50 -from [get_ports rst_fabric_n]
 # Skip hold on the fabric reset pin, because both flops that take it sample it in any phase.
 set_false_path -hold -from [get_ports rst_fabric_n]

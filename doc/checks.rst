@@ -161,32 +161,37 @@ SDC, so ``make handoff`` comes first.
 Latest results
 --------------
 
-The release 1.6 run (``make signoff`` on a fresh checkout of commit a0d2e2f,
-``runs/2026-12-23-release-1.6.rst``) ran every check on the final layouts of
+The release 1.7 run (``make signoff`` on a fresh checkout of commit 589371e,
+``runs/2026-12-23-release-1.7.rst``) ran every check on the final layouts of
 both revisions, and the checks that time the design at both grades. Scan
 shift passed on every chain, the four-state runs on RTL and netlist found no
 unknown control output, the walk windows held the walk, the floorplan checks
 and layout figures passed on every level and on the ECO walker, flat timing
 passed in both revisions at both grades, and the top's hold buffers stayed
-within their budgets (14 on partition paths, 2.25% of its area). Setup /
+within their budgets (7 on partition paths, 1.84% of its area). Setup /
 hold:
 
 =====  ======  ===============  ===============
 Mode   Corner  850 MHz          1.0 GHz
 =====  ======  ===============  ===============
-func   slow    94.3 / 25.7 ps   21.3 / 25.7 ps
-func   fast    226.1 / 5.5 ps   164.5 / 5.5 ps
-shift  slow    837.4 / 28.0 ps  661.4 / 28.0 ps
-shift  fast    998.4 / 7.7 ps   822.4 / 7.7 ps
+func   slow    8.0 / 20.6 ps    6.0 / 20.6 ps
+func   fast    26.0 / 5.4 ps    26.0 / 5.4 ps
+shift  slow    8.0 / 28.0 ps    8.0 / 28.0 ps
+shift  fast    26.0 / 7.2 ps    26.0 / 7.2 ps
 =====  ======  ===============  ===============
 
-Each entry is setup / hold. The worst setup path at the slow corner at
-1.0 GHz runs from a walker flop (``u_loop.slot_context[17]``) to the top's
-``scan_out[3]``, in the functional mode; the worst hold path at the fast
-corner runs from the walker's broadcast output to the top's broadcast
-register ``bcast_data[264]``. The node loop (``scripts/loop_slack.tcl``)
-keeps 332.2 ps at 850 MHz and 156.2 ps at 1.0 GHz in the base walker, and
-332.1 ps and 156.1 ps in the ECO walker.
+Each entry is setup / hold. Since release 1.7 the fabric reset pin is
+bounded to 50 ps, and that path, from ``rst_fabric_n`` to the first stage of
+its synchronizer, is the worst setup path of every entry but func slow at
+1.0 GHz; the worst clocked path at the slow corner in the functional mode
+reads 94.0 ps at 850 MHz and 6.0 ps at 1.0 GHz, from slice 3's context rows
+to the top's scan outputs. The node loop (``scripts/loop_slack.tcl``) keeps
+332.2 ps at 850 MHz and 156.2 ps at 1.0 GHz in the base walker, and 332.1 ps
+and 156.1 ps in the ECO walker.
+
+Release 1.6 (commit a0d2e2f) read func slow 94.3 / 25.7 ps, func fast
+226.1 / 5.5 ps, shift slow 837.4 / 28.0 ps and shift fast 998.4 / 7.7 ps
+at 850 MHz, and func slow 21.3 / 25.7 ps at 1.0 GHz.
 
 Release 1.5 (commit f5314d2) read func slow 90.4 / 28.0 ps, func fast
 226.6 / 5.5 ps, shift slow 855.7 / 28.0 ps and shift fast 1009.8 / 8.7 ps

@@ -253,7 +253,9 @@ same. No path inside one clock has a false path or a multicycle path.
      - from ``rst_fabric_n``
      - asynchronous pin into the fabric synchronizer and the bridge's sample
        of the pin, which must see a fall no later than the write-data flops
-       see the data that a master reset by the pin drives from the fall
+       see the data that a master reset by the pin drives from the fall. The
+       bound keeps the pin's path short; the write data's paths are held
+       from below only by their hold checks (Top level, Resets)
    * - ``set_max_delay 1176`` and ``set_false_path -hold``
      - ``clk_fabric`` to ``clk_core``
      - request into its synchronizer, and held address and data taken behind it

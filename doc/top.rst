@@ -183,9 +183,12 @@ may drive other write data from the fall itself. So the bridge samples
 and the core half performs no access whose sample reads the pin low. A write
 is therefore dropped or made with the data that the master drove before the
 fall. The sample settles for the request's two synchronizer stages before the
-core half copies it. The pin's path to the sample is bounded to 50 ps, so that
-the sample sees a fall no later than the write-data registers see data that
-changes with it (Constraints).
+core half copies it. The sample must see a fall no later than the write-data
+registers see data that changes with it. The constraints bound the pin's
+path to 50 ps, and the write data's paths are held from below only by their
+hold checks, so the order is measured on each layout: in release 1.7 the pin
+reaches the sample in 17.8 ps and the write data reaches its registers in
+28.9 ps at the least, both at SS (``runs/2026-12-23-release-1.7.rst``).
 
 ======================  ===================================================
 Pin event               Effect, counted in edges after the pin changes

@@ -826,6 +826,132 @@ them is an estimate.
      - 0
      - 0, deck: none beyond stock
      - same layout
+   * - `development layout <2026-12-23-release-1.7.rst>`__, bridge's reset sample, pin bound 50 ps
+     - c779248
+     - mre_top
+     - final; sign-off ``--only timing`` at both grades PASS; flat timing at 1.0 GHz FAIL (``scan_in[19]`` into slice 3, -6.3 ps)
+     - +0.2 / 0; +0.3 (sign-off, 1.0 GHz), +8.0 (850 MHz, the pin's bound)
+     - +5.2; +5.1 (sign-off)
+     - 0
+     - 0
+     - not read
+   * - trial: the routed round's setup margin at 15 ps, set by a wrapper in a scratch copy
+     - c779248 and the wrapper
+     - mre_top
+     - final; flat timing at 1.0 GHz FAIL (-6.6 ps, hand-off SDC on estimated wires)
+     - +5.6 / 0
+     - +5.5
+     - 0
+     - 0
+     - not read
+   * - hand-off SDC written on the extracted wires, first layout above
+     - c779248 and mode_sdc.tcl of 5f2393c
+     - mre_top
+     - flat timing, func at SS, 1.0 GHz: PASS
+     - +0.6 (flat)
+     - not timed
+     - 0
+     - 0
+     - same layout
+   * - development layout, routed round's setup margin 15 ps
+     - 5f2393c
+     - mre_top
+     - final; sign-off ``--only timing,crossings,structure`` at both grades PASS; flat timing at 1.0 GHz PASS (+6.0 / +5.4 ps)
+     - +5.6 / 0; +5.7 (sign-off, 1.0 GHz), +8.0 (850 MHz, the pin's bound)
+     - +5.5; +5.3 (sign-off)
+     - 0
+     - 0
+     - not read
+   * - `release 1.7 <2026-12-23-release-1.7.rst>`__
+     - 589371e
+     - mre_walker
+     - whole sign-off at 850 MHz, PASS, release 1.6's layout
+     - +11.2 / 0 (sign-off)
+     - +10.1 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,667, 9,600 placed, 282 spares (sign-off)
+   * - release 1.7
+     - 589371e
+     - mre_walker_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +11.2 / 0 (sign-off)
+     - +10.1 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.7
+     - 589371e
+     - mre_slice
+     - whole sign-off at 850 MHz, PASS, release 1.5's layout
+     - +28.6 / 0 (sign-off)
+     - +9.0 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 3,284, 15,709 placed (sign-off)
+   * - release 1.7
+     - 589371e
+     - mre_slice_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +28.6 / 0 (sign-off)
+     - +9.0 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.7
+     - 589371e
+     - mre_walker_eco
+     - whole sign-off at 850 MHz, PASS, release 1.6's ECO layout; run again alone after a stopped rerun had emptied its folder, PASS
+     - +10.6 / 0 (sign-off)
+     - +10.1 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same as the base walker
+   * - release 1.7
+     - 589371e
+     - mre_walker_eco_1ghz
+     - whole sign-off at 1.0 GHz, PASS, same layout
+     - +10.6 / 0 (sign-off)
+     - +10.1 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.7
+     - 589371e
+     - mre_top
+     - whole sign-off at 850 MHz, OPEN on IR only (2.49%, 2.69%)
+     - +8.0 / 0 (sign-off, the reset pin's bound; worst clocked path +93.7)
+     - +5.3 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - 1,397, 10,246 placed (sign-off)
+   * - release 1.7
+     - 589371e
+     - mre_top_1ghz
+     - whole sign-off at 1.0 GHz, OPEN on IR only (2.92%, 3.15%)
+     - +5.7 / 0 (sign-off)
+     - +5.3 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
+   * - release 1.7
+     - 589371e
+     - mre_top_eco
+     - whole sign-off at 850 MHz, FAIL: routing check's OpenROAD tile killed for memory with four tops side by side; run again alone: OPEN on IR only (2.49%, 2.69%)
+     - +8.0 / 0 (sign-off)
+     - +5.3 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same as the base top
+   * - release 1.7
+     - 589371e
+     - mre_top_eco_1ghz
+     - whole sign-off at 1.0 GHz, OPEN on IR only (2.92%, 3.15%)
+     - +5.7 / 0 (sign-off)
+     - +5.3 (sign-off)
+     - 0
+     - 0, deck: none beyond stock
+     - same layout
 
 Records
 -------
@@ -852,3 +978,4 @@ Records
 - `Power recovery at both grades: progress before the release <2026-12-22-power-recovery-progress.rst>`__
 - `Release 1.5 <2026-12-22-release-1.5.rst>`__
 - `Release 1.6 <2026-12-23-release-1.6.rst>`__
+- `Release 1.7 <2026-12-23-release-1.7.rst>`__

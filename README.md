@@ -19,18 +19,22 @@ the hairpin rule by a metal-only ECO on the base walker's spare cells
 
 ![Top level after routing](runs/mre_top_final.png)
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit a0d2e2f. It mends two faults of release 1.5 that lose
-or corrupt data in legal use, makes the floorplan check measure the starting
-utilization, and lays both revisions out again. Its figures are those of one
-`make signoff` run from a fresh checkout of that commit with an empty build
-folder and nothing else running (`runs/2026-12-23-release-1.6.rst`,
-183 minutes), which built both revisions to GDS and hand-off views, ran
-the sign-off command on all ten configurations, five at each grade, and ran
-the project's 26 own checks, all passing, at both grades. Later commits add
-only records and documents. The picture above is the release's top (`make
-run-picture`).
+Release 1.7 is commit 589371e. It mends a fault of release 1.6 that lets a
+fabric reset corrupt a register or table entry, and lays the top of both
+revisions out again; the walker, slice and ECO walker layouts are release
+1.6's. Its figures are those of one `make signoff` run from a fresh checkout
+of that commit with an empty build folder and nothing else running
+(`runs/2026-12-23-release-1.7.rst`, 161 minutes), which built both
+revisions to GDS and hand-off views, ran the sign-off command on all ten
+configurations, five at each grade, and ran the project's 26 own checks,
+all passing, at both grades. In that run the out-of-memory killer stopped
+one OpenROAD tile of `mre_top_eco`'s routing check while the four tops ran
+side by side; that configuration was run again alone on the same build
+and read SIGNOFF OPEN on the IR item alone, as the other three tops. Later commits add records and documents, and correct comments in
+the top's two constraint files; no constraint changed. The picture above
+is the release's top (`make run-picture`).
 
 850 MHz (`clk_core` 1.176 ns):
 
@@ -38,7 +42,7 @@ run-picture`).
 |---|---|---|
 | `mre_walker` | SIGNOFF PASS | SIGNOFF PASS (`mre_walker_eco`), metal only |
 | `mre_slice` | SIGNOFF PASS | same layout as the base |
-| `mre_top` | SIGNOFF OPEN: 28 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco`): 29 checks pass, IR drop open |
+| `mre_top` | SIGNOFF OPEN: 28 checks pass, IR drop open | SIGNOFF OPEN (`mre_top_eco`, run again alone): 29 checks pass, IR drop open |
 
 1.0 GHz (`clk_core` 1.0 ns):
 
@@ -53,67 +57,55 @@ static IR drop item fails in the sign-off command and stands in
 `signoff/pending` with a reason that starts with `tool:`: the command draws
 each partition's whole current at the centre line of its supply pins, and
 reads 2.49% on VDD and 2.69% on VSS at 850 MHz and 2.92% and 3.15% at
-1.0 GHz against the top's 2% (release 1.5: 2.17% and 3.02%, 2.54% and
-3.54%). The project's own check `scripts/ir_partitions.tcl`, with a point
-every 5.4 um along each pin, reads 0.59% and 0.70% at 850 MHz and
-0.69% and 0.83% at 1.0 GHz, and with the worst partition's own drop 1.29% and
-1.32%, and 1.52% and 1.55%, against the specification's 3%. Every other check of
-the tops passes.
+1.0 GHz against the top's 2%, as in release 1.6. The project's own check
+`scripts/ir_partitions.tcl`, with a point every 5.4 um along each pin,
+reads 0.50% and 0.67% at 850 MHz and 0.59% and 0.79% at 1.0 GHz, and with
+the worst partition's own drop 1.21% and 1.29%, and 1.41% and 1.51%,
+against the specification's 3%. Every other check of the tops passes.
 
-### Changes since release 1.5
+### Changes since release 1.6
 
-- Clearing `CONTROL.enable` no longer strands descriptors that the top has
-  taken: the walker's `desc_ready` follows only the room in its intake,
-  since the top's pin already holds its ready low while the engine is
-  disabled (review row F1). With two-node lists offered every cycle and the
-  engine disabled six cycles in, release 1.5 accepted 12 descriptors and
-  released 11.
-- A fabric reset no longer lets a waiting access take bus values that no
-  master drove: the AHB-Lite slave samples `rst_fabric_n` in a flop of its
-  own and starts no access from the second `clk_fabric` edge after the
-  fall, where the synchronized reset stopped it only at the third (review
-  row F2). Release 1.5 wrote foreign data in 18 of 22 cut writes of the
-  bench's sweep and made a cut NODE_DATA_LO read. The sign-off command
-  lists that flop's crossing under a reason and does not verify it.
-- The floorplan check measures each partition's starting utilization from
-  the synthesized netlist over the layout's core, within half a point of
-  the plan (review row F3). The walker's core is 244.944 um wide (was
-  250.128 um, which gave 48.94%), so the walker starts at 49.97% and the
-  slice at 53.94%.
-- The top routes the partitions' scan nets on M6 and M7, and the route
-  stage counts and repairs slew and capacitance limits with `scan_en`'s
-  case analysis lifted, as sign-off judges them; the development layouts
-  that needed them are in the release record.
-- Tests: the top bench's `flow`, `fabric_reset` and `tables` runs and the
-  walker bench's `tables` run have new phases (Kasungu-MRE specification,
-  Verification), each of the first two failing on release 1.5's RTL.
-- The interface, integration notes, top, slice and walker documents say
-  what the engine does in eight more places: the fabric reset is the bus's
-  HRESETn with its masters, a core reset drops queued copies of released
-  packets too, when the release is sent, how no transfer starts while
-  `ahb_hreadyout` is low, reset pulses in cycles of the slower clock, the
-  rated clocks, when a node-buffer slot returns, and the lane and count
-  words after a reset.
+- A fabric reset no longer lets a waiting write take the reset value of a
+  master whose registers are reset asynchronously (review row F4). The
+  bridge samples `rst_fabric_n` in `bridge_live`, a flop of its held
+  request, at the edge that takes the write data, and the core half
+  performs no access whose sample reads the pin low; release 1.6's separate
+  sample, one edge earlier, is gone. Release 1.6 made 10 of the new bench
+  sweep's 40 cut writes with the master's reset value at each grade. The
+  constraints bound the pin to 50 ps (was one `clk_fabric` period); the
+  sign-off command lists the sample's crossing under a reason and does not
+  verify it.
+- The hand-off SDC is written with the constraints read on the extracted
+  wires, as sign-off reads them, so its port budgets count from the
+  register that sign-off takes; on the estimated wires it had taken another,
+  and flat timing failed a path (-6.3 ps) that sign-off passed.
+- The top's repair round on the extracted wires aims at 15 ps of setup
+  (was 0); the top's 1.0 GHz setup is +5.7 ps, from +0.3 ps without it.
+- Tests: the top bench's `fabric_reset` run has a sweep with the master
+  reset at the fall itself, failing on release 1.6's RTL (Kasungu-MRE
+  specification, Verification).
 
 ### Before and after
 
-Sign-off figures of release 1.5 against this release (the record has more).
-The slice's layout is release 1.5's, so its figures are unchanged (setup
-+28.6 ps, hold +9.0 ps).
+Sign-off figures of release 1.6 against this release (the record has more).
+The walker, slice and ECO walker layouts are release 1.6's, so their
+figures are unchanged. The top's setup is its worst clocked path; the reset
+pin's new bound is the command's worst setup end at 850 MHz (+8.0 ps).
 
 | Figure | 850 MHz | 1.0 GHz |
 |---|---|---|
-| walker setup / hold (ps) | +9.2 / +9.2 -> +11.2 / +10.1 | same as 850 MHz |
-| walker node loop (ps) | 333.3 -> 332.2 | 157.3 -> 156.2 |
-| walker die, starting utilization | 26,157 -> 25,620 um2, 48.94% -> 49.97% | same |
-| top setup / hold (ps) | +90.4 / +4.2 -> +96.7 / +5.6 | +2.4 / +4.2 -> +18.8 / +5.6 |
-| flat timing, func setup / hold (ps) | +90.4 / +5.5 -> +94.3 / +5.5 | +6.1 / +5.5 -> +21.3 / +5.5 |
-| walker power, window | 45.406 -> 45.418 mW | 53.156 -> 53.169 mW |
-| top with its partitions, power | 154.272 -> 154.362 mW | 180.856 -> 180.958 mW |
-| top placed cells, cell area | 10,220 -> 10,516, 1,388.7 -> 1,415.8 um2 | same |
-| top hold buffers (on partition paths) | 371 (4) -> 381 (14) | same |
+| top setup / hold (ps) | +96.7 / +5.6 -> +93.7 / +5.3 | +18.8 / +5.6 -> +5.7 / +5.3 |
+| flat timing, func setup / hold (ps) | +94.3 / +5.5 -> +94.0 / +5.4 | +21.3 / +5.5 -> +6.0 / +5.4 |
+| top with its partitions, power | 154.362 -> 154.153 mW | 180.958 -> 180.713 mW |
+| top placed cells, cell area | 10,516 -> 10,246, 1,415.8 -> 1,396.8 um2 | same |
+| top hold buffers (on partition paths) | 381 (14) -> 303 (7) | same |
+| top SLVT cells | 23 -> 51 | same |
 
-Release 1.5 is commit f5314d2 (`runs/2026-12-22-release-1.5.rst`), release
+No ECO script or metal-change patch became unneeded: the hairpin ECO is
+release 1.6's, on the same walker layout.
+
+Release 1.6 is commit a0d2e2f (`runs/2026-12-23-release-1.6.rst`), release
+1.5 commit f5314d2 (`runs/2026-12-22-release-1.5.rst`), release
 1.4 commit aea704d (`runs/2026-12-22-release-1.4.rst`), release 1.3 commit
 bc4026a (`runs/2026-12-21-release-1.3.rst`), release 1.2 commit 8a7596f
 (`runs/2026-12-21-release-1.2.rst`), release 1.1 commit af2465a
@@ -124,18 +116,18 @@ only.
 
 ## Targets and results
 
-Figures are from the release 1.6 run unless the source says otherwise, for
+Figures are from the release 1.7 run unless the source says otherwise, for
 the base revision at 850 MHz / 1.0 GHz where they differ. The ECO revision's
 figures equal the base's within 0.6 ps and 0.03 mW but where given. Timing
 and power that rest on the typical-only SRAM views are estimates.
 
 | Target (specification) | Base revision | ECO revision | Source |
 |---|---|---|---|
-| `clk_core` 850 MHz and 1.0 GHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +11.2 ps walker, +28.6 ps slice at both grades; top +96.7 / +18.8 ps; flat across the levels +94.3 / +21.3 ps | walker +10.6 ps at both grades; flat as the base | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
-| hold, 8 ps uncertainty, every mode and corner | +10.1 ps walker, +9.0 ps slice, +5.6 ps top; flat +5.5 (func) and +7.7 (shift) ps | +10.1 ps walker; flat as the base | same |
+| `clk_core` 850 MHz and 1.0 GHz at SS, 0.63 V, 100 C, 35 ps setup uncertainty | setup +11.2 ps walker, +28.6 ps slice at both grades; top +93.7 / +5.7 ps (worst clocked path; the reset pin's 50 ps bound reads +8.0 ps); flat across the levels +94.0 / +6.0 ps | walker +10.6 ps at both grades; flat as the base | whole sign-off runs, `make flat-timing`, `make eco-flat-timing` |
+| hold, 8 ps uncertainty, every mode and corner | +10.1 ps walker, +9.0 ps slice, +5.3 ps top; flat +5.4 (func) and +7.2 (shift) ps | +10.1 ps walker; flat as the base | same |
 | `clk_fabric` 400 MHz, scan shift 100 MHz | met | met | same |
 | port budgets, port registers within 30 ps of their mean | met at both grades | met | partition and top sign-off `sdc`, `clocks` |
-| SLVT at most 25% of cells | walker 19.4% (1,806 cells), slice 0%, top 0.2% (23 cells), one layout for both grades | walker 19.4% | `scripts/layout_figures.tcl` (spares left out) |
+| SLVT at most 25% of cells | walker 19.4% (1,806 cells), slice 0%, top 0.5% (51 cells), one layout for both grades | walker 19.4% | `scripts/layout_figures.tcl` (spares left out) |
 | spare cells in every level's base layout | walker 282 (36.2 um2), slice 288 (35.5 um2), top 288 (35.5 um2) | 49 of the walker's used by the ECO | placement stage, `scripts/layout_figures.tcl` |
 | walker 1 node per cycle | 1,000 nodes per 1,000 cycles | 1,000 | walker bench |
 | 128 copies in 16 cycles for 8 interfaces | 8,000 copies per 1,000 cycles, all splits | same | top bench `+test=workload` |
@@ -144,9 +136,9 @@ and power that rest on the typical-only SRAM views are estimates.
 | die area goals: walker 26,400, slice 16,100, top 150,000 um2 | 25,620, 15,957 and 148,795 um2 | same | sign-off `goals` |
 | utilization 50% walker, 54% slice at the start | 49.97% and 53.94% at the start, within the half point of Floorplan; 52.5% and 59.9% placed (sign-off) | walker as the base | `scripts/check_floorplan.tcl`, sign-off `placement` |
 | outline about two to one, channels at most 12 um | 575.86 x 258.39 um (2.23 to 1), channels 10.8 um | same | top floorplan |
-| static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.37% / 0.44%, slice 0.71% / 0.83% (at traffic power); top 2.49% VDD and 2.69% VSS / 2.92% and 3.15% in the sign-off command (open, above), 0.59% and 0.70% / 0.69% and 0.83% in the project's check, 1.29% and 1.32% / 1.52% and 1.55% with the worst partition's own | walker as the base; top as the base in both | sign-off `ir`, `make ir-partitions` |
-| power on the workload | over the traffic windows: walker 45.42 / 53.17 mW, slice 26.38 / 30.94 mW, top with its partitions 154.36 / 180.96 mW | walker 45.44 / 53.19 mW | sign-off `power` |
-| about 118,000 placed cells (plan) | 82,952 placed: walker 9,600, slices 4 x 15,709, top 10,516 (spares included) | walker 9,600 | sign-off `placement` |
+| static IR drop 1% per partition, 2% at the top, 3% in all | walker 0.37% / 0.44%, slice 0.71% / 0.83% (at traffic power); top 2.49% VDD and 2.69% VSS / 2.92% and 3.15% in the sign-off command (open, above), 0.50% and 0.67% / 0.59% and 0.79% in the project's check, 1.21% and 1.29% / 1.41% and 1.51% with the worst partition's own | walker as the base; top as the base in both | sign-off `ir`, `make ir-partitions` |
+| power on the workload | over the traffic windows: walker 45.42 / 53.17 mW, slice 26.38 / 30.94 mW, top with its partitions 154.15 / 180.71 mW | walker 45.44 / 53.19 mW | sign-off `power` |
+| about 118,000 placed cells (plan) | 82,682 placed: walker 9,600, slices 4 x 15,709, top 10,246 (spares included) | walker 9,600 | sign-off `placement` |
 | coverage and mutants | 100% lines and branches (walker, slice), 99.7% of lines and branches at the top; 100% of mutants at both partitions, 100% of mutants and 95% of control mutants at the top | same on the ECO walker | sign-off `coverage`, `mutants` |
 | scan chains never mix clock domains | 23 chains shifted in simulation | walker chains shifted | `make scan-shift`, `make eco-scan-shift` |
 
